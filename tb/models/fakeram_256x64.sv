@@ -1,0 +1,34 @@
+// ===========================================================================
+// fakeram_256x64.sv : simulation model of the 256 x 64 SRAM macro
+// ===========================================================================
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // An unknown enable, write or address may touch any word, so the whole
+  // array is made unknown. Output data is defined only after a read.
+  always_ff @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      for (int word = 0; word < 256; word++) begin
+        memory[word] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
