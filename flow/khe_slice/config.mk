@@ -1,0 +1,124 @@
+# ===========================================================================
+# config.mk : layout settings of the khe_slice partition
+# ===========================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/build/kit/kit.mk
+export KIT_SCAN_MAP KIT_VT_RULE
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME      = khe_slice
+export DESIGN_NICKNAME  = khe_slice
+export PLATFORM         = asap7
+export FLOW_SCRIPTS     = $(PROJECT_ROOT)/flow/scripts
+
+# The netlist and constraints arrive from synthesis as 1_2_yosys.v and
+# 1_2_yosys.sdc; these two only satisfy the stock flow's checks.
+export VERILOG_FILES    = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE         = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT     = $(KIT_USE_VT)
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(KIT_SLOW_LIB_FILES)
+export FAST_LIB_FILES   = $(KIT_FAST_LIB_FILES)
+export ADDITIONAL_LEFS  = $(KIT_MACRO_LEFS)
+export ADDITIONAL_LIBS  = $(KIT_MACRO_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL        = $(FLOW_SCRIPTS)/core_size.tcl
+export CORE_TARGET_UTILIZATION  = 0.53
+export CORE_TARGET_ASPECT       = 1.6
+export CORE_EDGE_MARGIN         = 2.16
+export CORE_X_STEP              = 0.432
+export CORE_Y_STEP              = 2.16
+
+export RESERVED_TRACK_LAYER     = M6
+export RESERVED_TRACK_EVERY     = 3
+export RESERVED_TRACK_PHASE     = 2
+
+export MIN_ROUTING_LAYER        = $(KIT_MIN_ROUTING_LAYER)
+export MIN_CLK_ROUTING_LAYER    = $(KIT_MIN_CLK_ROUTING_LAYER)
+export MAX_ROUTING_LAYER        = $(KIT_KHE_SLICE_MAX_ROUTING_LAYER)
+
+export POST_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/floorplan_post.tcl
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL      = $(FLOW_SCRIPTS)/slice_macros.tcl
+export SLICE_SRAM_COLUMNS       = {*g_bank*1*.u_sram.u_ram *g_bank*0*.u_sram.u_ram} \
+                                  {*g_bank*3*.u_sram.u_ram *g_bank*2*.u_sram.u_ram} \
+                                  {u_frontier_fifo.u_sram.u_ram u_pred_filter.u_sram.u_ram}
+export SRAM_CHANNEL             = 4.32
+export SRAM_GAP                 = 4.32
+export SRAM_X_STEP              = 0.432
+export SRAM_Y_STEP              = 0.048
+export MACRO_PLACE_HALO         = 2.16 2.16
+export MACRO_ROWS_HALO_X        = 2.16
+export MACRO_ROWS_HALO_Y        = 2.16
+
+# ---------------------------------------------------------------------------
+# Taps and supply grid
+# ---------------------------------------------------------------------------
+
+export TAPCELL_TCL              = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_CELL_NAME            = $(KIT_TAP_CELL)
+export TAP_DISTANCE             = 25
+export ROW_MIN_WIDTH            = 14
+export PDN_TCL                  = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+export IO_PLACER_H              = M4 M6
+export IO_PLACER_V              = M5
+export PLACE_PINS_ARGS          = -exclude top:* -exclude bottom:* -exclude right:* \
+                                  -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The constraints leave scan_en and scan_mode free under this variable, so
+# that placement and repair also see the shift paths
+export SCAN_CONTROLS_FREE       = 1
+export SCAN_ENABLE_PORT         = scan_en
+export SCAN_IN_PORT             = scan_in
+export SCAN_OUT_PORT            = scan_out
+export SCAN_DOMAINS             = {clk 0 2}
+export SCAN_EXCLUDED_FLOPS      =
+export SCAN_CLOCK_GATES         = ICG*
+export SCAN_CLOCK_GATE_INSTANCES = *.u_icg
+export SCAN_CHAIN_END_EXCLUDED  = *sync_stage1*
+export SCAN_BAND_HEIGHT         = 10.8
+export SCAN_BUFFER              = BUFx2_ASAP7_75t_L A Y
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY            = 0.60
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/resize_post.tcl
+export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_BUF_LIST             = $(KIT_CLOCK_BUFFERS)
