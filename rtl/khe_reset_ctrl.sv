@@ -6,7 +6,6 @@ module khe_reset_ctrl #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                  clk,
-  input  logic                  hclk,
   input  logic                  rst_n,
   input  logic                  hresetn,
   input  logic                  scan_mode,
@@ -39,13 +38,10 @@ module khe_reset_ctrl #(
   assign core_port_reset_n = core_stage_a && core_reset_n;
 
   // Fabric domain
-  // One synchronized stage serves every fabric register, so that the
-  // slave takes transfers as early as the synchronizer allows.
-  khe_reset_sync u_fabric_sync (
-    .clk         (hclk),
-    .reset_n_in  (hresetn),
-    .scan_mode   (scan_mode),
-    .reset_n_out (fabric_reset_n)
-  );
+  // The bus releases hresetn on an hclk edge, so the fabric registers take
+  // it as a plain synchronous reset. A synchronizer here would keep the
+  // slave in reset for two more cycles and drop a transfer that the master
+  // starts in the first cycle after release.
+  assign fabric_reset_n = hresetn;
 
 endmodule

@@ -150,7 +150,6 @@ module khe_top #(
     .NUM_SLICES (NUM_SLICES)
   ) u_reset_ctrl (
     .clk                 (clk),
-    .hclk                (hclk),
     .rst_n               (rst_n),
     .hresetn             (hresetn),
     .scan_mode           (scan_mode),
