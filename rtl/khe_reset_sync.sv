@@ -20,6 +20,23 @@ module khe_reset_sync (
   end
 
   // Test bypass
-  assign reset_n_out = scan_mode ? reset_n_in : sync_stage2;
+  // The select is built from kit cells so that scan_mode = 0 blocks the
+  // raw reset at a controlling input. Synthesis otherwise writes the mux
+  // as an OR-AND gate with a consensus term, through which the raw reset
+  // still reaches the logic in functional mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_scan_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (sync_stage2),
+    .Y  (reset_n_out)
+  );
 
 endmodule
