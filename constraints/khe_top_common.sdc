@@ -1,0 +1,111 @@
+# ===========================================================================
+# khe_top_common.sdc : top constraints shared by all modes
+# ===========================================================================
+
+source [file join [file dirname [info script]] khe_common.sdc]
+
+source /opt/signoff/sdc.tcl
+set clk_arrival  [at_mean_arrival clk]
+set hclk_arrival [at_mean_arrival hclk]
+
+# ---------------------------------------------------------------------------
+# Core clock interfaces
+# ---------------------------------------------------------------------------
+
+# Ingress lanes
+set ingress_inputs [get_ports {ing_valid ing_data}]
+set_input_delay  {*}$clk_arrival -max $ingress_delay $ingress_inputs
+set_input_delay  {*}$clk_arrival -min 0              $ingress_inputs
+set_output_delay {*}$clk_arrival -max $ingress_delay [get_ports ing_ready]
+set_output_delay {*}$clk_arrival -min 0              [get_ports ing_ready]
+
+# Egress lanes
+set egress_outputs [get_ports {egr_valid egr_data}]
+set_input_delay  {*}$clk_arrival -max $egress_delay [get_ports egr_ready]
+set_input_delay  {*}$clk_arrival -min 0             [get_ports egr_ready]
+set_output_delay {*}$clk_arrival -max $egress_delay $egress_outputs
+set_output_delay {*}$clk_arrival -min 0             $egress_outputs
+
+# ---------------------------------------------------------------------------
+# Fabric clock interfaces
+# ---------------------------------------------------------------------------
+
+# AHB-Lite slave and interrupt
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata ahb_irq}]
+set_input_delay  {*}$hclk_arrival -max $ahb_input_delay  $ahb_inputs
+set_input_delay  {*}$hclk_arrival -min 0                 $ahb_inputs
+set_output_delay {*}$hclk_arrival -max $ahb_output_delay $ahb_outputs
+set_output_delay {*}$hclk_arrival -min 0                 $ahb_outputs
+
+# ---------------------------------------------------------------------------
+# Test ports
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 2N-1 run on clk, the last chain on hclk
+set clk_scan_delay  [expr {0.4 * $clk_period}]
+set hclk_scan_delay [expr {0.4 * $hclk_period}]
+set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+# Core chains
+set_input_delay  {*}$clk_arrival -max $clk_scan_delay [get_ports $clk_scan_in]
+set_input_delay  {*}$clk_arrival -min 0               [get_ports $clk_scan_in]
+set_output_delay {*}$clk_arrival -max $clk_scan_delay [get_ports $clk_scan_out]
+set_output_delay {*}$clk_arrival -min 0               [get_ports $clk_scan_out]
+
+# Fabric chain
+set_input_delay  {*}$hclk_arrival -max $hclk_scan_delay [get_ports "scan_in\[$hclk_chain\]"]
+set_input_delay  {*}$hclk_arrival -min 0                [get_ports "scan_in\[$hclk_chain\]"]
+set_output_delay {*}$hclk_arrival -max $hclk_scan_delay [get_ports "scan_out\[$hclk_chain\]"]
+set_output_delay {*}$hclk_arrival -min 0                [get_ports "scan_out\[$hclk_chain\]"]
+
+# Scan controls reach the flops and clock gates of both domains
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$clk_arrival  -max $clk_scan_delay            $scan_controls
+set_input_delay {*}$clk_arrival  -min 0                          $scan_controls
+set_input_delay {*}$hclk_arrival -max $hclk_scan_delay -add_delay $scan_controls
+set_input_delay {*}$hclk_arrival -min 0                -add_delay $scan_controls
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+
+# rst_n is asynchronous and enters a two-flop synchronizer, or passes the
+# bypass in scan mode. A bound keeps its path short, and a hold check has
+# no meaning for an asynchronous pin.
+
+# Core reset bound
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Core reset has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+
+# The bus releases hresetn on an hclk edge, and the fabric registers use it
+# as a synchronous reset, so it is timed like the other bus inputs.
+set_input_delay {*}$hclk_arrival -max $ahb_input_delay [get_ports hresetn]
+set_input_delay {*}$hclk_arrival -min 0                [get_ports hresetn]
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+# clk and hclk are asynchronous. Every path between them ends at a two-flop
+# synchronizer or at a payload register that its request or acknowledge
+# qualifies, and the payload is held stable while that signal is up. The
+# bound keeps each path under one core cycle, so the payload settles before
+# the request has passed the two synchronizer flops. In capture each pulse
+# clocks one domain only, so no path between the clocks is captured in test.
+
+# Core to fabric bound
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core bound
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Core to fabric has no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core has no hold relation
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

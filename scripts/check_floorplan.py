@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# check_floorplan.py : placed design against floorplan and scan targets
+# ===========================================================================
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_db  # noqa: E402
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+# The slice utilization is held within 3 points of its target, the error of
+# the core size that the flow derives from the synthesized area.
+UTILIZATION_TOLERANCE_PCT = 3.0
+ASPECT_TOLERANCE = 0.1
+CHANNEL_MAX_UM = 12.0
+
+TARGETS = {
+    "khe_slice": {
+        "utilization_pct": 53.0,
+        "aspect": 1.6,
+        "pin_sides": [("*", "west")],
+        "pin_layers": {"M4", "M6"},
+        "max_layer": "M6",
+        "chain_clocks": lambda chain, chains: "clk",
+        "reset_ports": set(),
+    },
+    "khe_top": {
+        "utilization_pct": None,
+        "aspect": None,
+        "pin_sides": [("ing_*", "south"), ("egr_*", "south"), ("ahb_*", "north")],
+        "pin_layers": None,
+        "max_layer": "M7",
+        "chain_clocks": lambda chain, chains: "hclk" if chain == chains - 1 else "clk",
+        "reset_ports": {"rst_n", "hresetn"},
+    },
+}
+
+SUPPLY_USES = {"POWER", "GROUND"}
+BUFFER_PREFIXES = ("BUF", "INV", "HB", "CKINV")
+FILL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
+
+
+class Findings:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, passed, text):
+        self.failed += 0 if passed else 1
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+
+SETTINGS = ("MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")
+
+
+def read_settings(path):
+    """The flow's own values of the settings, as make expands them."""
+    text = f"include {path}\n" + "".join(f"$(info {name}=$({name}))\n" for name in SETTINGS) + "settings: ;\n"
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "-", "settings"],
+                            input=text, capture_output=True, text=True)
+    if result.returncode:
+        raise SystemExit(f"FAIL settings: make could not read {path}: {result.stderr.strip()[:300]}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        if name in SETTINGS:
+            settings[name] = value.strip()
+    return settings
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer or "")
+    return int(match[1]) if match else None
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+def check_utilization(design, masters, target, findings):
+    core = design.core_box()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design.components.values():
+        master = masters[component.master]
+        if component.master.startswith(FILL_PREFIXES[:2]):
+            continue
+        area = master.width * master.height
+        if master.is_block:
+            macro_area += area
+        else:
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    text = (f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
+            f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+    if target["utilization_pct"] is None:
+        findings.result("utilization", True, text + ", no target at this level")
+        return
+    low = target["utilization_pct"] - UTILIZATION_TOLERANCE_PCT
+    high = target["utilization_pct"] + UTILIZATION_TOLERANCE_PCT
+    findings.result("utilization", low <= utilization <= high, f"{text}, target {low:.0f} to {high:.0f}%")
+    if target["aspect"]:
+        aspect = (core[3] - core[1]) / (core[2] - core[0])
+        findings.result("aspect", abs(aspect - target["aspect"]) <= ASPECT_TOLERANCE,
+                        f"core height over width {aspect:.2f}, target {target['aspect']} +- {ASPECT_TOLERANCE}")
+
+
+def check_halos(design, masters, settings, findings):
+    words = settings.get("MACRO_PLACE_HALO", "").split()
+    if len(words) != 2:
+        findings.result("halo", False, "the flow sets no MACRO_PLACE_HALO of two values")
+        return
+    halo_x, halo_y = float(words[0]), float(words[1])
+    macros = [c for c in design.components.values() if masters[c.master].is_block]
+    intruders = []
+    for macro in macros:
+        box = layout_db.placed_box(macro, masters[macro.master])
+        keep_out = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        for component in design.components.values():
+            master = masters[component.master]
+            if master.is_block or not component.status:
+                continue
+            cell = layout_db.placed_box(component, master)
+            if cell[0] < keep_out[2] and cell[2] > keep_out[0] and cell[1] < keep_out[3] and cell[3] > keep_out[1]:
+                intruders.append(f"{component.name} at {macro.name}")
+    shown = ", ".join(intruders[:5])
+    findings.result("halo", bool(macros) and halo_x > 0 and halo_y > 0 and not intruders,
+                    f"{len(macros)} macros with a {halo_x} x {halo_y} um keep-out, {len(intruders)} cells inside {shown}")
+
+
+def check_pins(design, target, findings):
+    outline = design.die
+    wrong_side = []
+    wrong_layer = []
+    unplaced = []
+    for pin in design.pins.values():
+        if pin.use in SUPPLY_USES:
+            continue
+        if not pin.placed:
+            unplaced.append(pin.name)
+            continue
+        box = (pin.x + pin.box[0], pin.y + pin.box[1], pin.x + pin.box[2], pin.y + pin.box[3])
+        side = layout_db.box_side(box, outline)
+        name = layout_db.plain_name(pin.name)
+        for pattern, wanted in target["pin_sides"]:
+            if fnmatch.fnmatchcase(name, pattern):
+                if side != wanted:
+                    wrong_side.append(f"{name} on {side}")
+                break
+        if target["pin_layers"] and pin.layer not in target["pin_layers"]:
+            wrong_layer.append(f"{name} on {pin.layer}")
+    sides = ", ".join(f"{pattern} {side}" for pattern, side in target["pin_sides"])
+    findings.result("pin_sides", not wrong_side and not unplaced,
+                    f"{sides}: {len(wrong_side)} pins elsewhere, {len(unplaced)} unplaced {', '.join((wrong_side + unplaced)[:5])}")
+    if target["pin_layers"]:
+        findings.result("pin_layers", not wrong_layer,
+                        f"{' and '.join(sorted(target['pin_layers']))}: {len(wrong_layer)} pins elsewhere {', '.join(wrong_layer[:5])}")
+
+
+def pin_facing(component, master):
+    """The side of the placed instance that holds most of its signal pins."""
+    counts = {}
+    for name, pin in master.pins.items():
+        if pin["use"] in SUPPLY_USES or not master.pin_boxes.get(name):
+            continue
+        layer, box = master.pin_boxes[name][0]
+        x, y = layout_db.transform_point((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, master, component.orient)
+        width, height = layout_db.placed_box(component, master)[2] - component.x, layout_db.placed_box(component, master)[3] - component.y
+        side = layout_db.box_side((x, y, x, y), (0.0, 0.0, width, height))
+        counts[side] = counts.get(side, 0) + 1
+    return max(counts, key=counts.get) if counts else None
+
+
+def check_macros(design, masters, findings):
+    core = design.core_box()
+    middle = (core[0] + core[2]) / 2
+    macros = [c for c in design.components.values() if masters[c.master].is_block]
+    wrong = []
+    for macro in macros:
+        master = masters[macro.master]
+        box = layout_db.placed_box(macro, master)
+        facing = pin_facing(macro, master)
+        if design.name == "khe_slice":
+            wanted = "west"
+        else:
+            wanted = "east" if (box[0] + box[2]) / 2 < middle else "west"
+        if facing != wanted:
+            wrong.append(f"{macro.name} ({macro.orient}) faces {facing}, not {wanted}")
+    findings.result("macro_orientation", bool(macros) and not wrong,
+                    f"{len(macros) - len(wrong)} of {len(macros)} macros have their pins toward the logic {'; '.join(wrong[:4])}")
+    if design.name == "khe_top":
+        check_channels(design, masters, macros, findings)
+
+
+def check_channels(design, masters, macros, findings):
+    die = design.die
+    middle = (die[0] + die[2]) / 2
+    widths = []
+    for west in (True, False):
+        column = sorted((layout_db.placed_box(m, masters[m.master]) for m in macros
+                         if ((m.x < middle) == west)), key=lambda box: box[1])
+        if not column:
+            continue
+        widths.append(column[0][0] - die[0] if west else die[2] - column[0][2])
+        widths.append(column[0][1] - die[1])
+        widths.append(die[3] - column[-1][3])
+        widths += [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
+    widest = max(widths) if widths else float("inf")
+    findings.result("channels", widest <= CHANNEL_MAX_UM,
+                    f"widest channel between slices or to the die edge {widest:.1f} um, limit {CHANNEL_MAX_UM} um")
+
+
+def check_layers(design, settings, target, findings):
+    wanted = layer_number(target["max_layer"])
+    top = layer_number(settings.get("MAX_ROUTING_LAYER"))
+    bottom = layer_number(settings.get("MIN_ROUTING_LAYER"))
+    above = [p.name for p in design.pins.values() if layer_number(p.layer) and layer_number(p.layer) > wanted]
+    findings.result("routing_layers", top == wanted and bottom is not None and bottom <= 2 and not above,
+                    f"MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}, MAX_ROUTING_LAYER "
+                    f"{settings.get('MAX_ROUTING_LAYER')}, target M1 to {target['max_layer']}, "
+                    f"{len(above)} pins above it")
+
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.driver = {}
+        self.loads = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                self.net_of[(instance, pin)] = net
+                direction = self.direction(instance, pin)
+                if direction == ("INPUT" if instance == "PIN" else "OUTPUT"):
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    def direction(self, instance, pin):
+        if instance == "PIN":
+            port = self.design.pins.get(pin)
+            return port.direction if port else ""
+        master = self.masters.get(self.design.components[instance].master) if instance in self.design.components else None
+        return master.pins.get(pin, {}).get("direction", "") if master else ""
+
+    def master(self, instance):
+        return self.design.components[instance].master
+
+    def clock_source(self, instance, pin):
+        """The clock port behind a clock pin, through buffers, inverters and clock gates."""
+        for _ in range(64):
+            net = self.net_of.get((instance, pin))
+            if net is None or net not in self.driver:
+                return None
+            instance, pin = self.driver[net]
+            if instance == "PIN":
+                return layout_db.plain_name(pin)
+            master = self.master(instance)
+            if master.startswith("ICG"):
+                pin = "CLK"
+            elif master.startswith(BUFFER_PREFIXES):
+                pin = "A"
+            else:
+                return None
+        return None
+
+    def next_stage(self, net):
+        """Scan inputs, macro scan pins or output ports that a net reaches through buffers."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in self.loads.get(net, []):
+                if instance == "PIN":
+                    if layout_db.plain_name(pin).startswith("scan_out"):
+                        found.append((instance, pin))
+                    continue
+                master = self.master(instance)
+                if pin == "SI" or (self.masters[master].is_block and pin.startswith("scan_in")):
+                    found.append((instance, pin))
+                elif master.startswith(BUFFER_PREFIXES) and pin == "A":
+                    output = [p for p, d in self.masters[master].pins.items() if d["direction"] == "OUTPUT"]
+                    if output and (instance, output[0]) in self.net_of:
+                        pending.append(self.net_of[(instance, output[0])])
+        return found
+
+
+def reset_synchronizers(netlist, registers, reset_ports):
+    """Plain flops that a reset port reaches through buffers, and those fed by such a flop alone."""
+    sources = {}
+    for register in registers:
+        if not register.master.startswith("DFF"):
+            continue
+        instance, pin = register.name, "D"
+        for _ in range(16):
+            instance, pin = netlist.driver.get(netlist.net_of.get((instance, pin)), (None, None))
+            if instance is None or instance == "PIN" or not netlist.master(instance).startswith(BUFFER_PREFIXES):
+                break
+            pin = "A"
+        if instance == "PIN" and layout_db.plain_name(pin) in reset_ports:
+            sources[register.name] = "port"
+        elif instance is not None and instance != "PIN":
+            sources[register.name] = instance
+    found = {name for name, source in sources.items() if source == "port"}
+    while True:
+        more = {name for name, source in sources.items() if source in found} - found
+        if not more:
+            return found
+        found |= more
+
+
+def scan_output_pin(netlist, instance, pin):
+    master = netlist.masters[netlist.master(instance)]
+    if master.is_block:
+        return pin.replace("scan_in", "scan_out")
+    for name in ("QN", "Q"):
+        if (instance, name) in netlist.net_of:
+            return name
+    return None
+
+
+def check_scan(design, masters, target, findings):
+    netlist = Netlist(design, masters)
+    registers = [c for c in design.components.values() if c.master.startswith(("DFF", "SDF"))]
+    synchronizers = reset_synchronizers(netlist, registers, target["reset_ports"])
+    plain = [c.name for c in registers if c.master.startswith("DFF") and c.name not in synchronizers]
+    findings.result("scan_flops", bool(registers) and not plain,
+                    f"{len(registers) - len(plain)} of {len(registers)} flops are scan flops or reset synchronizer stages "
+                    f"{', '.join(plain[:5])}")
+
+    inputs = sorted((p for p in design.pins.values() if re.fullmatch(r"scan_in(\[\d+\])?", layout_db.plain_name(p.name))),
+                    key=lambda p: int(re.sub(r"\D", "", layout_db.plain_name(p.name)) or 0))
+    chains = len(inputs)
+    on_chain = set()
+    problems = []
+    lengths = []
+    for chain, port in enumerate(inputs):
+        wanted_clock = target["chain_clocks"](chain, chains)
+        ending = layout_db.plain_name(port.name).replace("scan_in", "scan_out")
+        net = netlist.net_of.get(("PIN", port.name))
+        length = 0
+        clocks = set()
+        ended = None
+        while net is not None and length <= len(registers) + 64:
+            stages = netlist.next_stage(net)
+            if len(stages) != 1:
+                if len(stages) > 1:
+                    problems.append(f"chain {chain} forks after {length} flops")
+                break
+            instance, pin = stages[0]
+            if instance == "PIN":
+                ended = layout_db.plain_name(pin)
+                break
+            master = masters[netlist.master(instance)]
+            stage = (instance, pin) if master.is_block else instance
+            if stage in on_chain:
+                problems.append(f"chain {chain} meets {instance} twice")
+                break
+            on_chain.add(stage)
+            length += 1
+            clock_pin = "clk" if master.is_block else "CLK"
+            clocks.add(netlist.clock_source(instance, clock_pin))
+            output = scan_output_pin(netlist, instance, pin)
+            net = netlist.net_of.get((instance, output)) if output else None
+        lengths.append(length)
+        if ended != ending:
+            problems.append(f"chain {chain} ends at {ended or 'nothing'} after {length} stages, not {ending}")
+        if clocks != {wanted_clock}:
+            problems.append(f"chain {chain} is clocked by {sorted(str(c) for c in clocks)}, not {wanted_clock}")
+    scan_registers = {c.name for c in registers if c.master.startswith("SDF")}
+    missed = sorted(scan_registers - on_chain)
+    if missed:
+        problems.append(f"{len(missed)} scan flops on no chain, such as {', '.join(missed[:3])}")
+    findings.result("scan_chains", chains > 0 and not problems,
+                    f"{chains} chains of {lengths} stages; {'; '.join(problems[:6]) or 'each ends at its own scan output and has one clock'}")
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def kit_lefs():
+    folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    return sorted(glob.glob(str(folder / "*.lef")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed design and its flow settings to the floorplan targets.")
+    parser.add_argument("def_file", help="placed design (DEF)")
+    parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, beside the kit's")
+    parser.add_argument("--no-scan", action="store_true", help="leave out the scan checks (before stitching)")
+    args = parser.parse_args()
+
+    masters = layout_db.read_lef(kit_lefs() + args.lef)
+    design = layout_db.read_def(args.def_file, masters, with_nets=not args.no_scan)
+    if design.name not in TARGETS:
+        print(f"FAIL design: {design.name} is not a level of this project")
+        return 1
+    missing = sorted({c.master for c in design.components.values() if c.master not in masters})
+    if missing:
+        print(f"FAIL lef: no LEF for {', '.join(missing[:5])}")
+        return 1
+    settings = read_settings(args.config)
+    target = TARGETS[design.name]
+    findings = Findings()
+
+    check_utilization(design, masters, target, findings)
+    check_halos(design, masters, settings, findings)
+    check_pins(design, target, findings)
+    check_macros(design, masters, findings)
+    check_layers(design, settings, target, findings)
+    if args.no_scan:
+        findings.result("scan_chains", False, "not checked: --no-scan was given")
+    else:
+        check_scan(design, masters, target, findings)
+
+    print(f"{design.name}: {'FLOORPLAN PASS' if not findings.failed else f'FLOORPLAN FAIL ({findings.failed} failed)'}")
+    return 1 if findings.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
