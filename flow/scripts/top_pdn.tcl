@@ -1,0 +1,48 @@
+# ===========================================================================
+# top_pdn.tcl : top supply grid to M7 over the slices
+# ===========================================================================
+
+source $::env(FLOW_SCRIPTS)/flow_utils.tcl
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with GROUND -pins M7
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 \
+  -offset 1.08 -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4 -pitch 5.376 -offset 1.2
+
+# M7 straps run the full height over both slice columns and the spine, a
+# VDD and a VSS strap every 5.4 um, and cross every M6 strap of a slice
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
+  -offset 2.7 -snap_to_grid
+
+# The default via arrays between M6 and M7 break the cut spacing rule, so
+# the cut pitch is given
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ---------------------------------------------------------------------------
+# Slice grid
+# ---------------------------------------------------------------------------
+
+# Each slice's supply pins are its M6 straps, and the top's M7 straps
+# join them where they cross
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $::env(TOP_BLOCK_MASTER) \
+  -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
