@@ -35,3 +35,9 @@ define layout_script
 	@test -x "$(PNR_EXE)" || { echo "layout tool not found"; exit 1; }
 	$(PNR_EXE) -threads $(NUM_CORES) -no_init -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# ---------------------------------------------------------------------------
+# Equivalence check
+# ---------------------------------------------------------------------------
+
+include tools/equiv.mk
