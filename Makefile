@@ -14,6 +14,7 @@ export NUM_CORES
 export PYTHONDONTWRITEBYTECODE = 1
 
 include tools/tools.mk
+include mk/ci.mk
 
 .PHONY: all kit FORCE
 all: khe_slice-place
