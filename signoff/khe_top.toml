@@ -26,6 +26,17 @@ name = "capture"
 sdc  = ["constraints/khe_top_capture.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budget of the fabric reset
+# ---------------------------------------------------------------------------
+
+# hresetn is released on an hclk edge and resets the fabric registers
+# synchronously, so it carries the bus inputs' budget
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 0.900]
+
+# ---------------------------------------------------------------------------
 # Hardened slice and memories
 # ---------------------------------------------------------------------------
 
