@@ -14,8 +14,8 @@ arrive on four ingress lanes. Each destination ID is hashed to one of
 ``NUM_SLICES`` slices, filtered by a timestamp window for its edge type and
 looked up in that slice's visited set. Every ID that carries the active
 tag, passes the filter and has not been seen in the current query leaves
-once, as a vertex record, on one of two egress lanes. Software controls the block through a 32-bit
-AHB-Lite slave.
+once, as a vertex record, on one of two egress lanes. Software controls the
+block through a 32-bit AHB-Lite slave.
 
 The block is built as two levels. ``khe_top`` contains the ingress lanes,
 dispatch, spine, egress merge, register file and ``NUM_SLICES`` copies of
@@ -30,7 +30,7 @@ register.
 Parameter        Value    Meaning
 ===============  =======  ========================================================
 ``NUM_SLICES``   6 to 8   number of slices (default 8)
-``LANE_DEPTH``   12       entries of each lane FIFO in a slice
+``LANE_DEPTH``   16       entries of each lane FIFO in a slice
 ``MERGE_DEPTH``  4        entries of each slice's buffer in the egress merge
 ``WB_DEPTH``     4        entries of each slice's write buffer
 ``STASH_DEPTH``  8        entries of each slice's stash
@@ -44,7 +44,7 @@ Signal       Domain  Description
 ``clk``      core    1.0 GHz, runs the datapath and every slice
 ``hclk``     fabric  500 MHz, asynchronous to ``clk``, runs the AHB-Lite slave
 ``rst_n``    core    active low, may be asserted and released at any phase
-``hresetn``  fabric  active low, may be asserted and released at any phase
+``hresetn``  fabric  active low, driven from ``hclk`` like the other bus inputs
 ===========  ======  ============================================================
 
 
@@ -146,9 +146,12 @@ which its vertex record moves at egress.
 ==================================  ================================================
 Figure                              Value
 ==================================  ================================================
-latency, idle engine, egress ready  at most 20 ``clk`` cycles (design budget 15)
+latency, idle engine, egress ready  at most 20 ``clk`` cycles
 sustained throughput                4.0 edges per cycle with no ingress stall
 ==================================  ================================================
+
+The path of a vertex holds 17 register stages, whose budget is derived in
+*Foix-KHE Specification*, section 9.6.
 
 The sustained figure is measured with an edge offered on all four lanes in
 every cycle, destination IDs uniform, half of them new, egress always
@@ -291,10 +294,10 @@ response returns, and does not wait for the engine to drain. While ``BUSY``
 is 1, ``ing_ready`` is low on every lane and the engine drains. Every edge
 already accepted is processed under the old tag, and every vertex it
 produces leaves with the old tag. The drain ends once all ingress
-registers, slice queues, slice pipelines, kick engines, write buffers,
-frontier FIFOs, merge buffers and egress registers are empty. The visited
-sets, stashes, ``OVERFLOW`` and ``OVERFLOW_ID`` are then cleared. Shortly
-after, the tag from the write becomes the active tag, ``BUSY`` falls and
+registers, the dispatch register, the spine stages, slice queues, slice
+pipelines, kick engines, write buffers, frontier FIFOs, merge buffers and
+egress registers are empty. The visited sets, stashes, ``OVERFLOW`` and
+``OVERFLOW_ID`` are then cleared. Sixteen cycles later the tag from the write becomes the active tag, ``BUSY`` falls and
 ``RUNNING`` rises in the same cycle. ``BUSY`` and ``RUNNING`` are never 1
 together.
 
@@ -311,17 +314,29 @@ answered normally during the drain.
 
 The slave decodes a 4 KiB window, ``ahb_haddr[11:0]``. A transfer is taken
 in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
-are high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY and
-have no effect. Burst types are not decoded, so each beat of a burst is
-handled as a single transfer, and ``ahb_hprot`` is ignored.
+are high (NONSEQ or SEQ). Burst types are not decoded, so each beat of a
+burst is handled as a single transfer, and ``ahb_hprot`` is ignored.
 
-Only aligned word transfers are supported. Fabric registers (0x000 to
-0x01C) answer after one wait state. Core registers (0x100 and up) are
-reached through a clock-domain crossing and answer after a number of wait
-states that is not fixed. Read data is valid
-in the last cycle of the data phase. An ERROR takes the usual two cycles,
-the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high, the second with
-both high.
+Only aligned word transfers are supported. The response of each kind of
+transfer is listed below. Read data is valid in the last cycle of the data
+phase.
+
+=========================================  =====================================
+Transfer                                   Response
+=========================================  =====================================
+IDLE or BUSY, or ``ahb_hsel`` low          OKAY, no wait state, no effect
+fabric register (0x000 to 0x01C)           OKAY after 1 wait state
+core register (0x100 and up)               OKAY or ERROR after 5 to 6 wait
+                                           states
+core register while the core is in reset   ERROR after 1 wait state
+not taken (section 5.6)                    ERROR, no wait state
+=========================================  =====================================
+
+Core registers are reached through the clock-domain crossing. The number of
+wait states depends on the phase of ``clk`` against ``hclk``, and a
+synchronizer that resolves late can add one more, so software must not rely
+on it. An ERROR takes the usual two cycles, the first with ``ahb_hreadyout``
+low and ``ahb_hresp`` high, the second with both high.
 
 A write to a read-only register has no effect and ends with OKAY. A read of
 a write-only register returns 0. Reserved bits read as 0 and are ignored on
@@ -339,7 +354,7 @@ Address     Name                Access  Reset       Domain
 0x000       ID                  RO      0x4B484501  fabric
 0x004       CONFIG              RO      see 5.3     fabric
 0x008       IRQ_ENABLE          RW      0x00000000  fabric
-0x00C       IRQ_STATUS          RO      0x00000000  fabric
+0x00C       IRQ_STATUS          RO      see 5.3     fabric
 0x010       PRED_LOW_LO         RW      0x00000000  fabric
 0x014       PRED_LOW_HI         RW      0x00000000  fabric
 0x018       PRED_HIGH_LO        RW      0x00000000  fabric
@@ -365,7 +380,7 @@ Register      Bits     Field
 ID            [31:0]   constant 0x4B484501
 CONFIG        [3:0]    ``NUM_SLICES``
 CONFIG        [15:8]   ``LANE_DEPTH``
-CONFIG        [23:16]  ``MERGE_DEPTH`` (CONFIG reads 0x00040C08 at eight slices)
+CONFIG        [23:16]  ``MERGE_DEPTH`` (CONFIG reads 0x00041008 at eight slices)
 IRQ_ENABLE    [0]      overflow interrupt enable
 IRQ_STATUS    [0]      any slice's overflow bit is set, synchronized to ``hclk``
 IRQ_STATUS    [1]      core is in reset, synchronized to ``hclk``
@@ -375,9 +390,14 @@ PRED_HIGH_LO  [31:0]   window high bound, timestamp bits [31:0]
 PRED_HIGH_HI  [15:0]   window high bound, timestamp bits [47:32]
 ============  =======  ==============================================================
 
+Both bits of IRQ_STATUS come from the core through synchronizers that have
+no reset, so a fabric reset does not clear them. After the core reset both
+read 0 once its end has reached the fabric side.
+
 ``ahb_irq`` is a registered copy of ``IRQ_ENABLE[0]`` AND ``IRQ_STATUS[0]``. It
 stays high until the overflow bits are cleared by the next query start or a
-core reset, or until the enable is cleared.
+core reset, or until the enable is cleared. A fabric reset clears it with
+the enable.
 
 5.4  Core registers
 -------------------
@@ -407,9 +427,13 @@ COUNT_HI        [15:0]   counter bits [47:32], as copied by the last COUNT_LO re
 A write of ``CTRL`` with both ``START`` and ``CLEAR_COUNTERS`` set does both. A
 write with neither bit set has no effect, and ``TAG`` is used only with
 ``START``. A write with ``START`` set that ends with ERROR (section 5.6) is
-refused whole, so its ``CLEAR_COUNTERS`` bit has no effect either. A write of ``PRED_WRITE`` writes entry ``TYPE`` of every slice with
-the window held in the four ``PRED_*`` registers at the time of the write and
-with ``ENABLE``. An edge passes its entry when the entry is enabled and low ≤
+refused whole, so its ``CLEAR_COUNTERS`` bit has no effect either. A write
+of ``CTRL`` with only ``CLEAR_COUNTERS`` set is taken before ``INIT_DONE`` and
+while ``BUSY`` is 1.
+
+A write of ``PRED_WRITE`` writes entry ``TYPE`` of every slice with the window
+held in the four ``PRED_*`` registers at the time of the write and with
+``ENABLE``. An edge passes its entry when the entry is enabled and low ≤
 timestamp ≤ high, compared unsigned.
 
 5.5  Counters
@@ -438,28 +462,40 @@ k    Counter               Event
 A read of ``COUNT_LO(k)`` returns bits [31:0] and copies bits [47:32] of the
 same value to a shadow register of counter k, which ``COUNT_HI(k)`` returns.
 Reading LO then HI therefore gives one consistent 48-bit value. The shadow
-is 0 after a core reset and changes only on a ``COUNT_LO`` read. Once the
-engine has drained, and provided the counters were last cleared while it was
-idle, accepted = tag_dropped + filtered + duplicate + new.
+is 0 after a core reset and changes only on a ``COUNT_LO`` read, so
+``CLEAR_COUNTERS`` leaves it unchanged. Once the engine has drained, and
+provided the counters were last cleared while it was idle, accepted =
+tag_dropped + filtered + duplicate + new.
 
 5.6  Error responses
 --------------------
 
-The accesses that end with ERROR are listed below. An access that ends with
-ERROR has no effect.
+The transfers listed below are not taken. Each ends with ERROR without a
+wait state and has no effect.
+
+==============================================  ==============================================
+Condition                                       Note
+==============================================  ==============================================
+``ahb_hsize`` other than word (2)               any address
+``ahb_haddr[1:0]`` other than 0                 any address
+address 0x020 to 0x0FC                          unmapped
+address 0x110 + 8 × ``NUM_SLICES`` to 0x1FC     ``OVERFLOW_ID`` of a slice that does not exist,
+                                                from 0x150 at eight slices
+address 0x248 to 0xFFC                          ``COUNT`` with k > 8 and above
+==============================================  ==============================================
+
+The core register accesses listed below are taken and answered with ERROR.
+Apart from the first case, which section 7.5 describes, they have no
+effect.
 
 ============================================  ===================================
 Access                                        Condition
 ============================================  ===================================
-any transfer                                  ``ahb_hsize`` other than word (2)
-any transfer                                  ``ahb_haddr[1:0]`` other than 0
-any transfer                                  address not in the register map
-``OVERFLOW_ID_LO(s)``, ``OVERFLOW_ID_HI(s)``  s ≥ ``NUM_SLICES``
-``COUNT_LO(k)``, ``COUNT_HI(k)``              k > 8
-any core register                             the core is in reset
-``PRED_WRITE``                                ``STATUS.INIT_DONE`` is 0
-``CTRL`` with ``START`` = 1                   ``STATUS.INIT_DONE`` is 0
-``CTRL`` with ``START`` = 1                   ``STATUS.BUSY`` is 1
+any core register                             the core is in reset, as seen by
+                                              the fabric side (section 7.2)
+write of ``PRED_WRITE``                       ``STATUS.INIT_DONE`` is 0
+write of ``CTRL`` with ``START`` = 1          ``STATUS.INIT_DONE`` is 0
+write of ``CTRL`` with ``START`` = 1          ``STATUS.BUSY`` is 1
 ============================================  ===================================
 
 
@@ -494,7 +530,8 @@ query start with edges in flight                The engine drains first under th
                                                 continues unchanged.
 ``CLEAR_COUNTERS`` during traffic               Whether events in the cycles around the clear are counted is
                                                 free.
-core register access while the core is reset    ERROR (section 7).
+core register access while the core is reset    ERROR (section 7.2).
+access in the first cycles after a reset        As listed in section 7.5.
 stash full at the end of a kick chain           The last victim is dropped, never the new ID. The slice's
                                                 overflow bit is set and ``OVERFLOW_ID`` holds the dropped ID.
                                                 After that any ID of the slice may be emitted again in the
@@ -513,7 +550,8 @@ vertices of several slices                      The order at egress is free, wit
 --------------------
 
 Each reset clears its own domain only. The minimum lengths below must be met
-with both clocks running.
+with both clocks running. Their derivation is given in *Foix-KHE
+Specification*, section 6.3.
 
 ===========  ==================  ================================================
 Reset        Minimum length      Clears
@@ -523,8 +561,11 @@ Reset        Minimum length      Clears
                                  crossing
 ===========  ==================  ================================================
 
-Both resets are synchronized inside the block, so they can be asserted and
-released at any phase of either clock, alone or together, in any order.
+``rst_n`` is synchronized inside the block on both edges, so it can be
+asserted and released at any phase of either clock. ``hresetn`` is used as a
+synchronous reset of the fabric registers. It must be asserted and released
+from the ``hclk`` domain, as the bus does, and meets the AHB input delay of
+900 ps. The two resets may be given alone or together, in any order.
 
 7.2  Core reset alone
 ---------------------
@@ -538,19 +579,24 @@ takes about 260 ``clk`` cycles, and then ``INIT_DONE`` reads 1. Predicates
 must be loaded again.
 
 The fabric side keeps running. Fabric registers keep their values and fabric
-register accesses are answered normally. Core register accesses end with
-ERROR while the core is in reset, and ``IRQ_STATUS[1]`` reads 1.
+register accesses are answered normally. The fabric side sees the core
+reset at most five ``hclk`` cycles after ``rst_n`` falls. From then on, core
+register accesses end with ERROR and ``IRQ_STATUS[1]`` reads 1, until at
+most five ``hclk`` cycles after ``rst_n`` rises.
 
 7.3  Fabric reset alone
 -----------------------
 
 A fabric reset clears the fabric registers, ``ahb_irq`` and the fabric side
-of the crossing. The slave accepts no transfer while it is in reset. Its
-outputs are then ``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` =
-0, so a transfer presented to it ends with OKAY, reads 0 and has no effect.
+of the crossing at the first ``hclk`` edge at which ``hresetn`` is low. The
+slave takes no transfer while ``hresetn`` is low, and its outputs are then
+``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0 and ``ahb_hrdata`` = 0. A transfer whose
+address phase is sampled while ``hresetn`` is low ends with OKAY, reads 0
+and has no effect. A transfer whose address phase falls in the first cycle
+after ``hresetn`` rises is taken and answered normally.
 
 The core keeps running. A query in progress goes on, and the counters,
-``STATUS`` and the predicate tables keep their values.
+``STATUS``, ``IRQ_STATUS`` and the predicate tables keep their values.
 
 7.4  Ports at a core reset
 --------------------------
@@ -558,12 +604,12 @@ The core keeps running. A query in progress goes on, and the counters,
 ``ing_ready`` and ``egr_valid`` change only on rising edges of ``clk``, also
 at a reset. After ``rst_n`` falls they fall at the third or fourth rising
 edge of ``clk`` (the reset synchronizer adds one edge of uncertainty), and
-the logic behind the ports enters reset one edge later. A record that moves
-at an edge before the ports fall is handled as in normal operation until the
-reset reaches it. A vertex record that moves at egress is a valid vertex,
-and an edge record that moves at ingress is lost. No record moves while the
-logic behind a port is in reset. This is the only case in which
-``egr_valid`` falls without a handshake.
+the logic behind the ports enters reset one edge later. An edge record that
+moves at ingress at or before the edge at which ``ing_ready`` falls is lost
+with the rest of the core's state. A vertex record that moves at egress at
+or before the edge at which ``egr_valid`` falls is a valid vertex. No record
+moves while the logic behind a port is in reset. This is the only case in
+which ``egr_valid`` falls without a handshake.
 
 After ``rst_n`` rises, ``ing_ready`` stays low until the conditions of
 section 2.3 hold, and ``egr_valid`` stays low until a vertex is ready.
@@ -579,20 +625,21 @@ are listed below.
 ===================================================  ==============================================
 Case                                                 Outcome
 ===================================================  ==============================================
-core reset during a core register access             Ends with OKAY if the core completed it before
-                                                     the reset reached it, otherwise with ERROR. It
-                                                     is never carried out after the reset.
-fabric reset during a core register access           If the core has already taken the access, it is
-                                                     carried out intact and its response is lost.
-                                                     If not, it is never carried out.
-core register access just after ``rst_n`` rises      In the first 8 ``hclk`` cycles, OKAY or ERROR,
-                                                     free, while the end of the reset reaches the
-                                                     fabric side. Later accesses are answered
+core reset during a core register access             OKAY if the core completed it before the
+                                                     fabric side saw the reset, otherwise ERROR.
+                                                     An access that ends with ERROR here may have
+                                                     reached the core, but the reset clears
+                                                     whatever it changed. It is never carried out
+                                                     after the reset.
+fabric reset during a core register access           If the core has already taken the access, it
+                                                     is carried out intact and its response is
+                                                     lost. If not, it is never carried out.
+core register access just after ``rst_n`` rises      In the first five ``hclk`` cycles, OKAY or
+                                                     ERROR, free, while the end of the reset
+                                                     reaches the fabric side. Later accesses are
+                                                     answered normally.
+any transfer just after ``hresetn`` rises            From the first cycle, taken and answered
                                                      normally.
-any transfer just after ``hresetn`` rises            In the first 4 ``hclk`` cycles, either taken
-                                                     or ignored with OKAY and read data 0, free,
-                                                     while the slave leaves reset. Later
-                                                     transfers are taken.
 ===================================================  ==============================================
 
 
@@ -610,7 +657,7 @@ All ports are in the ``clk`` domain.
 Port                  Dir  Width  Description
 ====================  ===  =====  ===============================================================
 ``clk``               in   1      core clock
-``rst_n``             in   1      synchronous reset, active low, at least 2 cycles
+``rst_n``             in   1      synchronous reset, active low, registered once inside
 ``in_valid``          in   4      one bit per lane, an edge for this slice
 ``in_data``           in   480    lane k at [120k+119:120k], ID [63:0], type [71:64],
                                   timestamp [119:72]
@@ -651,15 +698,16 @@ The slice keeps the rules below.
   ``MERGE_DEPTH`` credits after reset, spends one with each ``out_valid``
   cycle and gets one back with each ``out_credit`` pulse.
 * ``stat_idle`` is 1 when the lane FIFOs, stages S0 to S4, the kick engine,
-  the write buffer, the frontier FIFO and its head buffer and the output
-  register are empty and all ``MERGE_DEPTH`` credits are back. It is
+  the write buffer, the push queue, the frontier FIFO and its head buffer
+  and the output register are empty and all ``MERGE_DEPTH`` credits are back. It is
   computed in the same cycle as ``in_credit``, so both reach the top with the
   same delay.
 * ``stat_init_done`` is 0 after reset, while the slice writes all 256
   predicate entries as disabled, and 1 from then on.
 * ``stat_overflow`` and ``stat_overflow_id`` are cleared by ``cfg_clear`` and
   by reset.
-* During reset ``in_credit``, ``out_valid`` and ``stat_event`` are 0.
+* During reset ``in_credit``, ``out_valid``, ``stat_event`` and ``stat_idle``
+  are 0.
 
 A predicate write takes the predicate SRAM for one cycle and holds back the
 edge behind it for that cycle.
@@ -703,5 +751,6 @@ the netlist, so scan shift can be simulated only on the netlist.
 
 In test modes ``scan_mode`` = 1. Shift runs both clocks at 100 MHz with
 ``scan_en`` = 1. Each capture pulse clocks one domain only, with ``scan_en``
-= 0. With ``scan_mode`` = 1 each reset synchronizer passes its reset input
-straight through.
+= 0. With ``scan_mode`` = 1 the core reset synchronizer passes ``rst_n``
+straight through, and ``hresetn`` reaches the fabric registers directly as in
+functional mode.

@@ -42,8 +42,9 @@ fabric clock ``hclk``            500 MHz, asynchronous to ``clk``
 ingress                          4 lanes of 128 bits, valid/ready
 egress                           2 lanes of 72 bits, valid/ready
 sustained throughput             4.0 edges per cycle, to 70% fill
-idle latency                     at most 20 cycles, budget 15
+idle latency                     at most 20 cycles, 17 register stages
 visited set                      1,024 IDs per slice, 8,192 in all
+lane FIFO depth                  16 entries (``LANE_DEPTH``)
 SRAMs                            6 per slice, 48 in all
 ===============================  ==============================================
 
@@ -56,15 +57,19 @@ The units of the top are listed below in the order of the data flow.
 =====================  ==================================================================
 Unit                   Function
 =====================  ==================================================================
-ingress (4)            skid register at the port, tag check, 12-bit slice hash s and
-                       slice index (s × ``NUM_SLICES``) >> 12
+ingress (4)            skid register at the port, then a head register with the tag
+                       check, the 12-bit slice hash s and the slice index
+                       (s × ``NUM_SLICES``) >> 12
 dispatch               one credit counter for each lane and slice, starting at
                        ``LANE_DEPTH``, a lane head leaving when its slice holds a credit
                        for that lane, up to four edges to one slice a cycle
-spine                  two register stages, at the south end and at mid-height, that
-                       broadcast the four lanes (4 × 120 bits and a 4-bit valid mask per
-                       slice) and the configuration to every slice, and return each
-                       slice's vertices, credits and status
+broadcast spine        two register stages, at the south end and at mid-height, that
+                       carry the four lanes (4 × 120 bits and a 4-bit valid mask per
+                       slice) and the merge credits to every slice
+configuration stage    one register at mid-height for the clear pulse and the
+                       predicate writes
+return spine           two register stages for each slice, at mid-height and at the
+                       south end, that bring back its vertices, credits and status
 egress merge           a ``MERGE_DEPTH`` buffer for each slice with credits back to the
                        slice, and two round-robin arbiters that fill the two egress lanes,
                        each ending in a skid register at the port
@@ -99,7 +104,7 @@ edge a cycle. Its units are listed below.
 ==================  ====================  =================================================
 Unit                Memory                Function
 ==================  ====================  =================================================
-input queue         flops, 4 × 12 × 120   one FIFO per lane, served round-robin, one pop a
+input queue         flops, 4 × 16 × 120   one FIFO per lane, served round-robin, one pop a
                                           cycle, a credit back to the lane per pop
 predicate filter    1 SRAM 256 × 128      entry per edge type with low and high timestamp
                                           and an enable bit
@@ -110,6 +115,7 @@ valid bits          flops, 4 × 256        one per slot, cleared in one cycle at
 stash               flops, 8 × 64         IDs that four kicks could not place
 write buffer        flops, 4 entries      bank, address and ID of queued SRAM writes
 kick engine         flops                 eviction chain and its kick register
+push queue          flops, 2 × 64         new IDs on their way to the frontier FIFO
 frontier FIFO       1 SRAM 256 × 64       new vertex IDs, with a flop head buffer
 ==================  ====================  =================================================
 
@@ -135,12 +141,16 @@ S4     compare of the four slots, with data taken from the write buffer or from 
        previous cycle's insert where those hold the slot, then hit or insert
 =====  ===========================================================================
 
-A hit in S4 is a duplicate and is dropped. A miss with a free slot inserts.
-The free slot is chosen starting from a bank pointer that rotates with each
-insert, so that writes spread over the four banks. The insert sets the valid
-bit, queues the SRAM write and pushes the ID to the frontier FIFO. A miss
-with all four slots valid writes the new ID over a victim and starts the
-kick engine. The new ID is pushed to the frontier FIFO in both cases.
+A hit in S4 is a duplicate and is dropped. A miss with a free slot inserts,
+and the slot is chosen to keep the two tables equally full. The free slot
+is taken from the bucket with more free slots, table A on a tie. Where both
+banks of that bucket are free, a pointer that rotates with each insert picks
+the bank. The insert sets the valid bit, queues the SRAM write and pushes
+the ID to the frontier FIFO through the push queue.
+
+A miss with all four slots valid writes the new ID over the slot of the
+rotating bank and starts the kick engine with the ID that it displaced. The
+new ID is pushed to the frontier FIFO in this case too.
 
 The SRAM model gives read data in the cycle after the read only, so every
 stage that may hold an edge for longer keeps its read data in flops.
@@ -169,12 +179,15 @@ it is pushed. S4 stalls only when all 256 words are in use.
 3.4  Kick engine
 ----------------
 
-A kick moves one ID to its other bucket. It costs the slice two cycles, one
-to read the slots of the displaced ID's other bucket, with data taken from
-the write buffer where that holds the slot, and one to write. The displaced
-ID is held in the kick register while it is out of the table, and S4
-compares the kick register like any slot, so a lookup never misses an ID
-that is between two places.
+A kick moves one ID to its other bucket. It costs the slice two cycles. In
+the read cycle the engine reads both slots of the displaced ID's other
+bucket, which takes both banks of that table, with data taken from the
+write buffer where that holds the slot. In the write cycle it places the ID
+in a free slot of that bucket. With both slots valid it evicts the occupant
+whose own other bucket has a free slot, and otherwise alternates between the
+two banks. The displaced ID is held in the kick register while it is out of
+the table, and S4 compares the kick register like any slot, so a lookup
+never misses an ID that is between two places.
 
 When S4 starts a chain, the edge in S3 is held in S3 in that same cycle, and
 its valid-bit, stash and SRAM reads are repeated after the chain ends. No
@@ -213,8 +226,9 @@ A second start while ``BUSY`` is 1 is answered with ERROR and ignored.
 While ``BUSY`` is 1 the top holds ``ing_ready`` low. The drain ends in the
 first cycle in which all of the following hold:
 
-* every ingress register is empty,
-* every dispatch credit has returned,
+* every ingress skid and head register is empty,
+* every dispatch credit has returned, so no edge is in the dispatch register
+  or on the broadcast spine,
 * every slice reports idle,
 * every merge buffer and egress register is empty.
 
@@ -226,12 +240,12 @@ the return of the cleared status, the new tag is loaded, ``BUSY`` falls and
 its own unit, so that all of them describe the same cycle.
 
 A slice reports idle when its lane FIFOs, stages, kick engine, write buffer,
-frontier FIFO and output register are empty and all its merge credits are
-back. The idle flag is computed from the state of the cycle in which the
-queue reads load the credit outputs, so it reaches the top together with the
-credits. An edge still on the spine's broadcast stages holds a dispatch
-credit, so the credit condition covers the cycles in which a slice reports
-idle before that edge has reached it.
+push queue, frontier FIFO and output register are empty and all its merge
+credits are back. The idle flag is computed from the state of the cycle in
+which the queue reads load the credit outputs, so it reaches the top
+together with the credits. A vertex on the return spine still holds a merge
+credit of its slice, so that slice does not report idle until the vertex
+has reached the merge buffer and left it.
 
 
 5  Clocks
@@ -257,10 +271,10 @@ ahead of its request through the two synchronizer stages.
 
 Clock gates are the kit's integrated clock gate cells, used only through
 the wrapper ``khe_clock_gate``. They gate wide registers that load only with
-a valid edge or event. These are the slice input registers, the lane FIFO
-entries, the stash and write buffer entries and the overflow ID. The test
-enable of every gate is driven by ``scan_en``, so every gated flop shifts in
-test.
+a valid edge or event, such as the slice input registers, the lane FIFO and
+merge buffer entries, the stash and write buffer entries, the overflow IDs
+and the payload registers of the crossing. The test enable of every gate is
+driven by ``scan_en``, so every gated flop shifts in test.
 
 
 6  Resets
@@ -269,38 +283,63 @@ test.
 6.1  Structure
 --------------
 
-Each reset enters a synchronizer of two flops in its own domain
-(``khe_reset_sync``) that synchronizes both its assertion and its release.
-All other registers use synchronous reset, because the kit's scan flops have
-no asynchronous reset. In ``scan_mode`` the synchronizer's output follows its
-input, so that the tester controls each reset directly.
+Every register of the block is reset synchronously, because the kit's scan
+flops have no asynchronous reset. The core reset ``rst_n`` enters a
+synchronizer of two flops in the ``clk`` domain (``khe_reset_sync``), which
+synchronizes both its assertion and its release. The stages that follow it
+are listed below.
 
-The synchronized core reset (stage A) clears the port flops of ``ing_ready``
-and ``egr_valid``. A second register stage (B) resets the rest of the core
-logic one cycle later, and the port flops are held in reset while A or B is
-asserted. Port outputs therefore change only on ``clk`` edges, and each port
-is closed before the logic behind it enters reset. Each slice receives B
-through one register stage in the top and registers it once more inside.
-The fabric domain uses its synchronized reset alone for every register, so
-the AHB slave and the registers behind it enter and leave reset on the same
-edge.
+=================  ===================================  ====================================
+Stage              Position                             Resets
+=================  ===================================  ====================================
+A                  synchronizer output                  port flops of ``ing_ready`` and
+                                                        ``egr_valid`` (ingress and egress
+                                                        skid registers)
+B                  one register after A                 every other core register of the top
+slice reset        one register after B in the top,     every register of the slice
+                   and one more inside the slice
+=================  ===================================  ====================================
+
+The port flops are held in reset while A or B is asserted. The ports
+therefore close one cycle before the logic behind them enters reset and
+open in the cycle in which that logic leaves it. Port outputs change only
+on ``clk`` edges, and no port takes a transfer while the logic behind it is
+in reset.
 
 Gating the port outputs with the reset asynchronously was rejected. The
-output would change between clock edges, it would form a combinational path
-from ``rst_n`` to output ports, and the kit has no scan flop with the
-asynchronous reset that such a synchronizer would need.
+output would change between clock edges, inside the setup window of the
+neighbour's flops, and it would form a combinational path from ``rst_n`` to
+output ports.
+
+In ``scan_mode`` the synchronizer's output follows ``rst_n``, so that the
+tester controls the core reset directly. The bypass select is built from
+kit cells (an inverter and an AO22), so that ``scan_mode`` = 0 blocks the
+raw reset at a controlling input. Written as plain logic, it was mapped to a
+gate with a consensus term, through which ``rst_n`` still reached the logic
+in functional mode.
+
+The fabric reset ``hresetn`` has no synchronizer. The bus releases it on an
+``hclk`` edge, so every fabric register takes it directly as a synchronous
+reset, and it is timed as a bus input, with the AHB input delay of 900 ps
+against ``hclk``. A transfer whose address phase falls in the first ``hclk``
+cycle after ``hresetn`` rises is therefore taken normally. A synchronizer
+would keep the slave in reset for two more cycles and would drop such a
+transfer with an OKAY response. The synchronizers on the fabric side of the
+crossing and for the core's reset and overflow state have no reset, so they
+keep following the core while the fabric is in reset.
 
 6.2  Each reset alone
 ---------------------
 
 A core reset alone clears the datapath, the slices and the core registers.
-The fabric side keeps running and answers every core register access with
-ERROR until the end of the reset has reached it. The core's reset state
-reaches ``hclk`` through a synchronizer. An access in flight when the core
-enters reset ends with ERROR and is never repeated. The core acts only on a
+The fabric side keeps running and learns of the reset through a two-flop
+synchronizer of stage B, at most five ``hclk`` cycles after ``rst_n`` falls.
+From then on it ends every core register access with ERROR, and an access
+in flight ends with ERROR and is never repeated. The core acts only on a
 rising edge of its synchronized request, and its record of the last request
 resets to high, so a request that is already up at release is ignored until
-it has dropped.
+it has dropped. Core register accesses are answered normally again at most
+five ``hclk`` cycles after ``rst_n`` rises.
 
 A fabric reset alone clears the slave and the fabric registers, while the
 core keeps running. The crossing's payload registers (address, write data,
@@ -316,40 +355,66 @@ Interface*, section 7.
 6.3  Minimum lengths
 --------------------
 
-The minimum length of each reset covers the deepest register chain it must
-pass in its own domain and the synchronizer through which the other domain
-learns of it, with both clocks running. The stages that set the core reset's
-length are listed below.
+The minimum length of each reset covers the register stages and the
+handshake that it must clear, with both clocks running. Both clocks must run
+during either reset, because both sides of the crossing take part in
+clearing it.
 
-=========================================================  ===========
-Step after ``rst_n`` falls                                 ``clk`` edges
-=========================================================  ===========
-synchronizer, with one edge of metastability                3
+The core reset reaches its registers through the stages listed below.
+
+=========================================================  =============
+Step after ``rst_n`` changes                               ``clk`` edges
+=========================================================  =============
+synchronizer to stage A, with one edge of metastability    3
 stage B                                                    1
 slice reset register in the top                            1
 slice reset register inside the slice                      1
-first edge that clears the slice logic                     1
+first edge that resets the slice logic                     1
 total, deepest core register                               7
-=========================================================  ===========
+=========================================================  =============
 
-The fabric side learns of a core reset through a two-flop synchronizer in
-``hclk``, which takes the reset state reliably if it lasts two ``hclk``
-periods, or four ``clk`` cycles. That runs in parallel with the chain above,
-so the core reset needs 7 cycles. The minimum is set at 16 ``clk`` cycles,
-over twice that, so that it still holds if register stages are added to the
-reset distribution during implementation.
+That is a delay, and every stage sees the reset for as many edges as stage A
+does. The length of ``rst_n`` is set by two conditions.
 
-The fabric reset's chain is the synchronizer with one edge of
-metastability (3) and the first clearing edge (1), 4 ``hclk`` edges in
-all. The core needs no part of it, because the handshake returns to
-idle after the reset through its acknowledge rule. The minimum is set at 8
-``hclk`` cycles for the same reason as above.
+* The top's logic and the slices must be in reset together. A slice enters
+  reset two cycles after the top's logic, and its outputs from those two
+  cycles pass the two return stages, which must still be in reset to
+  discard them. B must therefore be asserted for at least 3 cycles, which
+  takes 4 cycles of ``rst_n`` with the synchronizer's uncertainty.
+* The fabric side must see B asserted through its ``hclk`` synchronizer, so
+  that it gives up an access in flight and drops its request. B is sampled
+  with certainty when it lasts two ``hclk`` periods (4 ``clk`` cycles), which
+  takes 5 cycles of ``rst_n``.
+
+The core reset thus needs 5 ``clk`` cycles. Its minimum is set at 16, so that
+reset stages added during implementation, such as a buffered reset tree or a
+further register, remain covered.
+
+Every fabric register is cleared at the first ``hclk`` edge at which
+``hresetn`` is low, but the crossing must also return to idle before the
+fabric side may start a new request. The steps are listed below.
+
+=========================================================  =================
+Step after the first ``hclk`` edge with ``hresetn`` low    Time
+=========================================================  =================
+fabric request cleared                                     at that edge
+core sees the request low, with one edge of metastability  3 ``clk`` cycles
+core acknowledge falls, after a command already under way  2 ``clk`` cycles
+fabric sees the acknowledge low, with one metastable edge  3 ``hclk`` cycles
+total                                                      5.5 ``hclk`` cycles
+=========================================================  =================
+
+The fabric side therefore sees the acknowledge low by the fifth ``hclk`` edge
+after the first reset edge. A transfer taken at the first edge after release
+starts its request at the next edge, on the acknowledge seen at the edge of
+release, so ``hresetn`` must be low for at least 5 ``hclk`` cycles. Its
+minimum is set at 8 ``hclk`` cycles, the same 16 ns as the core reset.
 
 
 7  Test
 =======
 
-Scan is full. Every flop except the two of each reset synchronizer is a
+Scan is full. Every flop except the two of the core reset synchronizer is a
 scan flop, and no chain mixes clock domains. The slice has two chains, both
 in ``clk``. The top has 2N + 1 chains at N slices. Chain c < 2N starts with a
 segment of the top's ``clk`` flops and continues through chain c mod 2 of
@@ -357,7 +422,9 @@ slice c div 2. Chain 2N holds the top's ``hclk`` flops.
 
 Shift runs both clocks at 100 MHz. Each capture pulse clocks one domain
 only, so paths between ``clk`` and ``hclk`` are never captured in test, and
-their hold exception stays safe in the test modes.
+their hold exception stays safe in the test modes. In test, ``rst_n`` passes
+the synchronizer's bypass and ``hresetn`` reaches the fabric registers
+directly, so the tester drives both resets.
 
 Synthesis and repair never choose a scan flop or a clock gate by
 themselves. The kit's don't-use list, which keeps its SDF and ICG cells, is
@@ -375,13 +442,26 @@ are used only through the wrappers ``khe_sram_256x64``, ``khe_sram_256x128``,
 ----------
 
 The slice is a portrait rectangle near 1:1.6 with its pins on the west edge,
-which faces the spine. The six SRAMs stand in three columns at the east
-edge, with their pins facing west. Banks 0 and 1 form the column nearest
-the logic, banks 2 and 3 the next, and the predicate SRAM and frontier FIFO
-the outer column, 126 um tall. Each column leaves a gap beside it for the
-escape of the SRAM pins. The queue, filter and hash logic lie near the pins,
-and the S4 compare and the kick logic next to the inner column, where banks
-0 to 3 are closest.
+which faces the spine. Its outline as built is listed below.
+
+=========================  ======================================
+Item                       Value
+=========================  ======================================
+core                       109.3 × 175.0 um
+die                        113.6 × 179.3 um
+utilization at floorplan   52.8%, as defined in section 9.1
+signal pins                742 on the west edge, 534 on M4 and
+                           208 on M6
+M6 tracks                  2,802 over the die height
+M6 tracks left to the top  867 after the supply straps (30.9%)
+=========================  ======================================
+
+The six SRAMs stand in three columns at the east edge, with their pins
+facing west. Banks 0 and 1 form the column nearest the logic, banks 2 and 3
+the next, and the predicate SRAM and frontier FIFO the outer column, 126 um
+tall. Each column leaves a gap beside it for the escape of the SRAM pins.
+The queue, filter and hash logic lie near the pins, and the S4 compare and
+the kick logic next to the inner column, where banks 0 to 3 are closest.
 
 The SRAMs block M1 to M4. M5 runs north to south and can only run along a
 column, so M6 is the one layer on which signals cross a column. The
@@ -398,28 +478,52 @@ total over the inner column      622
 
 A 256 × 64 SRAM has 139 signal pins. The predicate SRAM uses 97 of its 128
 data bits, so 205 of its pins carry signals and the others are tied or left
-open beside it. The 173 um slice height holds 2,703 M6 tracks at the 64 nm
-pitch. Every third track is kept free of slice wiring for the top's buses,
-which leaves 1,802 before the supply straps, so the crossing signals take
-about 35% of the tracks that the slice may use.
+open beside it. One M6 track in three (934 of 2,802) is kept free of slice
+wiring for the top's buses, and 867 of them remain free after the slice's
+supply straps. The 622 crossing signals take a third of the 1,868 tracks
+left to the slice before the straps.
 
-The slice has 742 signal pins. They lie on the west edge on M4 and M6. The
-edge holds 3,604 M4 tracks at the 48 nm pitch, so the pins fit on M4 alone
-with room to spare, and M6 pins take the reserved-track rule into account.
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
+
+These figures come from the floorplan built from the netlist with 12-entry
+lane FIFOs. The 16-entry FIFOs of section 9.2 add 1,920 flops to each slice,
+and the outline is set again from the next synthesis.
 
 8.2  Top
 --------
 
-The top holds the slices in two columns of four beside a central spine,
-which is 30 um wide at first. The west column holds mirrored (MY) copies,
-so that every slice's pins face the spine. Channels between slices are 8 um
-at first, and no channel between slices or to the die edge is wider than
-12 um. Ingress and egress pins lie on the south edge near the spine, with
-their registers, dispatch and merge at the spine's south end. The AHB pins
-lie on the north edge, with the slave, the register file and the
-synchronizers at the spine's north end.
+The top holds eight slices in two columns of four beside a central spine.
+The west column holds mirrored (MY) copies, so that every slice's pins face
+the spine. The outline as built is listed below.
+
+=========================  ======================================
+Item                       Value
+=========================  ======================================
+die                        300.2 × 763.4 um
+spine width                60 um
+channel between slices     8.1 um
+east and west channels     6.5 um
+south and north channels   10.9 um and 11.0 um
+=========================  ======================================
+
+The spine was 30 um wide at first. A trial global route of the placed top
+overflowed heavily with a spine of 30 um and again with 45 um, because the
+broadcast, return and configuration buses cross its busiest stretch with
+some 2,000 to 2,600 wires, so the spine is 60 um wide. The slice's abstract
+still blocks part of the reserved M6 capacity over each slice, which keeps
+the top from using all of those tracks. This is not yet resolved.
+
+Ingress and egress pins lie on the south edge near the spine, with ``clk``,
+``rst_n`` and the scan controls. Their skid registers, the head registers,
+dispatch, the south spine stages and the egress merge lie at the spine's
+south end. The counters and the engine control lie there too, and the core
+register file sits beside the counters and overflow IDs that it reads, so
+that only the handshake of the crossing runs the length of the spine. The AHB pins, ``hclk`` and ``hresetn`` lie on the north edge, with the
+AHB slave, the fabric registers and the fabric side of the crossing with its
+synchronizers at the spine's north end. The mid-height stages lie halfway
+up the spine. Each core scan chain has its pins on the east or west edge
+beside the slice that ends it.
 
 The lane buses run north in the spine on M5 and M7, and over the slices on
 M7, with a register stage at the south end and another at mid-height. The
@@ -440,41 +544,36 @@ whole strap.
 9  Budgets
 ==========
 
-9.1  Slice outline
-------------------
+9.1  Outlines
+-------------
 
 The slice outline follows from its cell and SRAM area at 53% utilization,
-counted as cell and macro area over core area. The first estimate is given
-below.
+counted as cell and macro area over core area. The six SRAMs take 4,916 um2
+(five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). The floorplan of
+section 8.1 holds 10,100 um2 of cells and SRAMs in a core of 19,122 um2,
+which is 52.8%, so the standard cells of that netlist take about
+5,180 um2. At 1:1.6 that core is 109.3 × 175.0 um, and a margin of 2.16 um
+on each side gives the die of 113.6 × 179.3 um. The three SRAM columns take
+50.2 um of the width before their escape gaps, and the outer column of
+126 um fits the height with room for its own gap.
 
-================================================  ==============
-Item                                              Area (um2)
-================================================  ==============
-about 8,900 scan flops (SDFHx1, 0.36 um2 each)    3,240
-other logic                                       1,760
-5 SRAMs 256 × 64 (16.72 × 42.0 um each)           3,511
-1 SRAM 256 × 128 (16.72 × 84.0 um)                1,404
-total                                             9,916
-core area at 53%                                  18,710
-================================================  ==============
+The flops of the slice are mostly the lane FIFOs (4 × 16 × 120 = 7,680),
+the valid bits (1,024), the stash (520) and the write buffer (about 300),
+with the pipeline and control registers. The change from 12 to 16 entries a
+lane adds 1,920 flops, about 690 um2 of SDFHx1 cells before their read
+multiplexers.
 
-The flops are mostly the lane FIFOs (4 × 12 × 120 = 5,760), the valid bits
-(1,024), the stash (520) and the write buffer (300), with the pipeline and
-control registers. At 1:1.6 the core is 108 × 173 um. The three SRAM
-columns are 50 um wide, which leaves 58 um of the width for the logic and
-the escape gaps. The outer column of 126 um fits the height with room for its
-escape gap. The outline is set again from the first synthesis and the queue
-depth that the cycle model gives.
-
-The top's first outline follows from the slice. The height is 4 × 173 um of
-slices, 3 × 8 um between them and 2 × 12 um at the north and south edges,
-740 um in all. The width is 2 × 108 um of slices and the 30 um spine, with
-7 um to each of the east and west edges, 260 um in all.
+The top's outline follows from the slice die, the spine and the channels of
+section 8.2. Its width is 2 × 113.6 um of slices, the 60 um spine and
+2 × 6.5 um at the east and west edges, 300.2 um in all. Its height is
+4 × 179.3 um of slices, 3 × 8.1 um between them and 10.9 um and 11.0 um at
+the south and north edges, 763.4 um in all. Every channel is within the
+12 um limit.
 
 9.2  Queue depth
 ----------------
 
-The queue depth is set by a cycle model of the slice's scheduling as
+The lane FIFO depth is set by a cycle model of the slice's scheduling as
 designed (``model/cycle_model.py``). It models four lane FIFOs, lookups that
 read only valid slots, the bank priority, the write buffer, the two-cycle
 kick with its replay and a credit round trip of six cycles. The depth is the
@@ -488,36 +587,49 @@ edges and 0.25 inserts a cycle. The slice hash spreads the IDs of one query
 to within 5% of the mean on average and 11% at worst, so the busiest slice
 fills to about 74%, and the runs include that spread.
 
-Two slot choices were modelled. The rotating choice is the one of section
-3.2. The balanced choice takes the free slot from the bucket with more free
-slots, table A on a tie, and in a chain evicts the occupant whose other
-bucket has a free slot, so that its read cycle uses both banks of the
-target table. The results at eight slices, seeds 1 to 200, are listed
-below. Kicks per insert are counted over inserts into slices that are at
-least 60% full.
+Two slot choices were modelled, the balanced choice of sections 3.2 and 3.4
+and a rotating choice. The rotating choice searches for a free slot from a
+bank pointer that rotates with each insert, and in a chain alternates the
+victim between the two banks of the target bucket. The results at eight
+slices are listed below. Kicks per insert are counted over inserts into
+slices that are at least 60% full, and the overflow and stash figures are
+for seeds 1 to 200.
 
-=========  ===========  ============  ===============  =============  ============
-Choice     Depth with   Stalled runs  Edges a cycle    Kicks per      Runs with
-           no stall     at depth 12   at 12, mean and  insert         overflow
-                                      worst
-=========  ===========  ============  ===============  =============  ============
-rotating   23           67 of 200     3.9889, 3.8762   0.541          182 of 200
-balanced   15           12 of 200     3.9994, 3.9763   0.341          0 of 200
-=========  ===========  ============  ===============  =============  ============
+==========  ==========  ==========  ============  =========  ============  ============
+Choice      Depth,      Depth,      Depth,        Kicks per  Runs with     Stash peak,
+            seeds 1     seeds 201   round trip    insert     overflow      mean and
+            to 200      to 400      of 8, seeds                            worst
+                                    1 to 200
+==========  ==========  ==========  ============  =========  ============  ============
+rotating    23          22          24            0.541      182 of 200    7.96, 8
+balanced    15          16          15            0.341      0 of 200      3.22, 7
+==========  ==========  ==========  ============  =========  ============  ============
 
-A single 16-entry queue per slice, written by all four lanes, stalled in
-every run with the rotating choice and in 141 of 200 with the balanced one.
-At six slices, with 3.5 edges offered a cycle, the smallest depths are 32
-(rotating) and 25 (balanced), because each slice then carries 0.58 edges a
-cycle.
+``LANE_DEPTH`` is 16, with the balanced choice. The 200-run rule gives 15 on
+seeds 1 to 200, and 16 covers seeds 201 to 400 as well. Each slice's queue
+then holds 4 × 16 × 120 = 7,680 flops. The frontier FIFO held at most 55 of
+its 256 entries in these runs.
 
-With the rotating choice the stash overflows in most queries at 70% fill,
-so IDs would be emitted again in most queries, and the queue needs 23
-entries a lane (11,040 flops a slice). The balanced choice removes the
-overflow and needs 15 (7,200 flops). It changes the slot choice and the
-kick engine, so it goes through the design review before the RTL follows
-it. Until then the RTL keeps the first size of 12 entries, at which the
-model stalled the ingress in 67 of 200 runs.
+The rotating choice was not kept. It needs 23 entries a lane (11,040 flops a
+slice), and its stash overflows in 182 of 200 runs at 70% fill, so IDs
+would be emitted again in most queries. The balanced choice overflowed in
+none of those runs and in one of all 400. It costs the kick's read cycle
+both banks of the target table, which the model charges for.
+
+The model's credit round trip is 6 cycles. In the RTL a credit spent by a
+dispatch is usable again 8 cycles later when the slice pops the edge at
+once: 4 cycles forward (dispatch register, two broadcast stages and the
+slice input register) and 4 back (credit register, two return stages and
+the counter update). With a round trip of 8 the model gives 15 on seeds 1
+to 200, so 16 entries hold there too. A round trip of 8 on seeds 201 to 400
+was not run.
+
+A single 16-entry queue per slice, written by all four lanes, stalled the
+ingress in 141 of 200 runs with the balanced choice and in every run with
+the rotating one. At six slices each slice carries 0.58 edges a cycle
+instead of 0.5. With 3.5 edges offered a cycle the balanced choice then
+needs 25 entries a lane (32 with the rotating one), so a six-slice build
+with 16 entries would stall the ingress.
 
 9.3  S4 timing
 --------------
@@ -552,18 +664,19 @@ budgets of the top are listed below. They apply in ``func`` against ``clk``
 or ``hclk`` at the block's pins, with a BUFx4 (RVT) driver and a 10 fF load.
 In the test modes every port gets 40% of the 10 ns period.
 
-=========  ========  ==================  ==========================================
-Interface  Clock     External delay      Left inside the block
-=========  ========  ==================  ==========================================
-ingress    ``clk``   400 ps in and out   570 ps less setup to the skid register
-egress     ``clk``   450 ps in and out   520 ps for clock to output and the wire
-AHB in     ``hclk``  900 ps              1,070 ps to the first register
-AHB out    ``hclk``  1,000 ps            970 ps from the output register
-=========  ========  ==================  ==========================================
+====================  ========  ==================  =====================================
+Interface             Clock     External delay      Left inside the block
+====================  ========  ==================  =====================================
+ingress               ``clk``   400 ps in and out   570 ps less setup to the skid register
+egress                ``clk``   450 ps in and out   520 ps for clock to output and the wire
+AHB in, ``hresetn``   ``hclk``  900 ps              1,070 ps to the first register
+AHB out               ``hclk``  1,000 ps            970 ps from the output register
+====================  ========  ==================  =====================================
 
 The figures left inside are the period less the external delay and the
 30 ps uncertainty. The port registers lie at the spine's ends, next to
-their pins.
+their pins. ``rst_n`` has no relation to either clock and enters the reset
+synchronizer at the south end.
 
 The slice's constraints give 650 ps of outside delay to every input and
 output. That leaves 320 ps inside the slice, enough for a pin register next
@@ -571,7 +684,7 @@ to the west edge. The top keeps the 650 ps for the clock to output of its
 spine register (about 70 ps for an LVT flop at SS), the buffered wire to the
 slice pin and the clock skew between the top's tree and the slice's
 insertion delay. The mid-height spine stage keeps every bus within about
-370 um of its register.
+380 um of its register.
 
 9.5  Static IR drop
 -------------------
@@ -588,45 +701,72 @@ counted at the activity of the sustained workload.
 ------------
 
 A new vertex must reach egress within 20 cycles of its edge entering, with
-no contention. The first budget of 15 cycles is listed below.
+no contention. Its path holds 17 register stages, 9 in the top and 8 in the
+slice, and each takes one cycle on an idle engine, so the budget is 17
+cycles. The stages are listed below in the order of the path.
 
-=================================  ======
-Step                               Cycles
-=================================  ======
-ingress register                   1
-tag check and slice hash           1
-dispatch                           1
-spine broadcast                    2
-slice input and queue              1
-S1 to S4                           4
-slice output                       1
-spine return                       2
-merge                              1
-egress register                    1
-total                              15
-=================================  ======
+=====  ========  ==================================================
+Stage  Level     Register
+=====  ========  ==================================================
+1      top       ingress skid register at the port
+2      top       lane head register (tag check and slice index)
+3      top       dispatch register
+4      top       broadcast stage at the south end
+5      top       broadcast stage at mid-height
+6      slice     input register
+7      slice     S0, queue read
+8      slice     S1, predicate read and hashes
+9      slice     S2, predicate compare
+10     slice     S3, lookup reads
+11     slice     S4, compare and insert
+12     slice     push queue of the visited set
+13     slice     output register
+14     top       return stage at mid-height
+15     top       return stage at the south end
+16     top       merge buffer
+17     top       egress skid register
+=====  ========  ==================================================
+
+The lane FIFO and the frontier FIFO pass an edge or vertex through in the
+cycle it arrives when they are empty, so neither adds a stage. The budget
+and the figure measured by the bench are compared below.
+
+=========================================================  ==================
+Figure                                                     Cycles
+=========================================================  ==================
+budget, register stages on the path                        17
+measured, ``+test=idle_latency``, worst of eight edges     not yet recorded
+required                                                   at most 20
+=========================================================  ==================
 
 9.7  Block size
 ---------------
 
-The size estimate is 24,000 cells and 6 SRAMs for each slice and 14,000
-cells for the top's own logic, or 206,000 cells and 48 SRAMs at eight
-slices. The lane FIFOs make the slice larger than that estimate. The slice
-count is therefore chosen from the first synthesis as the value of
-``NUM_SLICES`` from 6 to 8 at which the top's own cells plus ``NUM_SLICES``
-times the slice's cells come nearest 206,000. At six slices the engine
-holds 6,144 IDs and the required throughput is 3.5 edges per cycle.
+The size estimate of the requirements is 24,000 cells and 6 SRAMs for each
+slice and 14,000 cells for the top's own logic, or 206,000 cells and 48
+SRAMs at eight slices. The lane FIFOs make the slice larger than that
+estimate. ``NUM_SLICES`` is chosen from the cell counts of the first
+synthesis as the value from 6 to 8 whose total comes nearest 206,000 cells
+and 48 SRAMs together. The distance is the sum of the two relative
+distances, ``|cells − 206000| / 206000 + |SRAMs − 48| / 48``, in which the
+cell count is the top's own cells plus ``NUM_SLICES`` times the slice's.
 
-The figures of the first synthesis are listed below.
+The sign-off goal of 4.0 edges per cycle is fixed and needs eight slices. At
+six slices the requirements give 3.5 edges per cycle, and the cycle model
+needs 38 entries a lane for 4.0 edges per cycle without a stall. The block
+is therefore built with eight slices.
 
-=================================  ==================
-Item                               Value
-=================================  ==================
-slice cells                        not yet measured
-top cells of its own               not yet measured
-``NUM_SLICES`` chosen              not yet measured
-total cells and SRAMs              not yet measured
-=================================  ==================
+The cell counts of synthesis and the totals they give are listed below.
+
+===========================  ==================  =====  ==================
+Item                         Cells               SRAMs  Distance
+===========================  ==================  =====  ==================
+slice, synthesis             not yet recorded    6
+top's own cells, synthesis   not yet recorded    0
+total at 6 slices            not yet recorded    36     not yet recorded
+total at 7 slices            not yet recorded    42     not yet recorded
+total at 8 slices            not yet recorded    48     not yet recorded
+===========================  ==================  =====  ==================
 
 9.8  Other targets
 ------------------

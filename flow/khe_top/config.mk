@@ -95,7 +95,7 @@ export TOP_SOUTH_UNITS          = g_ingress* u_dispatch u_broadcast_south \
                                   u_cdc_core u_reset_ctrl.u_core_sync u_reset_ctrl.core_reset_n*
 export TOP_MIDDLE_UNITS         = u_broadcast_mid u_config_mid
 export TOP_SLICE_STAGES         = u_return_mid u_overflow_id_mid
-export TOP_NORTH_UNITS          = u_ahb_slave u_fabric_regs u_cdc_fabric u_reset_ctrl.u_fabric_sync
+export TOP_NORTH_UNITS          = u_ahb_slave u_fabric_regs u_cdc_fabric
 export TOP_REGION_UTILIZATION   = 0.50
 
 # ---------------------------------------------------------------------------
@@ -132,7 +132,7 @@ export SCAN_IN_PORT             = scan_in
 export SCAN_OUT_PORT            = scan_out
 export SCAN_CORE_CLOCK          = clk
 export SCAN_FABRIC_CLOCK        = hclk
-export SCAN_EXCLUDED_FLOPS      = u_reset_ctrl.u_core_sync.* u_reset_ctrl.u_fabric_sync.*
+export SCAN_EXCLUDED_FLOPS      = u_reset_ctrl.u_core_sync.*
 export SCAN_CLOCK_GATES         = ICG*
 export SCAN_CLOCK_GATE_INSTANCES = *.u_icg
 export SCAN_CHAIN_END_EXCLUDED  = *sync_stage1*
