@@ -1,6 +1,7 @@
 {
   "top": "khe_slice",
   "files": [
+    "rtl/khe_config_pkg.sv",
     "rtl/khe_hash_pkg.sv",
     "rtl/khe_clock_gate.sv",
     "rtl/khe_sram_256x64.sv",
@@ -19,9 +20,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "khe_tb",
     "files": [
@@ -62,20 +71,30 @@
       "+test=query_start",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice"
   },
   "spec": "doc/specification.rst",
   "model": "model/khe_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/khe_slice/config.mk",
-    "sdc": ["constraints/khe_slice_func.sdc"]
+    "sdc": [
+      "constraints/khe_slice_func.sdc"
+    ]
   },
-  "goal": {"figure": "core_area_um2", "claimed": null},
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -1,6 +1,7 @@
 {
   "top": "khe_top",
   "files": [
+    "rtl/khe_config_pkg.sv",
     "rtl/khe_hash_pkg.sv",
     "rtl/khe_clock_gate.sv",
     "rtl/khe_sram_256x64.sv",
@@ -82,7 +83,9 @@
       "+test=query_start",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

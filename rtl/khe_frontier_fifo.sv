@@ -151,12 +151,23 @@ module khe_frontier_fifo (
 
   assign empty = !head_valid && !read_pending && !stage_valid && sram_empty;
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Count flags follow the count
-  assert property (@(posedge clk) disable iff (!rst_n) sram_empty == (stored_count == 9'd0) && sram_full == (stored_count == 9'(CAPACITY)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) sram_empty == (stored_count == 9'd0) && sram_full == (stored_count == 9'(CAPACITY)))
     else $error("frontier count flags out of step");
 
   // Read data lands in an empty head buffer
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_pending && head_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(read_pending && head_valid))
     else $error("frontier read data without a free head buffer");
 
 endmodule

@@ -13,7 +13,11 @@ module khe_kick_engine #(
   input  logic        capture,
   input  logic        start,
   input  logic        start_table,
-  input  logic [63:0] victim_id,
+  input  logic [63:0] candidate_id [2],
+
+  output logic        other_table,
+  output logic [7:0]  other_address [2],
+  input  logic [1:0]  other_full,
 
   input  logic [3:0]  slot_valid,
   input  logic        write_room,
@@ -23,7 +27,6 @@ module khe_kick_engine #(
   output logic        writing,
   output logic        alt_table,
   output logic [7:0]  alt_address,
-  output logic [1:0]  victim_bank,
   output logic [63:0] kick_id,
 
   output logic        place,
@@ -32,6 +35,11 @@ module khe_kick_engine #(
   output logic        to_stash,
   output logic        drop,
   output logic        done,
+
+  output logic        write_valid,
+  output logic [1:0]  write_bank,
+  output logic [7:0]  write_address,
+  output logic [63:0] write_id,
 
   output logic        overflow,
   output logic [63:0] overflow_id
@@ -52,26 +60,31 @@ module khe_kick_engine #(
   assign writing = (state == KICK_WRITE);
 
   // ---------------------------------------------------------------------------
-  // Other bucket of the displaced ID
+  // Other buckets of the candidates
   // ---------------------------------------------------------------------------
 
-  // The bucket address is hashed from the victim as it is captured and kept
-  // in a register. The read cycle then starts from flops, as a lookup does.
+  // Candidate 0 is the first victim when a chain starts, and the occupant of
+  // the low bank in a write cycle. Candidate 1 is the occupant of the high
+  // bank. Their bucket addresses are kept in registers, so the read cycle
+  // starts from flops, as a lookup does.
   logic       next_table;
-  logic [7:0] victim_h1;
-  logic [7:0] victim_h2;
+  logic [7:0] candidate_h1 [2];
+  logic [7:0] candidate_h2 [2];
 
   always_comb begin
-    for (int row = 0; row < 8; row++) begin
-      victim_h1[row] = ^(victim_id & khe_hash_pkg::H1_ROWS[row]);
-      victim_h2[row] = ^(victim_id & khe_hash_pkg::H2_ROWS[row]);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < 8; row++) begin
+        candidate_h1[slot][row] = ^(candidate_id[slot] & khe_hash_pkg::H1_ROWS[row]);
+        candidate_h2[slot][row] = ^(candidate_id[slot] & khe_hash_pkg::H2_ROWS[row]);
+      end
+      other_address[slot] = next_table ? candidate_h1[slot] : candidate_h2[slot];
     end
   end
 
   assign next_table = (state == KICK_IDLE) ? start_table : alt_table;
+  assign other_table = ~next_table;
 
   assign alt_table = ~kick_table;
-  assign victim_bank = {alt_table, side};
 
   // ---------------------------------------------------------------------------
   // Decision in the write cycle
@@ -91,6 +104,14 @@ module khe_kick_engine #(
   assign to_stash = writing && !free_low && !free_high && last_kick && !stash_full;
   assign drop = writing && !free_low && !free_high && last_kick && stash_full;
   assign done = place || to_stash || drop;
+
+  // The occupant on the alternating side is evicted, unless its other bucket
+  // is full and the other occupant's is not.
+  logic victim_side;
+  logic chosen;
+
+  assign victim_side = (other_full[side] && !other_full[~side]) ? ~side : side;
+  assign chosen = writing && victim_side;
 
   // ---------------------------------------------------------------------------
   // State
@@ -122,22 +143,75 @@ module khe_kick_engine #(
     if (!rst_n) begin
       kick_table <= 1'b0;
       kick_count <= '0;
-      side <= 1'b0;
     end else if (state == KICK_IDLE) begin
       kick_table <= next_table;
       kick_count <= '0;
     end else if (evict) begin
       kick_table <= next_table;
       kick_count <= kick_count + 2'd1;
-      side <= ~side;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (((state == KICK_IDLE) && capture) || evict) begin
-      kick_id <= victim_id;
-      alt_address <= next_table ? victim_h1 : victim_h2;
+    if (!rst_n || clear) begin
+      side <= 1'b0;
+    end else if (evict) begin
+      side <= ~side;
     end
+  end
+
+  // Both candidates are held and the choice is registered beside them. This
+  // keeps the 72-bit select out of the path from the SRAM read data. A second
+  // copy of the choice selects the address alone, because the address starts
+  // the next read cycle and must not wait for the select's buffer tree.
+  logic        load;
+  logic [63:0] held_id      [2];
+  logic [7:0]  held_address [2];
+  logic        held_choice;
+  logic        held_address_choice;
+
+  assign load = ((state == KICK_IDLE) && capture) || evict;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_id <= candidate_id;
+      held_address <= other_address;
+      held_choice <= chosen;
+      held_address_choice <= chosen;
+    end
+  end
+
+  assign kick_id = held_choice ? held_id[1] : held_id[0];
+  assign alt_address = held_address_choice ? held_address[1] : held_address[0];
+
+  // ---------------------------------------------------------------------------
+  // Eviction write
+  // ---------------------------------------------------------------------------
+
+  // The victim is known late in the write cycle, so its slot is written in
+  // the next cycle. That cycle reads the other table, and this table's
+  // banks are free.
+  logic write_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= evict;
+    end
+  end
+
+  khe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (evict),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank <= {alt_table, victim_side};
+    write_address <= alt_address;
+    write_id <= kick_id;
   end
 
   // ---------------------------------------------------------------------------
@@ -173,10 +247,24 @@ module khe_kick_engine #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_start_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_start_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     start |-> (state == KICK_IDLE));
 
-  a_no_clear_in_chain : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_clear_in_chain : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     clear |-> (state == KICK_IDLE));
+
+  a_write_in_read_cycle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    write_valid |-> (reading && (write_bank[1] != alt_table)));
 
 endmodule

@@ -88,8 +88,19 @@ module khe_lane_fifo #(
     assign entry[index] = entry_data;
   end
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Credit protocol keeps the lane within its depth
-  assert property (@(posedge clk) disable iff (!rst_n) !(write && !read && count == COUNT_WIDTH'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(write && !read && count == COUNT_WIDTH'(DEPTH)))
     else $error("lane FIFO overflow");
 
 endmodule

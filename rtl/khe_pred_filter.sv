@@ -150,8 +150,19 @@ module khe_pred_filter #(
 
   assign idle = !s1_valid && !out_valid && !skid_valid;
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Writes come only after initialization
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && !init_done))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(cfg_valid && !init_done))
     else $error("predicate write during initialization");
 
 endmodule

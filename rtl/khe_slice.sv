@@ -3,8 +3,8 @@
 // ===========================================================================
 
 module khe_slice #(
-  parameter int LANE_DEPTH  = 12,
-  parameter int MERGE_DEPTH = 4
+  parameter int LANE_DEPTH  = khe_config_pkg::LANE_DEPTH,
+  parameter int MERGE_DEPTH = khe_config_pkg::MERGE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -285,8 +285,19 @@ module khe_slice #(
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Out credits never exceed the merge buffer depth
-  assert property (@(posedge clk) disable iff (!reset_n) !(out_credit_q && !send && out_credits == CREDIT_BITS'(MERGE_DEPTH)))
+  assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(out_credit_q && !send && out_credits == CREDIT_BITS'(MERGE_DEPTH)))
     else $error("out credit returned with all credits held");
 
 endmodule

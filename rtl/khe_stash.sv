@@ -83,17 +83,28 @@ module khe_stash #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_write_when_full : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     write_valid |-> !full);
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_write_check
-    a_write_id_not_stashed : assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_id_not_stashed : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (write_valid && entry_valid[entry]) |-> (entry_id[entry] != write_id));
   end
 
   for (genvar first = 0; first < DEPTH; first++) begin : g_pair_first
     for (genvar second = first + 1; second < DEPTH; second++) begin : g_pair_second
-      a_one_entry_per_id : assert property (@(posedge clk) disable iff (!rst_n)
+      a_one_entry_per_id : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(entry_valid[first] && entry_valid[second]
           && (entry_id[first] == entry_id[second])));
     end

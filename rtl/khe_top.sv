@@ -47,10 +47,10 @@ module khe_top #(
   // Sizes
   // ==========================================================================
 
-  // Both must equal the defaults of khe_slice, which is placed as a
-  // hardened block and so takes no parameter from here.
-  localparam int LANE_DEPTH  = 12;
-  localparam int MERGE_DEPTH = 4;
+  // The slice is placed as a hardened block and takes no parameter from
+  // here, so both levels read the depths from one package.
+  localparam int LANE_DEPTH  = khe_config_pkg::LANE_DEPTH;
+  localparam int MERGE_DEPTH = khe_config_pkg::MERGE_DEPTH;
 
   localparam int LANES        = 4;
   localparam int EDGE_WIDTH   = 120;

@@ -13,7 +13,11 @@ module khe_valid_table (
 
   input  logic [7:0] read_address_a,
   input  logic [7:0] read_address_b,
-  output logic [3:0] read_valid
+  output logic [3:0] read_valid,
+
+  input  logic       check_table,
+  input  logic [7:0] check_address [2],
+  output logic [1:0] check_full
 );
 
   logic [255:0] slot_valid [4];
@@ -47,5 +51,18 @@ module khe_valid_table (
   assign read_valid[1] = slot_valid[1][read_address_a];
   assign read_valid[2] = slot_valid[2][read_address_b];
   assign read_valid[3] = slot_valid[3][read_address_b];
+
+  // ---------------------------------------------------------------------------
+  // Full buckets
+  // ---------------------------------------------------------------------------
+
+  // The addresses are hashed from SRAM read data and arrive late, so the
+  // table select and the AND of its two banks are made ahead of the mux.
+  logic [255:0] bucket_full;
+
+  assign bucket_full = check_table ? (slot_valid[2] & slot_valid[3]) : (slot_valid[0] & slot_valid[1]);
+
+  assign check_full[0] = bucket_full[check_address[0]];
+  assign check_full[1] = bucket_full[check_address[1]];
 
 endmodule

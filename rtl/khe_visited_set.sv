@@ -63,9 +63,9 @@ module khe_visited_set #(
   logic        res_stash_hit;
   logic        res_candidate_equal;
   logic [1:0]  res_candidate_address_equal;
-  logic [1:0]  res_victim_bank;
-  logic        res_victim_forward;
-  logic [63:0] res_victim_data;
+  logic [1:0]  res_victim_bank [2];
+  logic [1:0]  res_victim_forward;
+  logic [63:0] res_victim_data [2];
   logic        candidate_stashed;
 
   // Insert register, merged into the write buffer in the next cycle
@@ -75,7 +75,6 @@ module khe_visited_set #(
   logic [63:0] insert_id;
 
   logic [1:0]  insert_pointer;
-  logic [1:0]  victim_pointer;
 
   // Banks
   logic [3:0]  bank_enable;
@@ -91,7 +90,6 @@ module khe_visited_set #(
   logic        kick_writing;
   logic        kick_alt_table;
   logic [7:0]  kick_alt_address;
-  logic [1:0]  kick_victim_bank;
   logic [63:0] kick_id;
   logic        kick_place;
   logic [1:0]  kick_place_bank;
@@ -100,13 +98,21 @@ module khe_visited_set #(
   logic        kick_drop;
   logic        kick_done;
   logic        kick_idle;
+  logic        kick_other_table;
+  logic [7:0]  kick_other_address [2];
+  logic [1:0]  kick_other_full;
+  logic        kick_write_valid;
+  logic [1:0]  kick_write_bank;
+  logic [7:0]  kick_write_address;
+  logic [63:0] kick_write_id;
   logic [63:0] victim_id;
+  logic [63:0] candidate_victim [2];
 
   // Write buffer
   logic [3:0]                wb_slot_forward;
   logic                      wb_id_hit;
-  logic                      wb_victim_forward;
-  logic [63:0]               wb_victim_data;
+  logic [1:0]                wb_victim_forward;
+  logic [63:0]               wb_victim_data [2];
   logic [3:0]                wb_drain_valid;
   logic [7:0]                wb_drain_address [4];
   logic [63:0]               wb_drain_data    [4];
@@ -191,9 +197,9 @@ module khe_visited_set #(
   logic [3:0]  probe_slot_valid;
   logic [3:0]  probe_forward;
   logic [3:0]  probe_bank_enable;
-  logic [1:0]  probe_victim_bank;
-  logic        probe_victim_forward;
-  logic [63:0] probe_victim_data;
+  logic [1:0]  probe_victim_bank [2];
+  logic [1:0]  probe_victim_forward;
+  logic [63:0] probe_victim_data [2];
   logic        probe_id_hit;
   logic [63:0] candidate_id;
   logic        probe_candidate_equal;
@@ -216,7 +222,10 @@ module khe_visited_set #(
     .set_address    (insert_address),
     .read_address_a (probe_address_a),
     .read_address_b (probe_address_b),
-    .read_valid     (probe_valid_flop)
+    .read_valid     (probe_valid_flop),
+    .check_table    (kick_other_table),
+    .check_address  (kick_other_address),
+    .check_full     (kick_other_full)
   );
 
   // The insert register sets its valid bit at the end of this cycle and
@@ -241,9 +250,18 @@ module khe_visited_set #(
   // the hash and the valid-bit read out of the SRAM address path.
   assign bank_read = kick_reading ? probe_bank_enable : (probe_bank_enable & probe_slot_valid & ~probe_forward);
 
-  assign probe_victim_bank = kick_reading ? kick_victim_bank : victim_pointer;
-  assign probe_victim_forward = probe_pending[probe_victim_bank] || wb_victim_forward;
-  assign probe_victim_data = probe_pending[probe_victim_bank] ? insert_id : wb_victim_data;
+  // A kick reads both slots of its bucket as victims. A lookup takes the
+  // rotating bank and the next one, because an insert in S4 may advance the
+  // pointer before this edge reaches S4.
+  assign probe_victim_bank[0] = kick_reading ? {kick_alt_table, 1'b0} : insert_pointer;
+  assign probe_victim_bank[1] = kick_reading ? {kick_alt_table, 1'b1} : insert_pointer + 2'd1;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      probe_victim_forward[slot] = probe_pending[probe_victim_bank[slot]] || wb_victim_forward[slot];
+      probe_victim_data[slot] = probe_pending[probe_victim_bank[slot]] ? insert_id : wb_victim_data[slot];
+    end
+  end
 
   assign probe_id_hit = (insert_valid && (insert_id == s3_id)) || wb_id_hit;
 
@@ -298,6 +316,9 @@ module khe_visited_set #(
   logic       hit;
   logic       miss;
   logic       all_occupied;
+  logic [1:0] free_count_a;
+  logic [1:0] free_count_b;
+  logic       free_table;
   logic [1:0] free_bank;
   logic [1:0] choice_bank;
 
@@ -326,34 +347,21 @@ module khe_visited_set #(
   assign miss = s4_valid && !hit;
   assign kick_start = miss && all_occupied;
 
-  // First free bank from the rotating pointer
-  always_comb begin
-    logic found;
-    logic [1:0] bank;
-    found = 1'b0;
-    free_bank = insert_pointer;
-    for (int step = 0; step < 4; step++) begin
-      bank = insert_pointer + 2'(step);
-      if (!found && !occupied[bank]) begin
-        free_bank = bank;
-        found = 1'b1;
-      end
-    end
-  end
+  // Free slot from the bucket with more free slots, table A on a tie. The
+  // low bit of the rotating pointer picks the bank inside the table.
+  assign free_count_a = 2'(!occupied[0]) + 2'(!occupied[1]);
+  assign free_count_b = 2'(!occupied[2]) + 2'(!occupied[3]);
+  assign free_table = (free_count_b > free_count_a);
+  assign free_bank = {free_table, insert_pointer[0] ^ occupied[{free_table, insert_pointer[0]}]};
 
-  assign choice_bank = all_occupied ? victim_pointer : free_bank;
+  // With all four slots valid the rotating bank is the first victim
+  assign choice_bank = all_occupied ? insert_pointer : free_bank;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       insert_pointer <= '0;
-      victim_pointer <= '0;
-    end else begin
-      if (miss) begin
-        insert_pointer <= insert_pointer + 2'd1;
-      end
-      if (kick_start) begin
-        victim_pointer <= victim_pointer + 2'd1;
-      end
+    end else if (miss) begin
+      insert_pointer <= insert_pointer + 2'd1;
     end
   end
 
@@ -385,48 +393,70 @@ module khe_visited_set #(
   // Kick engine
   // ---------------------------------------------------------------------------
 
-  // The victim is the newest copy of the chosen slot: the insert register,
-  // a queued write, or the SRAM word read by the probe.
+  // Each victim is the newest copy of its slot: the insert register, a
+  // queued write, or the SRAM word read by the probe. A chain's write cycle
+  // offers both occupants of the bucket and the engine picks one.
+  logic victim_slot;
   logic last_victim;
 
-  assign last_victim = last_insert[res_victim_bank];
+  assign victim_slot = (res_victim_bank[0] != insert_pointer);
+  assign last_victim = last_insert[insert_pointer];
 
   always_comb begin
     if (last_victim) begin
       victim_id = insert_id;
-    end else if (res_victim_forward) begin
-      victim_id = res_victim_data;
+    end else if (res_victim_forward[victim_slot]) begin
+      victim_id = res_victim_data[victim_slot];
     end else begin
-      victim_id = bank_read_data[res_victim_bank];
+      victim_id = bank_read_data[insert_pointer];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (res_victim_forward[slot]) begin
+        candidate_victim[slot] = res_victim_data[slot];
+      end else begin
+        candidate_victim[slot] = bank_read_data[res_victim_bank[slot]];
+      end
+    end
+    if (!kick_writing) begin
+      candidate_victim[0] = victim_id;
     end
   end
 
   khe_kick_engine u_kick_engine (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .clear       (clear),
-    .capture     (s4_valid && all_occupied),
-    .start       (kick_start),
-    .start_table (victim_pointer[1]),
-    .victim_id   (victim_id),
-    .slot_valid  (res_slot_valid),
-    .write_room  ((32'(wb_count) + 32'(insert_valid)) < WB_DEPTH),
-    .stash_full  (stash_full),
-    .reading     (kick_reading),
-    .writing     (kick_writing),
-    .alt_table   (kick_alt_table),
-    .alt_address (kick_alt_address),
-    .victim_bank (kick_victim_bank),
-    .kick_id     (kick_id),
-    .place       (kick_place),
-    .place_bank  (kick_place_bank),
-    .evict       (kick_evict),
-    .to_stash    (kick_to_stash),
-    .drop        (kick_drop),
-    .done        (kick_done),
-    .overflow    (overflow),
-    .overflow_id (overflow_id)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .clear         (clear),
+    .capture       (s4_valid && all_occupied),
+    .start         (kick_start),
+    .start_table   (insert_pointer[1]),
+    .candidate_id  (candidate_victim),
+    .other_table   (kick_other_table),
+    .other_address (kick_other_address),
+    .other_full    (kick_other_full),
+    .slot_valid    (res_slot_valid),
+    .write_room    ((32'(wb_count) + 32'(insert_valid)) < WB_DEPTH),
+    .stash_full    (stash_full),
+    .reading       (kick_reading),
+    .writing       (kick_writing),
+    .alt_table     (kick_alt_table),
+    .alt_address   (kick_alt_address),
+    .kick_id       (kick_id),
+    .place         (kick_place),
+    .place_bank    (kick_place_bank),
+    .evict         (kick_evict),
+    .to_stash      (kick_to_stash),
+    .drop          (kick_drop),
+    .done          (kick_done),
+    .write_valid   (kick_write_valid),
+    .write_bank    (kick_write_bank),
+    .write_address (kick_write_address),
+    .write_id      (kick_write_id),
+    .overflow      (overflow),
+    .overflow_id   (overflow_id)
   );
 
   // ---------------------------------------------------------------------------
@@ -452,16 +482,10 @@ module khe_visited_set #(
   // ---------------------------------------------------------------------------
 
   logic [3:0] kick_write;
-  logic [1:0] kick_evict_bank;
-  logic [7:0] kick_evict_address;
-
-  // An eviction writes the slot of the victim that the read cycle found
-  assign kick_evict_bank = res_victim_bank;
-  assign kick_evict_address = res_victim_bank[1] ? res_address_b : res_address_a;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      kick_write[bank] = kick_evict && (kick_evict_bank == 2'(bank));
+      kick_write[bank] = kick_write_valid && (kick_write_bank == 2'(bank));
     end
   end
 
@@ -475,9 +499,9 @@ module khe_visited_set #(
     .insert_bank       (insert_bank),
     .insert_address    (insert_address),
     .insert_id         (insert_id),
-    .evict_valid       (kick_evict),
-    .evict_bank        (kick_evict_bank),
-    .evict_address     (kick_evict_address),
+    .evict_valid       (kick_write_valid),
+    .evict_bank        (kick_write_bank),
+    .evict_address     (kick_write_address),
     .probe_address_a   (probe_address_a),
     .probe_address_b   (probe_address_b),
     .probe_id          (s3_id),
@@ -500,7 +524,7 @@ module khe_visited_set #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     always_comb begin
       if (kick_write[bank]) begin
-        bank_address[bank] = kick_evict_address;
+        bank_address[bank] = kick_write_address;
       end else if (bank_read[bank]) begin
         bank_address[bank] = probe_slot_address[bank];
       end else begin
@@ -510,7 +534,7 @@ module khe_visited_set #(
 
     assign bank_enable[bank] = kick_write[bank] || bank_read[bank] || wb_drain_valid[bank];
     assign bank_write[bank] = kick_write[bank] || wb_drain_valid[bank];
-    assign bank_write_data[bank] = kick_write[bank] ? kick_id : wb_drain_data[bank];
+    assign bank_write_data[bank] = kick_write[bank] ? kick_write_id : wb_drain_data[bank];
 
     khe_sram_256x64 u_sram (
       .clk        (clk),
@@ -590,34 +614,53 @@ module khe_visited_set #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_push_only_when_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_push_only_when_ready : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     push_valid |-> push_ready);
 
-  a_push_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_queue_bounded : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     push_count <= 2'd2);
 
-  a_push_entry_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_entry_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     s4_valid |-> (push_count < 2'd2));
 
-  a_s4_not_in_chain : assert property (@(posedge clk) disable iff (!rst_n)
+  a_s4_not_in_chain : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     s4_valid |-> kick_idle);
 
-  a_no_insert_during_kick_write : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_insert_during_kick_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     kick_writing |-> !insert_valid);
 
-  a_read_data_was_read : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_data_was_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (s4_valid || kick_writing) |-> (($past(bank_enable & ~bank_write) & res_read) == res_read));
 
-  a_last_insert_not_read : assert property (@(posedge clk) disable iff (!rst_n)
+  a_last_insert_not_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     s4_valid |-> !(|(last_insert & res_read)));
 
-  a_victim_known : assert property (@(posedge clk) disable iff (!rst_n)
-    (kick_start || kick_evict) |-> (last_victim || res_victim_forward || res_read[res_victim_bank]));
+  a_victim_known : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    kick_start |-> (last_victim || res_victim_forward[victim_slot] || res_read[insert_pointer]));
 
-  a_kick_id_not_queued : assert property (@(posedge clk) disable iff (!rst_n)
-    kick_writing |-> !(res_victim_forward && (res_victim_data == kick_id)));
+  a_victim_pointer : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    s4_valid |-> ((insert_pointer == res_victim_bank[0]) || (insert_pointer == res_victim_bank[1])));
 
-  a_no_clear_unless_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  for (genvar slot = 0; slot < 2; slot++) begin : g_occupant_check
+    a_occupant_known : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      kick_writing |-> (res_victim_forward[slot] || res_read[res_victim_bank[slot]]));
+
+    a_kick_id_not_queued : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      kick_writing |-> !(res_victim_forward[slot] && (res_victim_data[slot] == kick_id)));
+  end
+
+  a_no_clear_unless_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     clear |-> idle);
 
 endmodule

@@ -21,11 +21,11 @@ module khe_write_buffer #(
   input  logic [7:0]  probe_address_a,
   input  logic [7:0]  probe_address_b,
   input  logic [63:0] probe_id,
-  input  logic [1:0]  probe_victim_bank,
+  input  logic [1:0]  probe_victim_bank [2],
   output logic [3:0]  slot_forward,
   output logic        id_hit,
-  output logic        victim_forward,
-  output logic [63:0] victim_data,
+  output logic [1:0]  victim_forward,
+  output logic [63:0] victim_data [2],
 
   input  logic [3:0]  bank_busy,
   output logic [3:0]  drain_valid,
@@ -194,11 +194,13 @@ module khe_write_buffer #(
   end
 
   always_comb begin
-    victim_forward = slot_forward[probe_victim_bank];
-    victim_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (slot_match[probe_victim_bank][entry]) begin
-        victim_data = victim_data | entry_id[entry];
+    for (int slot = 0; slot < 2; slot++) begin
+      victim_forward[slot] = slot_forward[probe_victim_bank[slot]];
+      victim_data[slot] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (slot_match[probe_victim_bank[slot]][entry]) begin
+          victim_data[slot] = victim_data[slot] | entry_id[entry];
+        end
       end
     end
   end
@@ -216,27 +218,38 @@ module khe_write_buffer #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar first = 0; first < DEPTH; first++) begin : g_pair_first
     for (genvar second = first + 1; second < DEPTH; second++) begin : g_pair_second
-      a_one_entry_per_slot : assert property (@(posedge clk) disable iff (!rst_n)
+      a_one_entry_per_slot : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(entry_valid[first] && entry_valid[second]
           && (entry_bank[first] == entry_bank[second])
           && (entry_address[first] == entry_address[second])));
 
-      a_one_entry_per_id : assert property (@(posedge clk) disable iff (!rst_n)
+      a_one_entry_per_id : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         !(entry_valid[first] && entry_valid[second]
           && (entry_id[first] == entry_id[second])));
     end
   end
 
-  a_room_for_insert : assert property (@(posedge clk) disable iff (!rst_n)
+  a_room_for_insert : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     insert_valid |-> (|load));
 
-  a_evict_not_replaced : assert property (@(posedge clk) disable iff (!rst_n)
+  a_evict_not_replaced : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(|(evicted & replace)));
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_insert_check
-    a_insert_id_not_queued : assert property (@(posedge clk) disable iff (!rst_n)
+    a_insert_id_not_queued : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (insert_valid && entry_valid[entry] && !replace[entry]) |-> (entry_id[entry] != insert_id));
   end
 
