@@ -7,8 +7,8 @@ CI_STATUS = $(CI_DIR)/status
 CI_LOGS   = $(CI_DIR)/logs
 CI_OUT    = $(CI_DIR)/signoff
 
-# Sign-off checks of the sources. Mutants are added once the testbench passes.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Sign-off checks of the sources; coverage joins them at RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 CI_SLICE_DEF  = $(khe_slice_RESULTS)/3_place.def
 CI_TOP_SYNTH  = $(khe_top_DIR)/synth/khe_top.v
