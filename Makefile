@@ -207,3 +207,18 @@ $(eval $(call level_rules,khe_slice))
 $(eval $(call level_rules,khe_top))
 
 FORCE:
+
+
+# ---------------------------------------------------------------------------
+# README picture
+# ---------------------------------------------------------------------------
+
+# The placed top beside one placed slice, each scaled to 360 pixels wide
+.PHONY: readme-picture
+readme-picture:
+	$(MAKE) --no-print-directory khe_slice-picture
+	$(MAKE) --no-print-directory khe_top-picture PICTURE_WIDTH=2200
+	convert $(khe_top_DIR)/khe_top_placed.png -resize 360x $(BUILD)/khe_top_small.png
+	convert $(khe_slice_DIR)/khe_slice_placed.png -resize 360x $(BUILD)/khe_slice_small.png
+	convert $(BUILD)/khe_top_small.png $(BUILD)/khe_slice_small.png -background black \
+	  -gravity north +append doc/images/khe_placed.png

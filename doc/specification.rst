@@ -735,7 +735,7 @@ and the figure measured by the bench are compared below.
 Figure                                                     Cycles
 =========================================================  ==================
 budget, register stages on the path                        17
-measured, ``+test=idle_latency``, worst of eight edges     not yet recorded
+measured, ``+test=idle_latency``, worst of eight edges     17
 required                                                   at most 20
 =========================================================  ==================
 
@@ -756,17 +756,28 @@ six slices the requirements give 3.5 edges per cycle, and the cycle model
 needs 38 entries a lane for 4.0 edges per cycle without a stall. The block
 is therefore built with eight slices.
 
-The cell counts of synthesis and the totals they give are listed below.
+The cell counts of synthesis and the totals they give are listed below. The
+first synthesis had 12-entry lane FIFOs and the rotating slot choice; the
+present one has 16-entry FIFOs and the balanced slot choice. Both counts
+come from the synthesis reports of the flow at 1000 ps.
 
-===========================  ==================  =====  ==================
-Item                         Cells               SRAMs  Distance
-===========================  ==================  =====  ==================
-slice, synthesis             not yet recorded    6
-top's own cells, synthesis   not yet recorded    0
-total at 6 slices            not yet recorded    36     not yet recorded
-total at 7 slices            not yet recorded    42     not yet recorded
-total at 8 slices            not yet recorded    48     not yet recorded
-===========================  ==================  =====  ==================
+===========================  ==============  =====  ========  ==============  ========
+Item                         First           SRAMs  Distance  Present         Distance
+===========================  ==============  =====  ========  ==============  ========
+slice, synthesis             24,757          6                29,444
+top's own cells, synthesis   23,937          0                23,941
+total at 6 slices            172,479         36     0.413     200,605         0.276
+total at 7 slices            197,236         42     0.168     230,049         0.242
+total at 8 slices            221,993         48     0.078     259,493         0.260
+===========================  ==============  =====  ========  ==============  ========
+
+The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs and
+the balanced kick logic then added about 4,700 cells to each slice, and at
+the present counts seven slices would be nearer by 0.018. Seven slices would
+give 42 SRAMs and miss the throughput goal, so eight are kept, and the block
+stands 26% above the estimated 206,000 cells. The top's own logic is 71%
+above its estimate of 14,000 cells, mostly in the spine's register stages
+and the inverters beside the kit's QN-only flops.
 
 9.8  Other targets
 ------------------

@@ -12,4 +12,8 @@ set hidden {}
 foreach layer $::env(PICTURE_HIDDEN_LAYERS) {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1000 {*}$hidden $::env(PICTURE_PNG)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE_PNG)
