@@ -87,10 +87,21 @@ module khe_dispatch #(
     out_data <= head_data;
   end
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A credit returned to a full counter means a lost dispatch
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check_lane
     for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_check_slice
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
         !(credit_return[slice*LANES + lane] && credit[lane][slice] == COUNT_WIDTH'(LANE_DEPTH)))
         else $error("dispatch credit overflow");
     end

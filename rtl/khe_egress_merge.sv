@@ -39,6 +39,17 @@ module khe_egress_merge #(
   logic [63:0]           lane_id [2];
   logic [1:0]            skid_empty;
 
+  // Assertion guard
+  // Any state is legal until the reset has acted once, so the checks wait
+  // for the first reset. Synthesis drops this flag, which nothing reads.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Slice buffers
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_buffer
     logic [POINTER_BITS-1:0] write_pointer;
@@ -92,7 +103,7 @@ module khe_egress_merge #(
     end
 
     // The slice sends only against a credit, so a push never meets a full buffer
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       !(push && !pop && count == COUNT_BITS'(MERGE_DEPTH)))
       else $error("merge buffer overflow");
   end
