@@ -93,17 +93,18 @@ $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-picture $(1)-abstract $(1)-clean
 
-$$($(1)_DIR)/synth/$(1).v: $$(RTL_FILES) $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc) tools/synth.tcl \
+$(1)_RTL_FILES := $$(shell $$(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_RTL_FILES) $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc) tools/synth.tcl \
                            $$(KIT_DIR)/kit.mk $$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),.lef))
-	$$(call synthesize,$(1),$$($(1)_SDC),$$($(1)_DIR)/synth,$$(addprefix $$(ROOT)/,$$(RTL_FILES)),$$($(1)_RESETS),$$($(1)_BLOCKS),$$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),_slow.lib)))
+	$$(call synthesize,$(1),$$($(1)_SDC),$$($(1)_DIR)/synth,$$(addprefix $$(ROOT)/,$$($(1)_RTL_FILES)),$$($(1)_RESETS),$$($(1)_BLOCKS),$$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),_slow.lib)))
 
 # The stock flow is told that these two are up to date, so it does not
-# rebuild them itself; a new copy removes the first stage's database, and
-# every later stage follows by its own dependencies.
+# rebuild them itself. A netlist of new content removes the first stage's
+# database, and every later stage follows by its own dependencies.
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_DIR)/synth/$(1).v
 	mkdir -p $$(dir $$@)
-	cp $$< $$@
-	rm -f $$($(1)_RESULTS)/1_synth.odb
+	cmp -s $$< $$@ || { cp $$< $$@ && rm -f $$($(1)_RESULTS)/1_synth.odb; }
 
 # The constraints source their common parts from their own folder, so
 # those are copied beside the flow's copy
@@ -166,20 +167,12 @@ $(1)-picture: $$($(1)_RESULTS)/3_place.def
 	  openroad -no_init -exit $$(ROOT)/flow/scripts/picture.tcl > $$($(1)_DIR)/picture.log 2>&1
 	@echo "picture: $$($(1)_DIR)/$(1)_placed.png"
 
-# Views of the placed partition for its parent: a timing model for each
-# corner, one session each, and the LEF abstract with reserved tracks open
+# Hand-off views of a partition for its parent, which its final stage
+# writes from the routed database. A parent needs them before synthesis.
 $(1)-abstract: $$($(1)_DIR)/abstract/$(1).lef
 
-$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_RESULTS)/3_place.odb $$(wildcard $$(dir $$($(1)_SDC))*.sdc)
-	mkdir -p $$(dir $$@)
-	$$(foreach corner,slow fast typ,\
-	  ABSTRACT_CORNER=$$(corner) ABSTRACT_DESIGN=$(1) ABSTRACT_OUT=$$(dir $$@) \
-	  ABSTRACT_ODB=$$< ABSTRACT_SDC=$$($(1)_SDC) SCAN_CONTROLS_FREE=1 \
-	  ABSTRACT_RESERVED_LAYER=$$($(1)_RESERVED_LAYER) \
-	  ABSTRACT_LIBS="$$(KIT_$$(call uppercase,$$(corner))_LIB_FILES)" \
-	  $$(MAKE) --no-print-directory layout-abstract &&) true
-	$$(PYTHON) flow/scripts/open_reserved_tracks.py --lef $$(dir $$@)$(1)_occupied.lef \
-	  --grid $$(dir $$@)$(1)_reserved.txt --out $$@
+$$($(1)_DIR)/abstract/$(1).lef:
+	$$(MAKE) --no-print-directory $(1)-final
 
 $(1)-clean:
 	rm -rf $$($(1)_DIR)
@@ -191,15 +184,9 @@ define layout_def
 	DEF_ODB=$(1).odb DEF_OUT=$(1).def $(MAKE) --no-print-directory layout-def
 endef
 
-.PHONY: layout-def layout-abstract
+.PHONY: layout-def
 layout-def:
 	$(call layout_script,$(ROOT)/flow/scripts/write_def.tcl,$(DEF_OUT).log)
-
-layout-abstract: export FLOW_SCRIPTS = $(ROOT)/flow/scripts
-layout-abstract: export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
-layout-abstract: export RESERVED_TRACK_LAYER = $(ABSTRACT_RESERVED_LAYER)
-layout-abstract:
-	$(call layout_script,$(ROOT)/flow/scripts/abstract.tcl,$(ABSTRACT_OUT)/$(ABSTRACT_CORNER).log)
 
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
@@ -208,6 +195,7 @@ $(eval $(call level_rules,khe_top))
 
 FORCE:
 
+include mk/backend.mk
 
 # ---------------------------------------------------------------------------
 # README picture

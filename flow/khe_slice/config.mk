@@ -122,3 +122,49 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
 # ---------------------------------------------------------------------------
 
 export CTS_BUF_LIST             = $(KIT_CLOCK_BUFFERS)
+export CTS_ROOT_BUF             = $(KIT_CLOCK_ROOT_BUFFER)
+export CTS_WIRE_LAYER           = M5
+
+# Sign-off holds the registers at ports to 30 ps of their mean arrival; a
+# spread of 40 ps over all clock pins leaves room for routing.
+export CTS_MAX_SKEW             = 40
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_DETACHED_MACROS      = fakeram_*
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the constraints are read again
+# over the built tree; the stock flow no longer holds SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING   = 1
+export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
+export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
+export HOLD_MAX_BUFFER_PERCENT  = 25
+
+# Hold slack lost from global routes to extraction was 4 to 7 ps on this
+# block, and input paths lose more as the mean clock arrival moves, so
+# hold is repaired to 10 ps and input hold to 6 ps beyond that.
+export CTS_SETUP_MARGIN         = 0
+export CTS_HOLD_MARGIN          = 10
+export PORT_HOLD_GROUPS         = clk:rst_n clk:in_* clk:out_credit clk:cfg_* clk:scan_*
+export PORT_HOLD_MARGIN         = 6
+
+# ---------------------------------------------------------------------------
+# Global and detailed routing
+# ---------------------------------------------------------------------------
+
+# Repair on global routes runs in POST_GLOBAL_ROUTE_TCL, with the hold
+# buffers alone for hold
+export SKIP_INCREMENTAL_REPAIR  = 1
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
+export GRT_SETUP_MARGIN         = 0
+export GRT_HOLD_MARGIN          = 10
+
+# Setup came out 5 to 17 ps better after detailed routing and extraction
+# than on global routes, so a global route down to -5 ps may go on.
+export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
+export ROUTE_SETUP_SLACK_FLOOR  = -5
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/final_post.tcl

@@ -24,8 +24,8 @@ export SDC_FILE         = $(RESULTS_DIR)/1_2_yosys.sdc
 # Libraries and corners
 # ---------------------------------------------------------------------------
 
-# The slice is placed as a hardened block: its LEF abstract and a timing
-# view for each corner come from the placed slice. The SRAMs lie inside
+# The slice is placed as a hardened block: its LEF abstract, a timing
+# view for each corner and its GDS come from the routed slice. The SRAMs lie inside
 # the slice, so their own views are not needed here.
 SLICE_VIEWS := $(PROJECT_ROOT)/build/khe_slice/abstract
 
@@ -36,6 +36,7 @@ export SLOW_LIB_FILES   = $(KIT_SLOW_LIB_FILES) $(SLICE_VIEWS)/khe_slice_slow.li
 export FAST_LIB_FILES   = $(KIT_FAST_LIB_FILES) $(SLICE_VIEWS)/khe_slice_fast.lib
 export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/khe_slice.lef
 export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/khe_slice_slow.lib
+export ADDITIONAL_GDS   = $(SLICE_VIEWS)/6_final.gds
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -160,3 +161,48 @@ export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
 # ---------------------------------------------------------------------------
 
 export CTS_BUF_LIST             = $(KIT_CLOCK_BUFFERS)
+export CTS_ROOT_BUF             = $(KIT_CLOCK_ROOT_BUFFER)
+export CTS_WIRE_LAYER           = M5
+
+# The slices stay on the clock net: their views carry the insertion delay
+# of their own trees, which the tree builder balances the top's registers
+# against. The top has no SRAM of its own to detach.
+export CTS_DETACHED_MACROS      =
+export CTS_MAX_SKEW             = 40
+
+# Unbounded, the tree builder spent 288 ps of skew on data paths across the
+# spine, so the bound is given to the builder as well
+export CTS_ARGS                 = -buf_list "$(KIT_CLOCK_BUFFERS)" -max_skew 30
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the constraints are read again
+# over the built tree
+export SKIP_CTS_REPAIR_TIMING   = 1
+export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
+export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
+export HOLD_MAX_BUFFER_PERCENT  = 25
+
+# Hold is repaired 10 ps beyond the bound, and the bus inputs 6 ps beyond
+# their own budgets, as in the slice
+export CTS_SETUP_MARGIN         = 0
+export CTS_HOLD_MARGIN          = 10
+export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hresetn
+export PORT_HOLD_MARGIN         = 6
+
+# ---------------------------------------------------------------------------
+# Global and detailed routing
+# ---------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR  = 1
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
+export GRT_SETUP_MARGIN         = 0
+export GRT_HOLD_MARGIN          = 10
+export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
+export ROUTE_SETUP_SLACK_FLOOR  = -5
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/final_post.tcl

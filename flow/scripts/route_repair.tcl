@@ -1,0 +1,50 @@
+# ===========================================================================
+# route_repair.tcl : setup repair, then hold repair with hold buffers
+# ===========================================================================
+
+source $::env(FLOW_SCRIPTS)/flow_utils.tcl
+
+# Reads the level's constraints over the built tree
+proc read_layout_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(LAYOUT_SDC_FILE)
+}
+
+proc repair_stage_timing {setup_margin hold_margin} {
+  apply_dont_use
+  repair_timing -setup -verbose -setup_margin $setup_margin
+
+  # Input hold margin
+  # Input budgets count from the register nearest the mean clock arrival,
+  # which moves by a few ps once the tree is routed and extracted. Hold at
+  # the inputs is repaired against a minimum delay that much lower, and
+  # the constraints are read again afterwards.
+  foreach group $::env(PORT_HOLD_GROUPS) {
+    lassign [split $group :] clock pattern
+    set ports [get_ports $pattern]
+    if {[llength $ports] == 0} {
+      flow_fail "Port hold group '$group' matches no port."
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
+  }
+
+  # Hold is repaired at both corners with the generated hold-buffer list
+  # alone: every other buffer is barred for that call, and the kit's
+  # don't-use list is put back afterwards.
+  set buffers {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer]} {
+      lappend buffers $cell
+    }
+  }
+  set_dont_use $buffers
+  foreach name $::env(HOLD_BUFFERS) {
+    unset_dont_use [get_lib_cells */$name]
+  }
+  repair_timing -hold -verbose -hold_margin $hold_margin \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  unset_dont_use $buffers
+  apply_dont_use
+
+  read_layout_constraints
+}
