@@ -196,6 +196,7 @@ $(eval $(call level_rules,khe_top))
 FORCE:
 
 include mk/backend.mk
+include tools/sim.mk
 
 # ---------------------------------------------------------------------------
 # README picture
