@@ -26,4 +26,5 @@ P1 to P3 ran on the working tree while the visited set was being written,
 before commit 2c9e238, so no commit reproduces them exactly. The overflow of
 P2 and P3 comes from a trial global route of the placed top on M2 to M7;
 P4 and P5 were not routed. The cycle model run that set the lane queue
-depth is recorded in ``queue_depth_model.rst``.
+depth is recorded in ``queue_depth_model.rst``, and the mutants runs that
+tested the testbench's directed checks in ``bench_mutants.rst``.

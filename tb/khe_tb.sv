@@ -187,6 +187,9 @@ module khe_tb;
   bit     lane_presenting [4];
   bit     ingress_fire [4];
   int     lane_valid_percent;
+  int     lane_gap = 0;
+  int     lane_wait [4];
+  longint lane_accepted [4];
   bit     lanes_withdraw = 1'b0;
   bit     driver_on = 1'b0;
 
@@ -441,8 +444,12 @@ module khe_tb;
         end else begin
           accept_edge(lane, lane_present[lane]);
         end
+        lane_accepted[lane]++;
         lane_presenting[lane] = 1'b0;
         ingress_fire[lane] = 1'b0;
+        lane_wait[lane] = 0;
+      end else if (!lane_presenting[lane]) begin
+        lane_wait[lane]++;
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -470,7 +477,7 @@ module khe_tb;
       lanes_withdraw = 1'b0;
     end
     for (int lane = 0; lane < 4; lane++) begin
-      if (!lane_presenting[lane] && lane_queue[lane].size() > 0 &&
+      if (!lane_presenting[lane] && lane_queue[lane].size() > 0 && lane_wait[lane] >= lane_gap &&
           $urandom_range(99, 0) < lane_valid_percent) begin
         lane_present[lane] = lane_queue[lane].pop_front();
         lane_presenting[lane] = 1'b1;
@@ -1212,6 +1219,8 @@ module khe_tb;
       lane_queue[lane].delete();
       lane_presenting[lane] = 1'b0;
       ingress_fire[lane] = 1'b0;
+      lane_wait[lane] = 0;
+      lane_accepted[lane] = 0;
     end
     egress_fire[0] = 1'b0;
     egress_fire[1] = 1'b0;
@@ -1857,6 +1866,12 @@ module khe_tb;
       drain_and_check("kicks against queued writes");
     end
 
+    // Kicks that evict a slot whose write is still queued, with x in either
+    // bank of table A and p3 in either bank of table B
+    for (int phase = 0; phase < 4; phase++) begin
+      queued_eviction_round(8'h38 + 8'(phase), phase);
+    end
+
     // Random repeats from a small clustered pool, with pauses on both sides
     pool_types.delete();
     pool_types.push_back(7);
@@ -1873,6 +1888,150 @@ module khe_tb;
     start_query(8'h34, 1'b1);
     send_random_traffic(600, 0);
     drain_and_check("second query");
+  endtask
+
+  // A chain that overwrites a slot must drop the queued write to it, or
+  // that write lands later and loses the ID moved in. In each slice z and x
+  // go back to back into the free slots of two half-full buckets of table A
+  // (occupants u and y, two inserts apart), so that both writes queue for
+  // one bank, and repeats that read both banks of table A hold them there
+  // until the trigger kicks. The victim p3 moves to bucket f and must evict
+  // x, the occupant with a free slot in its other bucket, while the write of
+  // x still waits behind that of z. Repeats of every ID then find a lost one.
+  // The four phases put x and p3 in each pair of banks.
+  task automatic queued_eviction_round(input logic [7:0] tag, input int phase);
+    logic [63:0] stored [$];
+    int          stored_lane [$];
+    logic [63:0] live [MAX_SLICES][7];
+    longint      kicks_before;
+    longint      kicks;
+
+    load_predicate(0, full_window());
+    start_query(tag, 1'b1);
+    bucket_model::clear();
+    egress_mode = EGRESS_ALWAYS;
+    lane_valid_percent = 100;
+
+    for (int slice = 0; slice < num_slices; slice++) begin
+      logic [7:0] spare_a [$];
+      logic [7:0] spare_b [$];
+      logic [7:0] ax1;
+      logic [7:0] a4;
+      logic [7:0] f;
+      logic [7:0] az;
+      logic [7:0] a0;
+      logic [7:0] e;
+      logic [7:0] bx;
+      logic [7:0] by;
+      logic [7:0] bz;
+      logic [7:0] b0;
+      logic [7:0] p1;
+      logic [63:0] p1_id;
+      logic [63:0] p2_id;
+      int lane;
+      int first;
+      int p3_bank;
+      int trailing;
+      lane = slice % 4;
+      first = stored.size();
+      for (int address = 0; address < 256; address++) begin
+        spare_a.push_back(8'(address));
+        spare_b.push_back(8'(address));
+      end
+      spare_a.shuffle();
+      spare_b.shuffle();
+      ax1 = spare_a.pop_back();
+      a4 = spare_a.pop_back();
+      f = spare_a.pop_back();
+      az = spare_a.pop_back();
+      a0 = spare_a.pop_back();
+      e = spare_b.pop_back();
+      bx = spare_b.pop_back();
+      by = spare_b.pop_back();
+      bz = spare_b.pop_back();
+      b0 = spare_b.pop_back();
+      p1 = spare_b.pop_back();
+
+      // Settled part: bx one free slot, a4 and by full, y and u, b0 full
+      // with p3 (other bucket f) and p4, a0 full. The pointer steps once per
+      // insert from 0 at the query start, and the trigger's victim is in its
+      // bank. An insert ahead of y and u (phases 2 and 3) moves x and z to
+      // bank 0, one ahead of p3 (odd phases) moves p3 to the other bank of
+      // b0, and inserts at the end bring the pointer to the bank of p3.
+      repeat (phase / 2) begin
+        stored.push_back(send_placed(lane, slice, spare_a.pop_back(), e, TABLE_A));
+      end
+      stored.push_back(send_placed(lane, slice, ax1, e, TABLE_A));
+      stored.push_back(send_placed(lane, slice, ax1, bx, TABLE_B));
+      stored.push_back(send_placed(lane, slice, a4, e, TABLE_A));
+      stored.push_back(send_placed(lane, slice, a4, bx, TABLE_A));
+      stored.push_back(send_placed(lane, slice, a4, by, TABLE_B));
+      stored.push_back(send_placed(lane, slice, a4, by, TABLE_B));
+      stored.push_back(send_placed(lane, slice, f, by, TABLE_A));
+      stored.push_back(send_placed(lane, slice, a4, bz, TABLE_B));
+      stored.push_back(send_placed(lane, slice, az, by, TABLE_A));
+      repeat (phase % 2) begin
+        stored.push_back(send_placed(lane, slice, spare_a.pop_back(), e, TABLE_A));
+      end
+      p3_bank = 2 + (stored.size() - first) % 2;
+      stored.push_back(send_placed(lane, slice, f, b0, TABLE_B));
+      stored.push_back(send_placed(lane, slice, a4, b0, TABLE_B));
+      p1_id = send_placed(lane, slice, a0, p1, TABLE_A);
+      p2_id = send_placed(lane, slice, a0, bx, TABLE_A);
+      stored.push_back(p1_id);
+      stored.push_back(p2_id);
+
+      // z and x are two more inserts before the trigger
+      trailing = ((p3_bank - (stored.size() - first) - 2) % 4 + 4) % 4;
+      repeat (trailing) begin
+        stored.push_back(send_placed(lane, slice, spare_a.pop_back(), e, TABLE_A));
+      end
+      repeat (stored.size() - stored_lane.size()) begin
+        stored_lane.push_back(lane);
+      end
+
+      // Live part: z, x, repeats, trigger, repeats
+      live[slice][0] = fresh_id_in(slice, 1'b1, az, 1'b1, bz);
+      live[slice][1] = fresh_id_in(slice, 1'b1, f, 1'b1, bx);
+      live[slice][2] = p1_id;
+      live[slice][3] = p2_id;
+      live[slice][4] = fresh_id_in(slice, 1'b1, a0, 1'b1, b0);
+      live[slice][5] = p1_id;
+      live[slice][6] = p2_id;
+      if (bucket_model::place(slice, az, bz) != TABLE_A || bucket_model::place(slice, f, bx) != TABLE_A) begin
+        report_error($sformatf("bench: z or x of slice %0d does not go to table A", slice));
+      end
+    end
+    drain_and_check("settled part of the queued evictions");
+    read_counter(COUNT_KICKS, kicks_before);
+
+    // Each slice takes its live part from one lane, one edge a cycle
+    for (int slice = 0; slice < num_slices; slice++) begin
+      foreach (live[slice][index]) begin
+        send(slice % 4, record_model::make_edge(live[slice][index], 7, 48'h60, tag));
+      end
+      stored.push_back(live[slice][0]);
+      stored.push_back(live[slice][1]);
+      stored.push_back(live[slice][4]);
+      repeat (3) begin
+        stored_lane.push_back(slice % 4);
+      end
+    end
+    drain_and_check("queued evictions");
+
+    // Two kicks a slice show that the chain took p3 and then x. Any other
+    // count means that the round missed its case, or that the chain chose
+    // the wrong victim.
+    read_counter(COUNT_KICKS, kicks);
+    if (kicks - kicks_before != 2 * num_slices) begin
+      report_error($sformatf("queued evictions, phase %0d: %0d kicks in %0d slices, expected %0d", phase,
+                             kicks - kicks_before, num_slices, 2 * num_slices));
+    end
+
+    foreach (stored[index]) begin
+      send(stored_lane[index], record_model::make_edge(stored[index], 7, 48'h61, tag));
+    end
+    drain_and_check("repeats after the queued evictions");
   endtask
 
   // =========================================================================
@@ -2143,6 +2302,181 @@ module khe_tb;
       expect_register(REG_OVERFLOW_ID + 12'(8 * slice_index), '1, '0, "OVERFLOW_ID_LO after START");
       expect_register(REG_OVERFLOW_ID + 12'(8 * slice_index + 4), '1, '0, "OVERFLOW_ID_HI after START");
     end
+
+    // Victim choice. With even padding the alternating side starts each
+    // chain at the occupant that must stay, so x moves only if its free
+    // other bucket is seen, and padding 2 tests each address in the table
+    // that padding 0 does not. With padding 1 the side starts at x.
+    victim_choice_round(8'h4b, 0);
+    victim_choice_round(8'h4c, 1);
+    victim_choice_round(8'h4d, 2);
+  endtask
+
+  // =========================================================================
+  // Test: victim choice in a kick chain
+  // =========================================================================
+
+  // Sends a fresh ID of the slice on the lane, after checking that the
+  // balanced choice puts it in the planned table
+  function automatic logic [63:0] send_placed(int lane, int slice, logic [7:0] h1, logic [7:0] h2, int planned);
+    logic [63:0] id;
+    int placed;
+    id = fresh_id_in(slice, 1'b1, h1, 1'b1, h2);
+    placed = bucket_model::place(slice, h1, h2);
+    if (placed != planned) begin
+      report_error($sformatf("bench: ID %016h of slice %0d (h1 %02h h2 %02h) goes to table %0d, planned %0d", id,
+                             slice, h1, h2, placed, planned));
+    end
+    send(lane, record_model::make_edge(id, 0, 48'h120, active_tag));
+    return id;
+  endfunction
+
+  // A group takes five buckets of table A and four of table B in one slice.
+  // The trigger ID finds its buckets a0 and b0 full. A victim from a0 moves
+  // to b1, a victim from b0 to a1, and each of those is full with one
+  // occupant (x) whose other bucket has a free slot at address k and one (y)
+  // whose other bucket is full. The chain must move x, so every group costs
+  // exactly two kicks whichever victim the pointer picks. Address k runs over
+  // all 256 addresses across the slices, and bit 1 of the pointer at the
+  // trigger decides in which table it is tested.
+  task automatic victim_choice_round(input logic [7:0] tag, input int padding);
+    logic [63:0] trigger [$];
+    int          trigger_lane [$];
+    logic [63:0] stored [$];
+    int          stored_lane [$];
+    longint      built_kicks;
+    longint      kicks;
+    longint      stash;
+    longint      overflows;
+    longint      vertices;
+
+    start_query(tag, 1'b1);
+    clear_counters();
+    bucket_model::clear();
+    egress_mode = EGRESS_ALWAYS;
+    lane_valid_percent = 100;
+
+    // Groups of a slice go in order on one lane, so each insert sees the
+    // ones before it
+    for (int slice = 0; slice < num_slices; slice++) begin
+      logic [7:0] spare_a [$];
+      logic [7:0] spare_b [$];
+      logic [7:0] empty_b;
+      int lane;
+      lane = slice % 4;
+      for (int address = 0; address < 256; address++) begin
+        if (address % num_slices != slice) begin
+          spare_a.push_back(8'(address));
+          spare_b.push_back(8'(address));
+        end
+      end
+      spare_a.shuffle();
+      spare_b.shuffle();
+      empty_b = spare_b.pop_back();
+      repeat (padding) begin
+        stored.push_back(send_placed(lane, slice, spare_a.pop_back(), empty_b, TABLE_A));
+        stored_lane.push_back(lane);
+      end
+
+      // A tie goes to table A. Had the first ID taken a slot of B[tie_b],
+      // the four that follow would find only three free slots.
+      repeat (4) begin
+        logic [7:0] tie_a;
+        logic [7:0] tie_b;
+        logic [7:0] pair_a;
+        tie_a = spare_a.pop_back();
+        tie_b = spare_b.pop_back();
+        pair_a = spare_a.pop_back();
+        stored.push_back(send_placed(lane, slice, tie_a, tie_b, TABLE_A));
+        stored.push_back(send_placed(lane, slice, pair_a, tie_b, TABLE_A));
+        stored.push_back(send_placed(lane, slice, pair_a, tie_b, TABLE_B));
+        stored.push_back(send_placed(lane, slice, pair_a, tie_b, TABLE_A));
+        stored.push_back(send_placed(lane, slice, pair_a, tie_b, TABLE_B));
+        repeat (5) begin
+          stored_lane.push_back(lane);
+        end
+      end
+      for (int k = slice; k < 256; k += num_slices) begin
+        logic [7:0] a0;
+        logic [7:0] a1;
+        logic [7:0] ay;
+        logic [7:0] aq;
+        logic [7:0] b0;
+        logic [7:0] b1;
+        logic [7:0] by;
+        logic [63:0] group [$];
+        a0 = spare_a.pop_back();
+        a1 = spare_a.pop_back();
+        ay = spare_a.pop_back();
+        aq = spare_a.pop_back();
+        b0 = spare_b.pop_back();
+        b1 = spare_b.pop_back();
+        by = spare_b.pop_back();
+
+        // One free slot at k in each table
+        group.push_back(send_placed(lane, slice, 8'(k), empty_b, TABLE_A));
+        group.push_back(send_placed(lane, slice, aq, empty_b, TABLE_A));
+        group.push_back(send_placed(lane, slice, aq, 8'(k), TABLE_B));
+
+        // ay and by full
+        group.push_back(send_placed(lane, slice, ay, empty_b, TABLE_A));
+        group.push_back(send_placed(lane, slice, ay, by, TABLE_B));
+        group.push_back(send_placed(lane, slice, ay, by, TABLE_A));
+        group.push_back(send_placed(lane, slice, ay, by, TABLE_B));
+
+        // b1 holds x (other bucket A[k]) and y (A[ay]), a1 holds x (B[k])
+        // and y (B[by])
+        group.push_back(send_placed(lane, slice, 8'(k), b1, TABLE_B));
+        group.push_back(send_placed(lane, slice, ay, b1, TABLE_B));
+        group.push_back(send_placed(lane, slice, a1, 8'(k), TABLE_A));
+        group.push_back(send_placed(lane, slice, a1, by, TABLE_A));
+
+        // a0 and b0 full, with victims bound for b1 and a1
+        group.push_back(send_placed(lane, slice, a0, b1, TABLE_A));
+        group.push_back(send_placed(lane, slice, a0, b1, TABLE_A));
+        group.push_back(send_placed(lane, slice, a1, b0, TABLE_B));
+        group.push_back(send_placed(lane, slice, a1, b0, TABLE_B));
+
+        foreach (group[index]) begin
+          stored.push_back(group[index]);
+          stored_lane.push_back(lane);
+        end
+        trigger.push_back(fresh_id_in(slice, 1'b1, a0, 1'b1, b0));
+        trigger_lane.push_back(lane);
+      end
+    end
+    drain_and_check("victim choice groups");
+    read_counter(COUNT_KICKS, built_kicks);
+    if (built_kicks != 0) begin
+      report_error($sformatf("%0d kicks while building the victim choice groups, where each ID had a free slot",
+                             built_kicks));
+    end
+
+    foreach (trigger[index]) begin
+      send(trigger_lane[index], record_model::make_edge(trigger[index], 0, 48'h121, tag));
+    end
+    drain_and_check("victim choice");
+    read_counter(COUNT_KICKS, kicks);
+    read_counter(COUNT_STASH, stash);
+    read_counter(COUNT_OVERFLOWS, overflows);
+    kicks -= built_kicks;
+    if (kicks != 2 * trigger.size() || stash != 0 || overflows != 0) begin
+      report_error($sformatf("victim choice: kicks %0d stash %0d overflows %0d for %0d chains, expected %0d 0 0",
+                             kicks, stash, overflows, trigger.size(), 2 * trigger.size()));
+    end
+
+    // Every ID is still found after the moves
+    vertices = tally_emitted;
+    foreach (stored[index]) begin
+      send(stored_lane[index], record_model::make_edge(stored[index], 0, 48'h122, tag));
+    end
+    foreach (trigger[index]) begin
+      send(trigger_lane[index], record_model::make_edge(trigger[index], 0, 48'h123, tag));
+    end
+    drain_and_check("repeats after the victim choice");
+    if (tally_emitted != vertices) begin
+      report_error($sformatf("%0d IDs left again after the victim choice chains", tally_emitted - vertices));
+    end
   endtask
 
   // =========================================================================
@@ -2352,6 +2686,35 @@ module khe_tb;
     wait_lanes_idle(DRAIN_LIMIT);
     egress_mode = EGRESS_ALWAYS;
     drain_and_check("one slice held");
+
+    // Each lane feeds a slice of its own, with a pause after every transfer
+    // and egress held, so that every port register is empty when its lane
+    // head stops and the next edge arrives behind a stopped head. The lanes
+    // are identical, so each must take the same number of edges.
+    start_query(8'h67, 1'b1);
+    egress_mode = EGRESS_HOLD;
+    lane_gap = 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_accepted[lane] = 0;
+      for (int count = 0; count < SLICE_CAPACITY / 4 + 120; count++) begin
+        send(lane, record_model::make_edge(fresh_id_in(lane, 1'b0, 8'h0, 1'b0, 8'h0), 1, 48'h9, 8'h67));
+      end
+    end
+    idle_clk(3 * (SLICE_CAPACITY / 4 + 120));
+    note($sformatf("edges taken with paced lanes and egress held: %0d %0d %0d %0d, %0d still queued", lane_accepted[0],
+                   lane_accepted[1], lane_accepted[2], lane_accepted[3], queued_edges()));
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_accepted[lane] != lane_accepted[0]) begin
+        report_error($sformatf("paced lane %0d took %0d edges with egress held, lane 0 took %0d", lane,
+                               lane_accepted[lane], lane_accepted[0]));
+      end
+    end
+    if (lanes_idle()) begin
+      report_error("paced lanes took every edge with egress held");
+    end
+    lane_gap = 0;
+    egress_mode = EGRESS_ALWAYS;
+    drain_and_check("paced lanes");
   endtask
 
   // =========================================================================

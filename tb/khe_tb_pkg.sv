@@ -202,6 +202,48 @@ package khe_tb_pkg;
   endclass
 
   // =========================================================================
+  // Bucket fill
+  // =========================================================================
+
+  localparam int TABLE_A = 0;
+  localparam int TABLE_B = 1;
+
+  // Slots in use per bucket, for inserts that find a free slot. The free
+  // slot comes from the bucket with more free slots, table A on a tie.
+  class bucket_model;
+
+    static int fill [8][2][256];
+
+    static function void clear();
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int table_index = 0; table_index < 2; table_index++) begin
+          for (int address = 0; address < 256; address++) begin
+            fill[slice][table_index][address] = 0;
+          end
+        end
+      end
+    endfunction
+
+    // Table of the insert, or -1 when both buckets are full
+    static function int place(int slice, logic [7:0] h1, logic [7:0] h2);
+      int free_a;
+      int free_b;
+      free_a = 2 - fill[slice][TABLE_A][h1];
+      free_b = 2 - fill[slice][TABLE_B][h2];
+      if (free_a == 0 && free_b == 0) begin
+        return -1;
+      end
+      if (free_b > free_a) begin
+        fill[slice][TABLE_B][h2]++;
+        return TABLE_B;
+      end
+      fill[slice][TABLE_A][h1]++;
+      return TABLE_A;
+    endfunction
+
+  endclass
+
+  // =========================================================================
   // Record functions
   // =========================================================================
 

@@ -1,0 +1,132 @@
+.. ===========================================================================
+.. bench_mutants.rst : mutants runs that tested the new directed checks
+.. ===========================================================================
+
+Testbench against the surviving mutants
+=======================================
+
+The mutants check of both levels was run with 4 jobs on the working tree,
+first with the directed rounds as first written and then with the final
+testbench. The bench and coverage checks of both levels were run on the
+final testbench. All runs used the RTL as committed.
+
+Cause
+-----
+
+Before these changes the mutants check left five survivors, listed below.
+No run produced a case in which the change reaches the ports.
+
+=====  =========  ========================  =============================================
+No.    Level      Place                     Change
+=====  =========  ========================  =============================================
+10     khe_slice  khe_valid_table.sv:63     ``bucket_full[201]`` stuck at 1
+19     khe_slice  khe_visited_set.sv:352    ``occupied[1]`` stuck at 1 in ``free_count_a``
+25     khe_slice  khe_write_buffer.sv:128   evict address compare stuck at 0
+102    khe_top    khe_skid_buffer.sv:27     ``!out_valid`` stuck at 0 in ``main_free``, lane 2
+104    khe_top    khe_core_regs.sv:101      ``!command_write`` stuck at 0 in the load of
+                                            shadow 3
+=====  =========  ========================  =============================================
+
+Mutant 10 makes a kick chain see a free bucket as full, so that it evicts
+the occupant whose other bucket is full and the chain grows. Mutant 19
+sends an insert to table B where the balanced choice takes table A, which
+later costs a kick where none is needed. Mutant 25 keeps a queued write to
+a slot that a kick has just written, so the queued ID lands later and the
+moved ID is lost and leaves again. Mutant 102 lets the ingress skid
+register of lane 2 hold one edge instead of two when its main entry has
+emptied behind a stopped head, so that lane takes one edge fewer.
+
+Fix
+---
+
+The bench gained a model of the bucket fill (``bucket_model``) and three
+directed sequences, folded into existing runs. The victim choice round of
+``+test=overflow`` builds, in every slice, buckets whose occupants differ
+only in whether their other bucket has room, and requires exactly two
+kicks per chain and no kick while building. The queued eviction round of
+``+test=duplicates`` has a chain evict an ID whose write is still queued,
+repeats every ID afterwards and requires two kicks per slice. The paced
+lanes of ``+test=backpressure`` feed one slice per lane with a pause after
+each transfer and egress held, and require every lane to take as many
+edges as lane 0.
+
+The first version of the queued eviction round reached its case in one of
+its four phases only, because the pointer picked another victim in the
+others. Its phases now place x and p3 in each pair of banks. The victim
+choice round tested each bucket address in one table only. A third round
+with padding 2 tests it in the other table.
+
+Results
+-------
+
+The mutants caught in each run are listed below. The first row comes from
+the earlier runs and was not repeated.
+
+==================================  ===============  ===============  ==========
+Testbench                           Slice, all and   Top, all and     Survivors
+                                    control          control
+==================================  ===============  ===============  ==========
+as committed                        survivors 10,    survivors 102,   5
+                                    19 and 25        104
+directed rounds as first written    30/30, 20/20     30/30, 19/20     104
+final                               30/30, 20/20     30/30, 19/20     104
+==================================  ===============  ===============  ==========
+
+Lines from the final runs are given below::
+
+    PASS  mutants      2 of 2 items passed, 162 s                  (khe_slice)
+    PASS  mutants      2 of 2 items passed, 559 s                  (khe_top)
+            note: survivor 104 (control): rtl/khe_core_regs.sv:101: '!command_write'
+            stuck at 0, in the logic of u_core_regs.g_shadow[3].u_shadow.load
+    paced lane 2 took 288 edges with egress held, lane 0 took 289  (mutant 102)
+    victim choice: kicks 513 stash 0 overflows 0 for 256 chains, expected 512 0 0
+                                                                   (mutant 10)
+
+A copy of the RTL under the build folder was broken on purpose to check
+the new rounds, with the bench's limit of 20 errors raised so that every
+phase ran. The full-bucket bits are the 256 of each table, 512 in all,
+broken one at a time. The results are listed below.
+
+=========================================  ===============  ======================  ===================
+Break                                      Run              First version           Final
+=========================================  ===============  ======================  ===================
+write buffer evicts nothing (mutant 25)    ``duplicates``   lost IDs in phase 0     lost IDs in all
+                                                                                    four phases
+victim choice ignores the other buckets    ``duplicates``   passes                  kick count fails in
+                                                                                    phases 0 and 1
+each full-bucket bit stuck at 1 in turn    ``overflow``     256 of 512 fail         512 of 512 fail
+=========================================  ===============  ======================  ===================
+
+All 12 runs pass on the RTL, 16 of 16 bench items. The runs take 7.8 to
+8.5 s together on the final testbench and 8.0 s with the rounds as first
+written, within the spread from one check to the next. The longest is
+``+test=overflow`` at 2.4 to 2.5 s. Coverage stays at 100% of lines and
+branches at both levels (886 lines and 391 branches in the top, 523 and
+236 in the slice).
+
+Not checked
+-----------
+
+Mutant 104 is not equivalent, but no run within the budget can catch it.
+Shadow 3 then never loads, so ``COUNT_HI(3)`` reads 0, while the design
+returns bits [47:32] of the duplicate counter. Those bits stay 0 until
+2\ :sup:`32` duplicates have been counted, and the counters can only be
+cleared, never loaded. The ingress takes at most 4 edges a cycle, so that
+needs at least 2\ :sup:`30` cycles, about 15 hours of simulation at the
+bench's speed of under 20,000 cycles a second. The same holds for every
+counter shadow, so the bench checks the shadows only at 0.
+
+The paced lane check compares the lanes with one another. The
+specification gives no capacity for the ingress registers, so a fault
+shared by all four lanes would pass it.
+
+The directed rounds assume that the rotating pointer is 0 after a query
+start and steps once per insert, and that the alternating side starts at
+the low bank and changes at each eviction. *Foix-KHE Specification*,
+sections 3.2 and 3.4, does not state these starting values. If the
+pointer's changes, the queued eviction round fails on its kick count. If
+the side's changes, every round still passes on correct RTL but may no
+longer test the other-bucket choice.
+
+Mutant 4 of the top was proved equivalent in the first run and set aside
+by rule in the final one, with the same draw.
