@@ -163,6 +163,11 @@ export GRT_HOLD_MARGIN          = 10
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
 export ROUTE_SETUP_SLACK_FLOOR  = -5
 
+# Repair on the extracted routed layout, where it misses either margin
+export POST_DETAIL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_eco.tcl
+export ECO_SETUP_MARGIN         = 5
+export ECO_HOLD_MARGIN          = 3
+
 # ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------

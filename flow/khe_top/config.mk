@@ -199,7 +199,17 @@ export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
 export GRT_SETUP_MARGIN         = 0
 export GRT_HOLD_MARGIN          = 10
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
-export ROUTE_SETUP_SLACK_FLOOR  = -5
+# The top's worst global-route paths run from the mid-height broadcast
+# stage to the far slices' pins, some 380 um of buffered wire, and missed by
+# 24 ps after repair (43 ps in a new session on the written routes).
+# Detailed routing goes on from -50 ps, and the ECO on the extracted routed
+# layout repairs what is left.
+export ROUTE_SETUP_SLACK_FLOOR  = -50
+
+# Repair on the extracted routed layout, where it misses either margin
+export POST_DETAIL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_eco.tcl
+export ECO_SETUP_MARGIN         = 5
+export ECO_HOLD_MARGIN          = 3
 
 # ---------------------------------------------------------------------------
 # Finishing

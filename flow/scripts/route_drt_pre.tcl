@@ -11,7 +11,7 @@ source $::env(FLOW_SCRIPTS)/route_repair.tcl
 # repair; the level's own follow the tree as the repair saw it.
 read_layout_constraints
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
   > $::env(REPORTS_DIR)/route_gate_setup.rpt
 set setup_slack [worst_slack -max]
 set floor $::env(ROUTE_SETUP_SLACK_FLOOR)

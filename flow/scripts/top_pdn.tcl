@@ -42,7 +42,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ---------------------------------------------------------------------------
 
 # Each slice's supply pins are its M6 straps, and the top's M7 straps
-# join them where they cross
+# join them where they cross. The top's M5 and M6 straps stop 2.16 um from
+# the slices' sides: ending 0.14 um from a slice, they left the router no
+# room to bring M6 wires down to the slice pins (38 spacing and short
+# violations against the strap ends on the first routed top).
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $::env(TOP_BLOCK_MASTER) \
-  -halo {0 0 0 0}
+  -halo {2.16 0 2.16 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
