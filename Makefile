@@ -199,15 +199,31 @@ include mk/backend.mk
 include tools/sim.mk
 
 # ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels to GDS with their sign-off runs, slice first, then the
+# project's own checks of the netlists and layouts. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS = khe_slice-signoff khe_top-signoff khe_slice-scan-sim khe_top-scan-sim \
+                khe_top-reset-sim measure
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL  $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # README picture
 # ---------------------------------------------------------------------------
 
-# The placed top beside one placed slice, each scaled to 360 pixels wide
+# The routed top beside one routed slice, each scaled to 360 pixels wide
 .PHONY: readme-picture
-readme-picture:
-	$(MAKE) --no-print-directory khe_slice-picture
-	$(MAKE) --no-print-directory khe_top-picture PICTURE_WIDTH=2200
-	convert $(khe_top_DIR)/khe_top_placed.png -resize 360x $(BUILD)/khe_top_small.png
-	convert $(khe_slice_DIR)/khe_slice_placed.png -resize 360x $(BUILD)/khe_slice_small.png
+readme-picture: khe_slice-final khe_top-final
+	convert $(khe_top_DIR)/khe_top_routed.png -resize 360x $(BUILD)/khe_top_small.png
+	convert $(khe_slice_DIR)/khe_slice_routed.png -resize 360x $(BUILD)/khe_slice_small.png
 	convert $(BUILD)/khe_top_small.png $(BUILD)/khe_slice_small.png -background black \
-	  -gravity north +append doc/images/khe_placed.png
+	  -gravity north +append doc/images/khe_routed.png

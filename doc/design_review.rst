@@ -26,7 +26,8 @@ carries its reason in a few words.
 Bench runs are named by the plusarg of the top-level testbench
 (``+test=NAME``). Whether each covering run passes is kept with the run
 records and in the open items of sign-off. The scan capture simulation named
-for R7 is not yet written.
+for R7 is the top's scan simulation of section 7.2 of the *Foix-KHE
+Specification*.
 
 
 2  First review

@@ -414,6 +414,9 @@ minimum is set at 8 ``hclk`` cycles, the same 16 ns as the core reset.
 7  Test
 =======
 
+7.1  Scan structure
+-------------------
+
 Scan is full. Every flop except the two of the core reset synchronizer is a
 scan flop, and no chain mixes clock domains. The slice has two chains, both
 in ``clk``. The top has 2N + 1 chains at N slices. Chain c < 2N starts with a
@@ -433,6 +436,104 @@ scan step, which swaps every DFFHQN cell for its scan version, and clock
 gates only from the wrapper's instance. SRAMs, clock gates and synchronizers
 are used only through the wrappers ``khe_sram_256x64``, ``khe_sram_256x128``,
 ``khe_clock_gate``, ``khe_sync`` and ``khe_reset_sync``.
+
+7.2  Scan shift and capture tests
+---------------------------------
+
+The scan chains are tested by simulating the netlists of both levels with
+the kit's cell models, in four states and without delays. The length of
+each chain comes from the chain list that the scan step writes for its
+level. The kit's scan flops have an inverted output only, so a chain with an
+odd number of flops delivers its data inverted. At the top, chain c < 2N
+holds its segment of top flops and then chain c mod 2 of slice c div 2.
+
+Each chain is first flushed with ``scan_mode`` = 1 and ``scan_en`` = 1. The
+stream shifted into chain c is listed below, with L the length of the
+longest chain. The phase and the walking bit depend on c, so that two chains
+which trade places fail.
+
+==============  ===========  ==============================================
+Part            Bits         Content
+==============  ===========  ==============================================
+fill            L            0011 repeated, started c bits into the pattern
+walking one     32           a single 1 at bit c mod 32
+walking zero    32           a single 0 at bit c mod 32
+alternating     to the end   0101 repeated, started c bits into the pattern
+==============  ===========  ==============================================
+
+From the shift at which the first bit reaches ``scan_out``, every output bit
+is compared with the bit it must carry. A chain passes when its first
+L + 64 bits have all left it in order, with no mismatch and no X.
+
+The top is then tested with one clock at a time, in the steps below. After
+each pulse, all chains are shifted by L with both clocks so that every chain
+is read out whole.
+
+====  ========================================  ===================================================
+Step  Pulse                                     Pass condition
+====  ========================================  ===================================================
+1     one shift edge on ``clk`` alone,          every ``clk`` chain has moved one place, and the
+      ``scan_en`` = 1                           ``hclk`` chain gives back exactly what it held
+2     one shift edge on ``hclk`` alone,         the same with the domains exchanged
+      ``scan_en`` = 1
+3     one capture pulse on ``clk`` alone,       the ``hclk`` chain gives back exactly what it held,
+      ``scan_en`` = 0                           and at least one ``clk`` flop has changed
+4     one capture pulse on ``hclk`` alone,      every ``clk`` chain gives back exactly what it held,
+      ``scan_en`` = 0                           and at least one ``hclk`` flop has changed
+====  ========================================  ===================================================
+
+Steps 1 and 2 run with the chains full of 0101, so neighbouring flops
+differ. A flop that is clocked from the other domain then changes the data
+that leaves its chain, whatever its function. Steps 3 and 4 show that a
+capture pulse of one domain leaves the other domain's flops unchanged, as
+finding R7 of *Foix-KHE Design Review* requires. During the captures the
+resets are inactive and the functional inputs are at rest.
+
+7.3  Reset simulation
+---------------------
+
+A short simulation of the top shows that every control output is known
+after reset. It runs on the RTL and on the top netlist with the slice
+netlist, in four states from an unknown start, since no register and no
+SRAM word has an initial value. Every input is driven to a known level,
+with ``scan_mode`` = 0 and ``scan_en`` = 0. The sequence is listed below.
+The reset lengths are the minimums of section 6.3.
+
+====  ============================================================================
+Step  Action
+====  ============================================================================
+1     ``rst_n`` low for 16 ``clk`` cycles and ``hresetn`` low for 8 ``hclk`` cycles,
+      both from time zero
+2     ``STATUS`` read until ``INIT_DONE`` is 1, then ``ID`` read
+3     ``rst_n`` alone low for 16 ``clk`` cycles, then ``STATUS`` read until
+      ``INIT_DONE`` is 1
+4     ``hresetn`` alone low for 8 ``hclk`` cycles, then ``ID`` read and ``STATUS``
+      read until ``INIT_DONE`` is 1
+====  ============================================================================
+
+Each control output is sampled at every falling edge of its clock, from the
+point given below to the end of the run, and must never be X or Z.
+
+===================================  ======  ================================================
+Output                               Clock   Known from
+===================================  ======  ================================================
+``ing_ready``, ``egr_valid``         clk     fourth rising edge after ``rst_n`` falls
+``ahb_hreadyout``, ``ahb_hresp``,    hclk    first rising edge with ``hresetn`` low
+``ahb_irq``
+===================================  ======  ================================================
+
+Every read must end with OKAY and known data, ``ID`` must read
+0x4B484501 and ``INIT_DONE`` must be read as 1 within 200 reads.
+
+
+The simulations have no delays, so they do not show the race between the
+two clock trees that finding R7 describes. The sign-off timing of the
+``capture`` mode excludes it. In the RTL an unknown register value can leave
+a ``case`` untaken and hide itself, so the netlist run of the reset test is
+the one that counts. The SRAM model gives an unknown output except in the
+cycle after a read, and there is no SRAM bypass in test, so flops that
+capture SRAM data (the frontier FIFO head and the predicate filter stage)
+must be masked by test patterns.
 
 
 8  Floorplan
