@@ -7,11 +7,14 @@ CI_STATUS = $(CI_DIR)/status
 CI_LOGS   = $(CI_DIR)/logs
 CI_OUT    = $(CI_DIR)/signoff
 
-# Sign-off checks of the sources; coverage joins them at RTL freeze
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Sign-off checks of the sources, coverage among them since the RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_SLICE_DEF  = $(khe_slice_RESULTS)/3_place.def
 CI_TOP_SYNTH  = $(khe_top_DIR)/synth/khe_top.v
+
+# CI stops the top at synthesis, so the reset run takes that netlist
+CI_TOP_RESET_NETLIST = $(CI_TOP_SYNTH)
 
 # ---------------------------------------------------------------------------
 # Helpers
@@ -55,7 +58,16 @@ ci_command_slice-place      = $(MAKE) --no-print-directory khe_slice-place
 ci_needs_slice-equiv        = slice-place
 ci_command_slice-equiv      = $(MAKE) --no-print-directory khe_slice-equiv
 
-ci_needs_top-synth          = slice-place
+ci_needs_slice-final        = slice-place
+ci_command_slice-final      = $(MAKE) --no-print-directory khe_slice-final
+
+ci_needs_slice-scan         = slice-final
+ci_command_slice-scan       = $(MAKE) --no-print-directory khe_slice-scan-sim
+
+ci_needs_top-reset          = top-synth
+ci_command_top-reset        = $(MAKE) --no-print-directory khe_top-reset-sim khe_top_RESET_NETLIST=$(CI_TOP_RESET_NETLIST)
+
+ci_needs_top-synth          = slice-final
 ci_command_top-synth        = $(MAKE) --no-print-directory khe_top-synth
 
 ci_needs_slice-early        = slice-place
@@ -86,7 +98,10 @@ ci:
 	@$(call ci_step,top-function)
 	@$(call ci_step,slice-place)
 	@$(call ci_step,slice-equiv)
+	@$(call ci_step,slice-final)
+	@$(call ci_step,slice-scan)
 	@$(call ci_step,top-synth)
+	@$(call ci_step,top-reset)
 	@$(call ci_step,slice-early)
 	@$(call ci_step,top-early)
 	@$(call ci_step,slice-floorplan)
