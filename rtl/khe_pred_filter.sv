@@ -151,12 +151,18 @@ module khe_pred_filter #(
   assign idle = !s1_valid && !out_valid && !skid_valid;
 
   // Assertion guard
-  // Any state is legal until the reset has acted once, so the checks wait
-  // for the first reset. Synthesis drops this flag, which nothing reads.
-  logic checks_armed = 1'b0;
+  // Any state is legal until a reset has been held for eight cycles, longer
+  // than the random start of the reset pipeline can fake, so the checks wait
+  // for that. Synthesis drops these registers, which nothing reads.
+  logic [2:0] reset_cycles = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
