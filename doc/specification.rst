@@ -419,9 +419,10 @@ minimum is set at 8 ``hclk`` cycles, the same 16 ns as the core reset.
 
 Scan is full. Every flop except the two of the core reset synchronizer is a
 scan flop, and no chain mixes clock domains. The slice has two chains, both
-in ``clk``. The top has 2N + 1 chains at N slices. Chain c < 2N starts with a
-segment of the top's ``clk`` flops and continues through chain c mod 2 of
-slice c div 2. Chain 2N holds the top's ``hclk`` flops.
+in ``clk``. The top has 2N + 1 chains at N slices. Chain c < 2N starts with
+chain c mod 2 of slice c div 2 and continues through a segment of the top's
+``clk`` flops, so that the slices' scan inputs stay joined to the top's
+scan inputs as in the RTL. Chain 2N holds the top's ``hclk`` flops.
 
 Shift runs both clocks at 100 MHz. Each capture pulse clocks one domain
 only, so paths between ``clk`` and ``hclk`` are never captured in test, and
@@ -445,7 +446,7 @@ the kit's cell models, in four states and without delays. The length of
 each chain comes from the chain list that the scan step writes for its
 level. The kit's scan flops have an inverted output only, so a chain with an
 odd number of flops delivers its data inverted. At the top, chain c < 2N
-holds its segment of top flops and then chain c mod 2 of slice c div 2.
+holds chain c mod 2 of slice c div 2 and then its segment of top flops.
 
 Each chain is first flushed with ``scan_mode`` = 1 and ``scan_en`` = 1. The
 stream shifted into chain c is listed below, with L the length of the

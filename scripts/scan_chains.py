@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import layout_db  # noqa: E402
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-SLICE_PIN = re.compile(r"^(?P<instance>.+)/scan_in\[(?P<chain>\d+)\]$")
+SLICE_PIN = re.compile(r"^(?P<instance>.+)/scan_out\[(?P<chain>\d+)\]$")
 SLICE_INSTANCE = re.compile(r"^g_slice\[(?P<slice>\d+)\]\.u_slice$")
 SCAN_OUT = re.compile(r"^scan_out\[(?P<chain>\d+)\]$")
 
@@ -100,7 +100,7 @@ def slice_chains(chain_file, netlist):
 
 
 def top_chains(chain_file, netlist, slice_lengths):
-    """Top chain c < 2N runs through a segment of top flops into chain c mod 2 of slice c div 2."""
+    """Top chain c < 2N runs through chain c mod 2 of slice c div 2 and then a segment of top flops."""
     chains = read_chain_list(chain_file)
     instances = netlist_instances(netlist)
     check_flops(chains, instances, "top")
@@ -115,14 +115,14 @@ def top_chains(chain_file, netlist, slice_lengths):
             lengths.append(len(flops))
             continue
         if not pin:
-            raise ChainError(f"top chain {index} ends at {tail}, not at a slice scan input")
+            raise ChainError(f"top chain {index} starts at {tail}, not at a slice scan output")
         instance = SLICE_INSTANCE.match(pin.group("instance"))
         if instances.get(pin.group("instance")) != "khe_slice" or not instance:
             raise ChainError(f"top chain {index}: {pin.group('instance')} is not a slice instance")
         slice_index = int(instance.group("slice"))
         slice_chain = int(pin.group("chain"))
         if (slice_index, slice_chain) != (index // 2, index % 2):
-            raise ChainError(f"top chain {index} enters chain {slice_chain} of slice {slice_index}, "
+            raise ChainError(f"top chain {index} leaves chain {slice_chain} of slice {slice_index}, "
                              f"not chain {index % 2} of slice {index // 2}")
         lengths.append(len(flops) + slice_lengths[slice_chain])
     if fabric_chain != 2 * sum(1 for master in instances.values() if master == "khe_slice"):

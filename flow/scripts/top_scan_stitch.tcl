@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_scan_stitch.tcl : top scan segments stitched ahead of the slices
+# top_scan_stitch.tcl : top scan segments stitched behind the slices
 # ===========================================================================
 
 source $::env(FLOW_SCRIPTS)/flow_utils.tcl
@@ -102,26 +102,42 @@ proc output_net {inst} {
   return $net
 }
 
+# A buffer from the last flop of a chain to its scan output port, placed
+# on that flop
+proc scan_out_buffer {from_net out_net chain last_flop} {
+  lassign $::env(SCAN_BUFFER) cell input output
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] "scan_out_buffer_$chain"]
+  [$buffer findITerm $input] connect $from_net
+  [$buffer findITerm $output] connect $out_net
+  $buffer setLocation {*}[$last_flop getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # ---------------------------------------------------------------------------
 # Core chains
 # ---------------------------------------------------------------------------
 
 # The netlist joins each core scan input straight to a scan input of one
-# slice. The top's own clk flops are cut into one segment per chain and put
-# between the two, the southernmost segments before the southernmost
-# slices, so that no segment wire runs the length of the die.
+# slice, and that slice's scan output straight to the matching core scan
+# output. The top's own clk flops are cut into one segment per chain and put
+# between the slice's scan output and the port, the southernmost segments
+# behind the southernmost slices, so that no segment wire runs the length
+# of the die. The slices' scan inputs keep their nets from the RTL.
 set fabric_chain [expr {[llength [get_ports $::env(SCAN_IN_PORT)*]] - 1}]
 set core_chains {}
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
-  set net [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set net [port_net "$::env(SCAN_OUT_PORT)\[$chain\]"]
   set slice_pin "NULL"
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
       set slice_pin $iterm
     }
   }
   if {$slice_pin eq "NULL"} {
-    flow_fail "Scan input $chain reaches no slice."
+    flow_fail "Scan output $chain is driven by no slice."
+  }
+  if {[llength [$net getITerms]] != 1} {
+    flow_fail "The net of scan output $chain also feeds logic."
   }
   lassign [[$slice_pin getInst] getLocation] x y
   lappend core_chains [list $y $chain $slice_pin]
@@ -138,15 +154,26 @@ for {set k 0} {$k < $count} {incr k} {
   if {[llength $segment] == 0} {
     continue
   }
-  set port [port_net "$::env(SCAN_IN_PORT)\[$chain\]"]
+
+  # The chain may not end on the first stage of a synchronizer
+  for {set last [expr {[llength $segment] - 1}]} {$last > 0} {incr last -1} {
+    if {![matches_any [[lindex $segment $last] getName] $::env(SCAN_CHAIN_END_EXCLUDED)]} {
+      break
+    }
+  }
+  set segment [concat [lreplace $segment $last $last] [list [lindex $segment $last]]]
+
+  set slice_name "[[$slice_pin getInst] getName]/[[$slice_pin getMTerm] getName]"
+  set out_net [$slice_pin getNet]
   $slice_pin disconnect
-  set previous $port
+  set previous [odb::dbNet_create $block "scan_slice_out_$chain"]
+  $slice_pin connect $previous
   foreach inst $segment {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
   }
-  $slice_pin connect $previous
-  lappend chains [list $chain $segment "[[$slice_pin getInst] getName]/[[$slice_pin getMTerm] getName]"]
+  scan_out_buffer $previous $out_net $chain [lindex $segment end]
+  lappend chains [list $chain $segment $slice_name]
 }
 
 # ---------------------------------------------------------------------------
@@ -185,12 +212,7 @@ foreach iterm [$out_net getITerms] {
 if {[llength [$out_net getITerms]] > 0} {
   flow_fail "The tied scan output $fabric_chain also feeds logic."
 }
-lassign $::env(SCAN_BUFFER) cell input output
-set buffer [odb::dbInst_create $block [$db findMaster $cell] "scan_out_buffer_$fabric_chain"]
-[$buffer findITerm $input] connect $previous
-[$buffer findITerm $output] connect $out_net
-$buffer setLocation {*}[[lindex $segment end] getLocation]
-$buffer setPlacementStatus PLACED
+scan_out_buffer $previous $out_net $fabric_chain [lindex $segment end]
 lappend chains [list $fabric_chain $segment "$::env(SCAN_OUT_PORT)\[$fabric_chain\]"]
 
 # ---------------------------------------------------------------------------
@@ -205,8 +227,8 @@ foreach entry [lsort -integer -index 0 $chains] {
   foreach inst $segment {
     puts $chain_file [$inst getName]
   }
-  puts $chain_report [format "chain %2d  %5d top flops  first %s  then %s" $chain \
-    [llength $segment] [[lindex $segment 0] getName] $next]
+  puts $chain_report [format "chain %2d  %5d top flops  first %s  last %s  joined to %s" $chain \
+    [llength $segment] [[lindex $segment 0] getName] [[lindex $segment end] getName] $next]
 }
 close $chain_file
 close $chain_report
