@@ -44,16 +44,21 @@ set_io_pin_constraint \
 # Core scan chains beside their slices
 # ---------------------------------------------------------------------------
 
-# Each core chain ends in a slice, whose scan output drives the chain's
-# scan output port. Both pins of the chain go on the die edge behind that
+# Each core chain starts in a slice, whose scan input the chain's scan
+# input port drives. Both pins of the chain go on the die edge behind that
 # slice, within its height.
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
-  set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
-  set driver [[$out_port getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} {
-    flow_fail "Scan output $chain is not driven by a slice."
+  set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set slice "NULL"
+  foreach iterm [[$in_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set slice [$iterm getInst]
+    }
   }
-  set box [[$driver getInst] getBBox]
+  if {$slice eq "NULL"} {
+    flow_fail "Scan input $chain drives no slice."
+  }
+  set box [$slice getBBox]
   set edge [expr {[$box xMax] <= ([$die xMin] + [$die xMax]) / 2 ? "left" : "right"}]
   set_io_pin_constraint \
     -region [format "%s:%.3f-%.3f" $edge [microns [$box yMin]] [microns [$box yMax]]] \
