@@ -74,9 +74,9 @@ reason = "NONSEQ and SEQ are both transfers and IDLE and BUSY both get a zero-wa
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, through a segment of the top's flops into each slice's scan inputs"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement, from each slice's scan output through a segment of the top's flops"
 
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
