@@ -1,5 +1,5 @@
 # ===========================================================================
-# equiv.mk : eqcheck proof of the placed slice against its RTL
+# equiv.mk : eqcheck proofs of the layouts against their RTL
 # ===========================================================================
 
 EQUIV_BUDGET_S ?= 1200
@@ -11,6 +11,19 @@ khe_slice_EQUIV_DIR      ?= $(khe_slice_DIR)/equiv
 khe_slice_CLOCKS          = clk
 khe_slice_EQUIV_CONSTANTS = scan_en=0
 khe_slice_SCAN_OUTPUTS    = scan_out
+khe_slice_EQUIV_RTL       = $(khe_slice_RTL_FILES)
+khe_slice_EQUIV_LIBS      = $(KIT_SLOW_LIB_FILES)
+
+# The top is proved on its routed layout, with each slice a cell of its
+# timing view. The slices' own modules stay out of the reference, so that
+# it holds them as the same cell.
+khe_top_EQUIV_ODB        ?= $(khe_top_RESULTS)/6_final.odb
+khe_top_EQUIV_DIR        ?= $(khe_top_DIR)/equiv
+khe_top_CLOCKS            = clk hclk
+khe_top_EQUIV_CONSTANTS   = scan_en=0 scan_mode=0
+khe_top_SCAN_OUTPUTS      = scan_out
+khe_top_EQUIV_RTL         = $(filter-out $(filter-out %_pkg.sv rtl/khe_clock_gate.sv,$(khe_slice_RTL_FILES)),$(khe_top_RTL_FILES))
+khe_top_EQUIV_LIBS        = $(KIT_SLOW_LIB_FILES) $(call block_view,khe_slice,_slow.lib)
 
 # $(1) level name. The proof reads the database and the RTL as they stand,
 # so a layout older than the RTL fails here.
@@ -18,12 +31,12 @@ define equiv_rules
 
 .PHONY: $(1)-equiv
 $(1)-equiv:
-	@test -f $$($(1)_EQUIV_ODB) || { echo "no $$($(1)_EQUIV_ODB): run make $(1)-place first"; exit 1; }
+	@test -f $$($(1)_EQUIV_ODB) || { echo "no $$($(1)_EQUIV_ODB): build the level's layout first"; exit 1; }
 	EQUIV_TOP=$(1) \
 	  EQUIV_ODB=$$($(1)_EQUIV_ODB) \
 	  EQUIV_DIR=$$($(1)_EQUIV_DIR) \
-	  EQUIV_RTL="$$(RTL_FILES)" \
-	  EQUIV_LIBS="$$(KIT_SLOW_LIB_FILES)" \
+	  EQUIV_RTL="$$($(1)_EQUIV_RTL)" \
+	  EQUIV_LIBS="$$($(1)_EQUIV_LIBS)" \
 	  EQUIV_HINTS=$$($(1)_DIR)/synth/stages \
 	  EQUIV_CLOCKS="$$($(1)_CLOCKS)" \
 	  EQUIV_CONSTANTS="$$($(1)_EQUIV_CONSTANTS)" \
@@ -36,3 +49,4 @@ $(1)-equiv:
 endef
 
 $(eval $(call equiv_rules,khe_slice))
+$(eval $(call equiv_rules,khe_top))
