@@ -198,6 +198,7 @@ FORCE:
 
 include mk/backend.mk
 include tools/sim.mk
+include mk/measure.mk
 
 # ---------------------------------------------------------------------------
 # Whole sign-off

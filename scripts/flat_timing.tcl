@@ -1,0 +1,113 @@
+# ===========================================================================
+# flat_timing.tcl : both levels timed flat at one corner
+# ===========================================================================
+
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+foreach name {FLAT_TOP_SPEF FLAT_BLOCK_SPEF FLAT_SDC} {
+  if {$::env($name) ne "" && ![file exists $::env($name)]} {
+    error "$name names $::env($name), which does not exist."
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier $::env(FLAT_TOP)
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $::env(FLAT_TOP_SPEF)
+
+# Each copy of the block reads the block's own extraction
+set blocks {}
+if {$::env(FLAT_BLOCKS) ne ""} {
+  set listing [open $::env(FLAT_BLOCKS) r]
+  set blocks [split [string trim [read $listing]] "\n"]
+  close $listing
+}
+foreach block $blocks {
+  read_spef -path $block $::env(FLAT_BLOCK_SPEF)
+}
+
+report_parasitic_annotation > $out/${corner}_annotation.rpt
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# The SRAMs have typical views only and sit inside the blocks, where the
+# top's constraints do not reach them, so they get the blocks' 10% derate.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+if {[llength $sram_cells] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# ---------------------------------------------------------------------------
+# Whole design
+# ---------------------------------------------------------------------------
+
+set summary [open $out/${corner}_summary.txt w]
+puts $summary "corner $corner"
+puts $summary "blocks [llength $blocks]"
+puts $summary "cells [llength [get_cells *]]"
+puts $summary "parasitics $::env(FLAT_TOP_SPEF)"
+if {[llength $blocks] > 0} {
+  puts $summary "block_parasitics $::env(FLAT_BLOCK_SPEF)"
+}
+puts $summary "setup_wns [worst_slack -max]"
+puts $summary "setup_tns [total_negative_slack -max]"
+puts $summary "hold_wns [worst_slack -min]"
+puts $summary "hold_tns [total_negative_slack -min]"
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $out/${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $out/${corner}_hold.rpt
+
+# ---------------------------------------------------------------------------
+# Paths across the block boundary
+# ---------------------------------------------------------------------------
+
+# The worst path to every endpoint that a block's port lies on, with the
+# clock paths of both registers
+set path_limit 1000000
+foreach {direction pin_direction} {into input out output} {
+  set pins {}
+  foreach block $blocks {
+    set pins [concat $pins [get_pins -filter "direction == $pin_direction" $block/*]]
+  }
+  if {[llength $blocks] > 0 && [llength $pins] == 0} {
+    error "The blocks have no $pin_direction pins in the linked design."
+  }
+  foreach {side check} {max setup min hold} {
+    set file $out/${corner}_${direction}_${check}.json
+    if {[llength $pins] == 0} {
+      set empty [open $file w]
+      puts $empty {{"checks": []}}
+      close $empty
+      continue
+    }
+    report_checks -through $pins -path_delay $side -group_path_count $path_limit \
+      -endpoint_path_count 1 -format json > $file
+  }
+}
