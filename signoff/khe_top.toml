@@ -45,6 +45,7 @@ name = "khe_slice"
 lef  = "build/khe_slice/abstract/khe_slice.lef"
 gds  = "build/khe_slice/orfs/results/asap7/khe_slice/base/6_final.gds"
 lib  = { slow = "build/khe_slice/abstract/khe_slice_slow.lib", typical = "build/khe_slice/abstract/khe_slice_typ.lib", fast = "build/khe_slice/abstract/khe_slice_fast.lib" }
+report = "build/khe_slice/signoff/report.json"
 
 [[macro]]
 name  = "fakeram_256x64"
