@@ -888,3 +888,13 @@ Setup and hold are met at SS (0.63 V, 100 C) and at FF, with 5% OCV, a
 setup uncertainty of 30 ps and a hold uncertainty of 8 ps, in every mode.
 LVT cells are unrestricted, and SLVT cells are at most 25% of the cells at
 each level.
+
+
+10  RTL freeze
+==============
+
+The RTL is frozen at commit 620bcab, after the first full pass of both
+levels through layout and sign-off. Line and branch coverage of the bench
+is 100% at both levels and is checked in CI from this commit on. Any later
+change to the RTL cites the report, review finding or failing test that
+calls for it.

@@ -20,11 +20,26 @@ P2      (tree)    khe_top    placement       -504      -54,000  n/a   heavy     
 P3      (tree)    khe_top    placement       +75.0     0        n/a   9,006     n/a  n/a         ``top_place_first.rst``
 P4      8b4ed2e   khe_slice  placement       +59.6     0        n/a   n/a       n/a  6,585       ``trial_netlist.rst``
 P5      8b4ed2e   khe_top    placement       +78.0     0        n/a   n/a       n/a  5,942       ``trial_netlist.rst``
+F1      de1f72b   khe_slice  sign-off        +27.95    0        +5.2  0         0    7,370       ``first_full_pass.rst``
+F2      (tree)    khe_top    route, stopped  n/a       n/a      n/a   0         128  n/a         ``first_full_pass.rst``
+F3      de1f72b   khe_top    final           +41.5     0        +9.9  0         0    n/a         ``first_full_pass.rst``
+F4      79c22ff   khe_top    sign-off        +47.1     0        +9.2  0         0    7,696       ``first_full_pass.rst``
+F5      ccdf629   khe_slice  sign-off        +27.95    0        +5.2  0         0    7,370       ``first_full_pass.rst``
+F6      79c22ff   khe_top    rtl, levels     n/a       n/a      n/a   n/a       n/a  n/a         ``first_full_pass.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
 before commit 2c9e238, so no commit reproduces them exactly. The overflow of
 P2 and P3 comes from a trial global route of the placed top on M2 to M7;
-P4 and P5 were not routed. The cycle model run that set the lane queue
+P4 and P5 were not routed. From F1 on, the hold column is the
+worst hold slack at FF, DRC counts the router's violations and then
+sign-off's, and area is the cell area that sign-off reports. F2 ran on the
+working tree before commit de1f72b and stopped at extraction on its router
+violations. F3 routed clean but its sign-off run was stopped during the
+DRC, after the checks that led to commits 99d931d to 71a2c5b. F4 failed the
+levels check and left the RTL check open. F5 signed the slice off again on
+its rebuilt layout, unchanged but for the GDS's time stamps, with the RTL of
+commit 620bcab, and F6 ran the top's rtl and levels checks alone on the
+layout of F4 with the configuration of the final commit. The cycle model run that set the lane queue
 depth is recorded in ``queue_depth_model.rst``, and the mutants runs that
 tested the testbench's directed checks in ``bench_mutants.rst``.
