@@ -40,6 +40,7 @@ DRC, after the checks that led to commits 99d931d to 71a2c5b. F4 failed the
 levels check and left the RTL check open. F5 signed the slice off again on
 its rebuilt layout, unchanged but for the GDS's time stamps, with the RTL of
 commit 620bcab, and F6 ran the top's rtl and levels checks alone on the
-layout of F4 with the configuration of the final commit. The cycle model run that set the lane queue
-depth is recorded in ``queue_depth_model.rst``, and the mutants runs that
-tested the testbench's directed checks in ``bench_mutants.rst``.
+layout of F4 with the configuration of the final commit. The cycle model
+run that set the lane queue depth is recorded in *Lane queue depth and slot
+choice from the cycle model*, and the mutants runs that tested the
+testbench's directed checks in *Testbench against the surviving mutants*.

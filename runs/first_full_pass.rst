@@ -208,7 +208,7 @@ hold at FF. 1,015 drivers had no parasitics in that session, under 0.5% of
 them, which the script allows.
 
 The layer RC against extraction and the slack shifts between stages of
-requirements 6 and 7 are in ``rc_and_slack_shift.rst``. At the slice, 31.5%
+requirements 6 and 7 are in the record *Layer RC and slack shifts*. At the slice, 31.5%
 of the nets over 20 um have an estimate within 10% of the extraction
 (requirement: 90%); the estimate is high by 16% at the median. The global
 route's setup slack lies 11.5 ps below sign-off's (limit 25 ps). The slack
