@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 53% utilization, set at the RTL freeze (119.7 x 190.1 um die)
+max = 23000

@@ -72,3 +72,7 @@ min = 4.0
 [[goal]]
 figure = "bench_idle_latency_cycles"   # edge in to new vertex out, no contention
 max = 20
+
+[[goal]]
+figure = "die_area_um2"            # two columns of four slices, spine and channels, set at the RTL freeze (312.3 x 806.4 um die)
+max = 253000
