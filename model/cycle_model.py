@@ -38,8 +38,9 @@ class Settings:
     single_queue: bool = False
     read_all_banks: bool = False
     policy: str = "rotate"
-    forward_latency: int = 3
-    return_latency: int = 3
+    # dispatch to the slice's first pop, and a pop to the next dispatch on its credit
+    forward_latency: int = 4
+    return_latency: int = 4
     output_latency: int = 3
     merge_credit_latency: int = 3
 
@@ -185,6 +186,7 @@ class SliceModel:
                     self.fill -= 1
                 if kicks:
                     kicked = True
+                    to_stash = result.stashed is not None or result.dropped is not None
                     for number, slot in enumerate(result.kick_slots):
                         bank = slot[0]
                         # the balanced choice reads both slots of the bucket
@@ -192,8 +194,9 @@ class SliceModel:
                             read_banks = (bank & 2, (bank & 2) | 1)
                         else:
                             read_banks = (bank,)
+                        write = ((), None) if to_stash and number == kicks - 1 else ((bank,), slot)
                         self.chain_operations[cycle + 1 + KICK_CYCLES * number] = (read_banks, None)
-                        self.chain_operations[cycle + 2 + KICK_CYCLES * number] = ((bank,), slot)
+                        self.chain_operations[cycle + 2 + KICK_CYCLES * number] = write
                     self.chain_end = cycle + KICK_CYCLES * kicks
 
         # bank use: kick engine, then lookups, then queued writes
@@ -421,6 +424,8 @@ class Summary:
     stalled_runs: int
     mean_rate: float
     worst_rate: float
+    kicks: int
+    stash_inserts: int
     kicks_per_insert: float
     late_kicks_per_insert: float
     late_kicking_share: float
@@ -446,6 +451,8 @@ def summarize(results, seconds):
         stalled_runs=sum(item.stall_cycles > 0 for item in results),
         mean_rate=sum(rates) / len(rates),
         worst_rate=min(rates),
+        kicks=sum(item.kicks for item in results),
+        stash_inserts=sum(item.stash_inserts for item in results),
         kicks_per_insert=sum(item.kicks for item in results) / inserts,
         late_kicks_per_insert=sum(item.late_kicks for item in results) / late,
         late_kicking_share=sum(item.late_kicking_inserts for item in results) / late,
@@ -469,15 +476,17 @@ def run_batch(pool, settings, seeds):
     return results, time.monotonic() - started
 
 
-HEADER = ("| queue | stalled runs | edges/cycle mean | worst | kicks/insert | kicks/insert, slice 60% full "
-          "| inserts that kick, slice 60% full | stash peak (mean, worst) | runs with overflow | overflows | run time |")
-RULE = "|---|---|---|---|---|---|---|---|---|---|---|"
+HEADER = ("| queue | stalled runs | edges/cycle mean | worst | kicks | kicks/insert | kicks/insert, slice 60% full "
+          "| inserts that kick, slice 60% full | stash inserts | stash peak (mean, worst) | runs with overflow "
+          "| overflows | run time |")
+RULE = "|---|---|---|---|---|---|---|---|---|---|---|---|---|"
 
 
 def row(label, summary):
     return (f"| {label} | {summary.stalled_runs} of {summary.runs} | {summary.mean_rate:.4f} "
-            f"| {summary.worst_rate:.4f} | {summary.kicks_per_insert:.3f} | {summary.late_kicks_per_insert:.3f} "
-            f"| {summary.late_kicking_share:.3f} | {summary.mean_max_stash:.2f}, {summary.worst_stash} "
+            f"| {summary.worst_rate:.4f} | {summary.kicks} | {summary.kicks_per_insert:.3f} "
+            f"| {summary.late_kicks_per_insert:.3f} | {summary.late_kicking_share:.3f} | {summary.stash_inserts} "
+            f"| {summary.mean_max_stash:.2f}, {summary.worst_stash} "
             f"| {summary.overflow_runs} | {summary.overflows} | {summary.seconds:.0f} s |")
 
 
@@ -500,7 +509,7 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--policy", choices=khe_model.SLOT_POLICIES, default="rotate")
-    parser.add_argument("--round-trip", type=int, default=6, help="credit round trip in cycles, split evenly")
+    parser.add_argument("--round-trip", type=int, default=8, help="credit round trip in cycles, split evenly")
     parser.add_argument("--single-queue", action="store_true",
                         help="also run a single 16-entry queue per slice for comparison")
     arguments = parser.parse_args()

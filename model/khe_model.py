@@ -161,6 +161,7 @@ class Edge:
 @dataclass
 class InsertResult:
     slot: tuple
+    # one slot per kick, the last one left unwritten by a chain that ends in the stash
     kick_slots: list
     stashed: int = None
     dropped: int = None
@@ -251,7 +252,7 @@ class VisitedSet:
         table = bank // 2
 
         # kick chain
-        for _ in range(MAX_KICKS):
+        for step in range(MAX_KICKS):
             table = 1 - table
             other_h1, other_h2 = self.hash_function(displaced)
             address = other_h1 if table == 0 else other_h2
@@ -263,6 +264,13 @@ class VisitedSet:
                 self.words[target][address] = displaced
                 result.kick_slots.append((target, address))
                 return result
+
+            # The last step reads its bucket but evicts nothing, and the ID
+            # it holds goes to the stash. With the new ID's own eviction a
+            # chain evicts four IDs.
+            if step == MAX_KICKS - 1:
+                result.kick_slots.append((banks[self.kick_pointer], address))
+                break
             target = self.chain_victim(banks, address, 1 - table)
             result.kick_slots.append((target, address))
             displaced, self.words[target][address] = self.words[target][address], displaced
