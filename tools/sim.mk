@@ -100,6 +100,24 @@ khe_top-reset-sim:
 	$(call sim_run,khe_reset_tb,$(SIM_DIR)/reset/netlist.log,RESET PASS,$(khe_top_RESET_NETLIST_FILES))
 
 # ---------------------------------------------------------------------------
+# Counters unit
+# ---------------------------------------------------------------------------
+
+# The bench preloads the totals by hierarchical name, so it runs on RTL only.
+# KHE_COUNTERS_RTL can name a changed copy of the same files.
+KHE_COUNTERS_RTL      ?= rtl/khe_clock_gate.sv rtl/khe_gated_register.sv rtl/khe_counters.sv \
+                         rtl/khe_core_regs.sv
+KHE_COUNTERS_SEED     ?= 1
+KHE_COUNTERS_SIM_DIR  ?= $(SIM_DIR)/counters
+khe_counters_SIM_FILES = $(SIM_CELL_MODELS) $(KHE_COUNTERS_RTL) tb/counters/khe_counters_tb.sv \
+                         +seed=$(KHE_COUNTERS_SEED)
+
+.PHONY: khe_counters-sim
+khe_counters-sim:
+	mkdir -p $(KHE_COUNTERS_SIM_DIR)
+	$(call sim_run,khe_counters_tb,$(KHE_COUNTERS_SIM_DIR)/sim.log,COUNTERS PASS,$(khe_counters_SIM_FILES))
+
+# ---------------------------------------------------------------------------
 # Netlist of the placed top
 # ---------------------------------------------------------------------------
 
