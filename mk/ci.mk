@@ -63,6 +63,7 @@ ci_command_slice-final      = $(MAKE) --no-print-directory khe_slice-final
 
 ci_needs_slice-scan         = slice-final
 ci_command_slice-scan       = $(MAKE) --no-print-directory khe_slice-scan-sim
+ci_command_counters         = $(MAKE) --no-print-directory khe_counters-sim
 
 ci_needs_top-reset          = top-synth
 ci_command_top-reset        = $(MAKE) --no-print-directory khe_top-reset-sim khe_top_RESET_NETLIST=$(CI_TOP_RESET_NETLIST)
@@ -96,6 +97,7 @@ ci:
 	@$(call ci_step,lock)
 	@$(call ci_step,slice-function)
 	@$(call ci_step,top-function)
+	@$(call ci_step,counters)
 	@$(call ci_step,slice-place)
 	@$(call ci_step,slice-equiv)
 	@$(call ci_step,slice-final)

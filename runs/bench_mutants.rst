@@ -116,6 +116,63 @@ needs at least 2\ :sup:`30` cycles, about 15 hours of simulation at the
 bench's speed of under 20,000 cycles a second. The same holds for every
 counter shadow, so the bench checks the shadows only at 0.
 
+A preload was then tried on a copy of the testbench kept outside the
+repository. Its directed run wrote the duplicate counter's high part, low
+part and delayed low part to 2\ :sup:`32` - 2 by hierarchical name, sent
+one ID four times on lane 0 and read both halves of the counter. It was
+built in Verilator on the RTL and on a copy of the RTL with mutant 104
+applied by hand. The lines below come from those two runs::
+
+    counter carry: duplicate reads 100000001                        (RTL, BENCH PASS)
+    ERROR at 551.843 ns, cycle 552: counter carry: duplicate reads 1, expected 100000001
+    BENCH FAIL: 1 errors in +test=counter_carry +seed=1             (mutant 104)
+
+The preload catches the mutant but cannot join the bench. Sign-off's
+design check fails a bench that reaches inside the design, and the bench
+already has the twelve runs that it allows. Neither the netlists of the
+gatesim check nor the flattened design of the mutants check holds a
+``u_counters`` scope, so a bench with the preload no longer builds for any
+of their runs. A Verilator lint of the copy against the synthesized top
+and against the mutants check's design stops at each of the three writes
+with ``Can't find definition of 'u_counters' in dotted scope``, and the
+committed bench passes both. Mutant 104 therefore stays a survivor, and
+the top keeps 19 of 20 control mutants against a bar of 14.
+
+The preload is kept instead in a unit testbench of the counters,
+``tb/counters/khe_counters_tb.sv``, run by ``make khe_counters-sim``. It
+drives the event inputs of ``khe_counters`` and the command port of
+``khe_core_regs`` directly, because the ``COUNT_HI`` shadows lie in the
+register file, and writes the low part, carry register and high part of
+the totals by hierarchical name. Every counter is taken across bit 12,
+where the counters split each total, across bit 32 and through the wrap
+at 2\ :sup:`48`, with ``COUNT_LO`` and ``COUNT_HI`` read back to back during
+traffic and checked against a reference total. A clear with a carry
+pending and the shadows kept through a clear are checked as well. The run
+takes under a second in the four-state simulator and passes on the RTL.
+It builds and passes in Verilator too::
+
+    COUNTERS PASS: 22024 checks in 7245 cycles, seed 1
+
+It was also run on copies of the RTL in the build folder, each with one
+change made by hand. Each run failed, with the first error listed below.
+
+==========================================  ===================================================  ======
+Change                                      First error                                          Checks
+                                                                                                 failed
+==========================================  ===================================================  ======
+mutant 104, shadow 3 never loads            ``low part carry: duplicate reads 0000ace040f0,``    311
+                                            ``expected 2468ace040f0``
+carry to the high part dropped, counter 6   ``low part carry: stash_inserts reads``              323
+                                            ``2468ace030f0, expected 2468ace040f0``
+high part paired with the current low part  ``low part carry: accepted reads 2468ace03000,``     42
+                                            ``expected 2468ace03ffc``
+``COUNT_HI`` returns the live high bits     ``COUNT_LO carry: accepted reads 0001fffffffc,``     50
+                                            ``expected 0000fffffffc``
+==========================================  ===================================================  ======
+
+Sign-off's mutants check runs only the top-level testbench, so it still
+counts 104 as a survivor.
+
 The paced lane check compares the lanes with one another. The
 specification gives no capacity for the ingress registers, so a fault
 shared by all four lanes would pass it.
