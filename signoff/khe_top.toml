@@ -69,14 +69,6 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are both transfers and IDLE and BUSY both get a zero-wait OKAY, so htrans[1] alone decides; synthesis drops bit 0"
 
-# Synthesis re-encodes the split counters (the low part's carry and the
-# high parts), so their registers no longer match the RTL's one by one.
-# The equivalence checker proves the routed top equal to the RTL with
-# registers left unpaired and the slices as boxes (make khe_top-equiv).
-[[retimed]]
-registers = ["u_counters.*"]
-reason    = "synthesis re-encodes the counters' carry and high parts; the routed top is proved equal to the RTL with registers unpaired"
-
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
