@@ -45,4 +45,4 @@ foreach net $clock_nets {
     $iterm disconnect
   }
 }
-utl::info FLW 940 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net for the tree build."
+utl::info FLW 944 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net for the tree build."

@@ -96,3 +96,21 @@ proc apply_dont_use {} {
   }
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Parasitics of the layout in this session, extracted by OpenRCX in a
+# session of its own from a DEF, as sign-off extracts them. The layout
+# tool's own extraction reads 5 to 9% more capacitance on the same wires.
+proc extract_as_signoff {def spef log} {
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) \
+    [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]]
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+                EXTRACT_CUT_OHMS=$::env(EXTRACT_CUT_OHMS) RCX_RULES=$::env(RCX_RULES) \
+                openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_SCRIPTS)/final_extract.tcl \
+                > $log 2>@1} message]} {
+    flow_fail "Extraction of $def failed, see $log: $message"
+  }
+  if {![file exists $spef]} {
+    flow_fail "Extraction of $def wrote no $spef, see $log."
+  }
+}

@@ -19,4 +19,4 @@ if {$setup_slack < $floor} {
   flow_fail [format "Setup slack %.1f ps on global routes is below the floor of %.1f ps; detailed routing is not started." \
     $setup_slack $floor]
 }
-utl::info FLW 950 [format "Setup slack %.1f ps on global routes, floor %.1f ps." $setup_slack $floor]
+utl::info FLW 924 [format "Setup slack %.1f ps on global routes, floor %.1f ps." $setup_slack $floor]

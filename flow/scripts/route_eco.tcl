@@ -6,16 +6,26 @@ source $::env(FLOW_SCRIPTS)/flow_utils.tcl
 source $::env(FLOW_SCRIPTS)/stage_report.tcl
 source $::env(FLOW_SCRIPTS)/route_repair.tcl
 
-# Extraction
+# Extracted parasitics for timing
+# The ECO must judge the parasitics that the final stage and sign-off time
+# with, so the routed layout is extracted as they extract it and read back
+# at every corner.
+proc time_extracted_layout {name} {
+  set stem $::env(RESULTS_DIR)/$name
+  extract_as_signoff $stem.def $stem.spef $::env(LOG_DIR)/${name}_extract.log
+  foreach corner [stage_corners] {
+    read_spef -corner $corner $stem.spef
+  }
+}
+
 read_layout_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+time_extracted_layout 5_route_extracted
 report_stage routed
 
 set block [ord::get_db_block]
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-utl::info FLW 960 [format "Extracted routed layout: setup WNS %.1f ps, hold WNS %.1f ps." $setup_slack $hold_slack]
+utl::info FLW 925 [format "Extracted routed layout: setup WNS %.1f ps, hold WNS %.1f ps." $setup_slack $hold_slack]
 
 # The ECO runs only where the routed layout misses either margin
 if {$setup_slack < $::env(ECO_SETUP_MARGIN) || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
@@ -53,14 +63,14 @@ if {$setup_slack < $::env(ECO_SETUP_MARGIN) || $hold_slack < $::env(ECO_HOLD_MAR
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 961 "[dict size $touched] nets on changed cells are routed again."
+  utl::info FLW 926 "[dict size $touched] nets on changed cells are routed again."
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
   # Parasitics of the edited layout
   read_layout_constraints
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  time_extracted_layout 5_route_eco_extracted
   report_stage routed_eco
-  utl::info FLW 962 [format "After the ECO: setup WNS %.1f ps, hold WNS %.1f ps." \
+  utl::info FLW 927 [format "After the ECO: setup WNS %.1f ps, hold WNS %.1f ps." \
     [worst_slack -max] [worst_slack -min]]
 }

@@ -20,15 +20,58 @@ proc slack_or_dash {value} {
 
 # One line a corner in REPORTS_DIR/stage_summary.rpt, and the worst paths
 # and clock reports of the stage beside it
+# Stages in flow order. A stage reported again, as when only routing
+# reruns, replaces its own rows and those of every later stage.
+set ::summary_stages {cts_built cts grt_routed grt routed routed_eco final}
+
+proc summary_keep {line stage} {
+  set first [lindex $line 0]
+  set position [lsearch -exact $::summary_stages $first]
+  if {$position < 0} {
+    return 1
+  }
+  return [expr {$position < [lsearch -exact $::summary_stages $stage]}]
+}
+
+# Worst hold slack of the paths from the input ports that the port hold
+# groups name, for the port hold margin
+proc input_hold_slack {corner} {
+  if {![info exists ::env(PORT_HOLD_GROUPS)]} {
+    return ""
+  }
+  set ports {}
+  foreach group $::env(PORT_HOLD_GROUPS) {
+    lappend ports {*}[get_ports [lindex [split $group :] 1]]
+  }
+  set worst ""
+  foreach path [find_timing_paths -from $ports -path_delay min -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc report_stage {stage} {
   set reports $::env(REPORTS_DIR)
   set summary_path $reports/stage_summary.rpt
-  set new_file [expr {![file exists $summary_path]}]
-  set summary [open $summary_path a]
-  if {$new_file} {
-    puts $summary [format "%-12s %-6s %10s %12s %10s %12s %10s %10s %10s %7s" \
-      stage corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "skew" \
-      "lat. min" "lat. max" "util."]
+  set kept {}
+  if {[file exists $summary_path]} {
+    set old [open $summary_path r]
+    foreach line [lrange [split [read $old] "\n"] 1 end] {
+      if {$line ne "" && [summary_keep $line $stage]} {
+        lappend kept $line
+      }
+    }
+    close $old
+  }
+  set summary [open $summary_path w]
+  puts $summary [format "%-12s %-6s %10s %12s %10s %12s %10s %10s %10s %7s %10s" \
+    stage corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "skew" \
+    "lat. min" "lat. max" "util." "input hold"]
+  foreach line $kept {
+    puts $summary $line
   }
 
   with_output_to_variable area_text { report_design_area }
@@ -44,13 +87,14 @@ proc report_stage {stage} {
     set latency_max "-"
     regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $latency_text match latency_min latency_max
 
-    puts $summary [format "%-12s %-6s %10s %12s %10s %12s %10s %10s %10s %6s%%" \
+    puts $summary [format "%-12s %-6s %10s %12s %10s %12s %10s %10s %10s %6s%% %10s" \
       $stage $corner \
       [slack_or_dash [worst_slack -max -corner $corner]] \
       [slack_or_dash [total_negative_slack -max -corner $corner]] \
       [slack_or_dash [worst_slack -min -corner $corner]] \
       [slack_or_dash [total_negative_slack -min -corner $corner]] \
-      $skew $latency_min $latency_max $utilization]
+      $skew $latency_min $latency_max $utilization \
+      [slack_or_dash [input_hold_slack $corner]]]
 
     set detail [open $reports/${stage}_${corner}_clock.rpt w]
     puts $detail $skew_text
