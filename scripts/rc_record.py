@@ -65,12 +65,61 @@ def cause(level, caps, flow_caps):
     return " ".join(sentences)
 
 
+def fit_section(fit):
+    """The fitted layer tables, the models tried and what drives the remaining spread."""
+    out = [heading("5  Layer table fit", "-")]
+    out.append(paragraph(
+        "Each level's table was written by ``scripts/rc_fit.py`` (``make rc-fit``). It fits every routing "
+        "layer's capacitance and resistance by least squares to the SS extraction of the level's sign-off run, "
+        "against each net's length on each layer as the global-route estimate takes it. Cuts keep the "
+        "resistance that sign-off sets. The tables and their sources are listed below."))
+    out.append(table(["Level", "Table", "Fitted to"],
+                     [[level, f"``{result['table']}``", result["source"]] for level, result in fit.items()]) + "\n")
+
+    out.append(paragraph(f"Each model was scored on the nets over {LONG_NET_UM:g} um against the same "
+                         "extraction. Only the first three rows can be written as layer values."))
+    rows = []
+    for level, result in fit.items():
+        models = [("platform values", result["capacitance"]["stock"]),
+                  ("values fitted to this level", result["capacitance"]["fitted"]),
+                  ("values fitted to both levels", result["pooled"])]
+        models += [(entry["model"], entry["figures"]) for entry in result["alternatives"]]
+        for model, figures in models:
+            rows.append([level, model, pct(figures["share"]), pct(figures["median"], True),
+                         pct(figures["p10"], True), pct(figures["p90"], True)])
+    out.append(table(["Level", "Model", "Within 10%", "Median", "10th pct.", "90th pct."], rows) + "\n")
+
+    out.append(paragraph(
+        "The fitted values leave the median near zero, and the spread that remains follows the share of each "
+        "net's capacitance that couples to its neighbours, which no value per layer can follow. The fitted "
+        "estimate is given below by that share."))
+    rows = []
+    for level, result in fit.items():
+        for entry in result["coupling"]:
+            rows.append([level, f"{entry['low']:.2f} to {min(entry['high'], 1.0):.2f}", f"{entry['nets']:,}",
+                         pct(entry["share"]), pct(entry["median"], True)])
+    out.append(table(["Level", "Coupling share", "Nets", "Within 10%", "Median"], rows) + "\n")
+    out.append(paragraph(" ".join(
+        f"On {level} the error correlates with the coupling share at {result['coupling_correlation']:+.2f}."
+        for level, result in fit.items())))
+    return "\n".join(out)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the run record of requirements 6 and 7 from the "
                                                  "figures of each level.")
     parser.add_argument("--level", action="append", required=True, metavar="NAME=JSON")
+    parser.add_argument("--fit", help="figures of scripts/rc_fit.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    fit = None
+    if args.fit:
+        try:
+            fit = json.loads(Path(args.fit).read_text())
+        except (OSError, ValueError) as error:
+            print(f"FAIL rc_record: {args.fit} cannot be read: {error}")
+            return 1
 
     levels = {}
     missing = []
@@ -177,7 +226,11 @@ def main():
         out.append(paragraph(cause(name, figures["capacitance"], figures.get("flow_capacitance"))))
     if not levels:
         out.append(paragraph("No level was measured."))
-    out.append(heading("5  Not checked", "-"))
+    section = 5
+    if fit:
+        out.append(fit_section(fit))
+        section += 1
+    out.append(heading(f"{section}  Not checked", "-"))
     notes = [f"{name} was not measured, because its figures were not produced (see ``make measure-rc``)."
              for name in missing]
     notes.append("Only setup at SS in the functional mode is compared. Hold, the fast corner and the test "
