@@ -4,6 +4,10 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_ROOT)/build/kit/kit.mk
+
+# Setup and hold margins of each stage, derived from the slack shifts
+# measured on this level
+include $(PROJECT_ROOT)/flow/khe_slice/stage_margins.mk
 export KIT_SCAN_MAP KIT_VT_RULE
 
 # ---------------------------------------------------------------------------
@@ -139,13 +143,7 @@ export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
 export HOLD_MAX_BUFFER_PERCENT  = 25
 
-# Hold slack lost from global routes to extraction was 4 to 7 ps on this
-# block, and input paths lose more as the mean clock arrival moves, so
-# hold is repaired to 10 ps and input hold to 6 ps beyond that.
-export CTS_SETUP_MARGIN         = 0
-export CTS_HOLD_MARGIN          = 10
 export PORT_HOLD_GROUPS         = clk:rst_n clk:in_* clk:out_credit clk:cfg_* clk:scan_*
-export PORT_HOLD_MARGIN         = 6
 
 # ---------------------------------------------------------------------------
 # Global and detailed routing
@@ -155,21 +153,18 @@ export PORT_HOLD_MARGIN         = 6
 # buffers alone for hold
 export SKIP_INCREMENTAL_REPAIR  = 1
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
-export GRT_SETUP_MARGIN         = 0
-export GRT_HOLD_MARGIN          = 10
-
-# Setup came out 5 to 17 ps better after detailed routing and extraction
-# than on global routes, so a global route down to -5 ps may go on.
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
-export ROUTE_SETUP_SLACK_FLOOR  = -5
 
 # Repair on the extracted routed layout, where it misses either margin
 export POST_DETAIL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_eco.tcl
-export ECO_SETUP_MARGIN         = 5
-export ECO_HOLD_MARGIN          = 3
 
 # ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/final_post.tcl
+
+# Final and ECO parasitics come from OpenRCX on the written DEF, as sign-off
+# extracts them. The technology LEF gives the cuts no resistance, so they
+# take the platform's via values (setRC.tcl), in ohms.
+export EXTRACT_CUT_OHMS         = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3

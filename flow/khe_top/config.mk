@@ -4,6 +4,10 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_ROOT)/build/kit/kit.mk
+
+# Setup and hold margins of each stage, derived from the slack shifts
+# measured on this level
+include $(PROJECT_ROOT)/flow/khe_top/stage_margins.mk
 export KIT_SCAN_MAP KIT_VT_RULE
 
 # ---------------------------------------------------------------------------
@@ -27,7 +31,7 @@ export SDC_FILE         = $(RESULTS_DIR)/1_2_yosys.sdc
 # The slice is placed as a hardened block: its LEF abstract, a timing
 # view for each corner and its GDS come from the routed slice. The SRAMs lie inside
 # the slice, so their own views are not needed here.
-SLICE_VIEWS := $(PROJECT_ROOT)/build/khe_slice/abstract
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/khe_slice/abstract
 
 export ASAP7_USE_VT     = $(KIT_USE_VT)
 export CORNER           = WC
@@ -124,8 +128,8 @@ export PLACE_PINS_ARGS          = -min_distance 2 -min_distance_in_tracks
 # Scan
 # ---------------------------------------------------------------------------
 
-# Each core chain runs through a segment of the top's flops and then one
-# of the two chains of a slice. The reset synchronizers stay plain flops,
+# Each core chain runs through one of the two chains of a slice and then
+# a segment of the top's flops. The reset synchronizers stay plain flops,
 # and in scan mode their outputs follow the reset pins.
 export SCAN_CONTROLS_FREE       = 1
 export SCAN_ENABLE_PORT         = scan_en
@@ -183,12 +187,7 @@ export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
 export HOLD_MAX_BUFFER_PERCENT  = 25
 
-# Hold is repaired 10 ps beyond the bound, and the bus inputs 6 ps beyond
-# their own budgets, as in the slice
-export CTS_SETUP_MARGIN         = 0
-export CTS_HOLD_MARGIN          = 10
 export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hresetn
-export PORT_HOLD_MARGIN         = 6
 
 # ---------------------------------------------------------------------------
 # Global and detailed routing
@@ -196,23 +195,18 @@ export PORT_HOLD_MARGIN         = 6
 
 export SKIP_INCREMENTAL_REPAIR  = 1
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
-export GRT_SETUP_MARGIN         = 0
-export GRT_HOLD_MARGIN          = 10
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
-# The top's worst global-route paths run from the mid-height broadcast
-# stage to the far slices' pins, some 380 um of buffered wire, and missed by
-# 24 ps after repair (43 ps in a new session on the written routes).
-# Detailed routing goes on from -50 ps, and the ECO on the extracted routed
-# layout repairs what is left.
-export ROUTE_SETUP_SLACK_FLOOR  = -50
 
 # Repair on the extracted routed layout, where it misses either margin
 export POST_DETAIL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_eco.tcl
-export ECO_SETUP_MARGIN         = 5
-export ECO_HOLD_MARGIN          = 3
 
 # ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL    = $(FLOW_SCRIPTS)/final_post.tcl
+
+# Final and ECO parasitics come from OpenRCX on the written DEF, as sign-off
+# extracts them. The technology LEF gives the cuts no resistance, so they
+# take the platform's via values (setRC.tcl), in ohms.
+export EXTRACT_CUT_OHMS         = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3

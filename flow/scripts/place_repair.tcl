@@ -11,7 +11,7 @@ estimate_parasitics -placement
 set wns_before [worst_slack -max]
 set tns_before [total_negative_slack -max]
 
-set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set margin $::env(PLACE_SETUP_MARGIN)
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
