@@ -18,11 +18,28 @@ def parse_arguments():
     parser.add_argument("--grid", required=True,
                         help="file with the layer, the first reserved track's centre and pitch, "
                              "and the half width kept free round each track, in um")
+    parser.add_argument("--width", type=float,
+                        help="minimum wire width of the layer, in um; by default the narrowest "
+                             "pin shape of the layer in the abstract")
     arguments = parser.parse_args()
     layer, origin, pitch, keep = open(arguments.grid).read().split()
     arguments.layer = layer
     arguments.origin, arguments.pitch, arguments.keep = float(origin), float(pitch), float(keep)
     return arguments
+
+
+def narrowest_pin(text, layer):
+    """Smallest extent of the layer's pin shapes, which the pin placer draws
+    at the layer's minimum width."""
+    pins = re.split(r"^\s*OBS\b", text, maxsplit=1, flags=re.M)[0]
+    extents = []
+    for shapes in re.finditer(r"^\s*LAYER\s+" + re.escape(layer) + r"\s*;\s*\n((?:\s*RECT[^;]*;\s*\n)+)", pins, re.M):
+        for corners in re.findall(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)", shapes.group(1)):
+            x_low, y_low, x_high, y_high = map(float, corners)
+            extents.append(min(x_high - x_low, y_high - y_low))
+    if not extents:
+        sys.exit(f"open_reserved_tracks: no pin on {layer} to take the minimum width from; give --width")
+    return min(extents)
 
 
 def main():
@@ -47,7 +64,14 @@ def main():
         sys.exit(f"open_reserved_tracks: no obstruction on {arguments.layer}")
     indent = re.match(r"^(\s*)RECT", match.group(2)).group(1)
 
+    # A stripe wider than the layer's minimum width falls under the wide
+    # spacing rule of the spacing table, which closes the track beside it.
+    # The stripes only stand for the block's own minimum-width wires, so
+    # they are given that width for the spacing rules.
+    rule_width = arguments.width or narrowest_pin(text, arguments.layer)
+
     stripes = []
+    opened = 0
     bottom = 0.0
     track = arguments.origin
     while track < height:
@@ -56,16 +80,18 @@ def main():
             stripes.append((bottom, top))
         bottom = track + arguments.keep
         track += arguments.pitch
+        opened += 1
     if bottom < height:
         stripes.append((bottom, height))
     rectangles = "".join(f"{indent}RECT 0.000 {low:.3f} {width:.3f} {high:.3f} ;\n"
                          for low, high in stripes)
 
-    new_body = body[:match.start(2)] + rectangles + body[match.end(2):]
+    layer_statement = f"{match.group(1).split(';')[0].rstrip()} DESIGNRULEWIDTH {rule_width:.3f} ;\n"
+    new_body = body[:match.start(1)] + layer_statement + rectangles + body[match.end(2):]
     text = text[:obstruction.start(1)] + new_body + text[obstruction.end(1):]
     open(arguments.out, "w").write(text)
-    print(f"{arguments.layer}: {len(stripes)} obstruction stripes, "
-          f"{len(stripes) - 1} reserved tracks open over {height:.3f} um")
+    print(f"{arguments.layer}: {len(stripes)} obstruction stripes at a design rule width of "
+          f"{rule_width:.3f} um, {opened} reserved tracks open over {height:.3f} um")
 
 
 if __name__ == "__main__":

@@ -26,9 +26,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 \
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.4 -pitch 5.376 -offset 1.2
 
 # M7 straps run the full height over both slice columns and the spine, a
-# VDD and a VSS strap every 5.4 um, and cross every M6 strap of a slice
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 \
-  -offset 2.7 -snap_to_grid
+# VDD and a VSS strap every 2.7 um, and cross every M6 strap of a slice.
+# The slices draw nearly nine tenths of the block's current through these
+# straps: at twice this pitch the drop from the feed points reached 1.63%,
+# above the top's share of 1.5%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 \
+  -offset 1.35 -snap_to_grid
 
 # The default via arrays between M6 and M7 break the cut spacing rule, so
 # the cut pitch is given
