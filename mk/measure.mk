@@ -11,8 +11,10 @@ MEASURE_CORNERS = slow fast
 khe_slice_SIGNOFF_RUN ?= $(khe_slice_SIGNOFF)
 khe_top_SIGNOFF_RUN   ?= $(khe_top_SIGNOFF)
 
-# Layer values of the estimates before extraction, as the flow takes them
+# Layer values of the estimates before extraction, as the flow takes them;
+# LEVEL_RC_SETTINGS gives a level its own
 MEASURE_RC_SETTINGS ?= $(KIT_PLATFORM_DIR)/setRC.tcl
+rc_settings = $(or $($(1)_RC_SETTINGS),$(MEASURE_RC_SETTINGS))
 
 # $(call signoff_corner,CORNER): sign-off's name of a corner
 signoff_corner = $(if $(filter slow,$(1)),SS,FF)
@@ -26,7 +28,7 @@ signoff_current = $(shell $(PYTHON) scripts/signoff_run.py $($(1)_SIGNOFF_RUN) $
 measure_spef = $(firstword $(if $(call signoff_current,$(1)),,$(wildcard \
                  $($(1)_SIGNOFF_RUN)/parasitics/$(call signoff_corner,$(2)).spef)) $($(1)_RESULTS)/6_final.spef)
 
-.PHONY: measure measure-flat measure-flat-session measure-area measure-ir measure-rc
+.PHONY: measure measure-flat measure-flat-session measure-flat-view-session measure-area measure-ir measure-rc
 
 # Every measurement runs, and the target fails if any of them failed
 measure:
@@ -61,7 +63,18 @@ flat_session = \
   FLAT_BLOCKS=$(if $(FLAT_BLOCK),$(FLAT_DIR)/$(1)_inputs/blocks.txt) \
   FLAT_BLOCK_SPEF=$(if $(FLAT_BLOCK),$(call measure_spef,$(FLAT_BLOCK),$(1))) \
   FLAT_SDC=$($(FLAT_LEVEL)_SDC) \
-  $(MAKE) --no-print-directory measure-flat-session &&
+  $(MAKE) --no-print-directory measure-flat-session && \
+  $(if $(FLAT_BLOCK),$(call flat_view_session,$(1)))
+
+# $(call flat_view_session,CORNER): the top alone with the block's views, as
+# its own flow and sign-off time it, for the same boundary paths
+flat_view_session = \
+  FLAT_CORNER=$(1) FLAT_OUT=$(FLAT_DIR) FLAT_VIEW_BLOCK=$(FLAT_BLOCK) \
+  FLAT_VIEW_DB=$($(FLAT_LEVEL)_RESULTS)/6_final.odb \
+  FLAT_VIEW_SPEF=$(call measure_spef,$(FLAT_LEVEL),$(1)) \
+  FLAT_VIEW_LIBS="$(KIT_$(call uppercase,$(1))_LIB_FILES) $(call block_view,$(FLAT_BLOCK),_$(1).lib)" \
+  FLAT_SDC=$($(FLAT_LEVEL)_SDC) \
+  $(MAKE) --no-print-directory measure-flat-view-session &&
 
 measure-flat:
 	rm -rf $(FLAT_DIR)
@@ -71,11 +84,15 @@ measure-flat:
 	  $(if $(FLAT_BLOCK),--blocks $(FLAT_DIR)/$(firstword $(MEASURE_CORNERS))_inputs/blocks.txt) \
 	  --top $(FLAT_LEVEL) --stage-summary $($(FLAT_LEVEL)_REPORTS)/stage_summary.rpt \
 	  --signoff $($(FLAT_LEVEL)_SIGNOFF_RUN) --layout $($(FLAT_LEVEL)_RESULTS)/6_final.def \
-	  $(if $(FLAT_BLOCK),--block-signoff $($(FLAT_BLOCK)_SIGNOFF_RUN) --block-layout $($(FLAT_BLOCK)_RESULTS)/6_final.def) \
+	  $(if $(FLAT_BLOCK),--block-signoff $($(FLAT_BLOCK)_SIGNOFF_RUN) --block-layout $($(FLAT_BLOCK)_RESULTS)/6_final.def \
+	    --block-stage-summary $($(FLAT_BLOCK)_REPORTS)/stage_summary.rpt) \
 	  --report $(FLAT_DIR)/flat_timing.rpt
 
 measure-flat-session:
 	$(call layout_script,$(ROOT)/scripts/flat_timing.tcl,$(FLAT_OUT)/$(FLAT_CORNER).log)
+
+measure-flat-view-session:
+	$(call layout_script,$(ROOT)/scripts/view_timing.tcl,$(FLAT_OUT)/$(FLAT_CORNER)_view.log)
 
 # ---------------------------------------------------------------------------
 # Utilization, SLVT share and outline
@@ -124,29 +141,63 @@ measure-ir:
 # routes; sign-off's extraction is the reference, and the flow's own
 # extraction is compared for information. The record is written even when
 # a level misses a limit.
+MEASURE_RC_DIR    ?= $(MEASURE_DIR)/rc
+MEASURE_RC_RECORD ?= runs/rc_and_slack_shift.rst
+
 measure-rc:
-	mkdir -p $(MEASURE_DIR)/rc
+	mkdir -p $(MEASURE_RC_DIR)
 	@status=0; \
 	$(foreach level,$(MEASURE_LEVELS),\
-	  rm -f $(MEASURE_DIR)/rc/$(level)_estimate.spef $(MEASURE_DIR)/rc/$(level)_lengths.txt \
-	    $(MEASURE_DIR)/rc/$(level).json; \
+	  rm -f $(MEASURE_RC_DIR)/$(level)_estimate.spef $(MEASURE_RC_DIR)/$(level)_lengths.txt \
+	    $(MEASURE_RC_DIR)/$(level).json; \
 	  RC_ODB=$($(level)_RESULTS)/6_final.odb RC_LIBS="$(KIT_SLOW_LIB_FILES) $(foreach block,$($(level)_BLOCKS),$(call block_view,$(block),_slow.lib))" \
-	    RC_SETTINGS=$(MEASURE_RC_SETTINGS) RC_ESTIMATE=$(MEASURE_DIR)/rc/$(level)_estimate.spef \
-	    RC_LENGTHS=$(MEASURE_DIR)/rc/$(level)_lengths.txt RC_LOG=$(MEASURE_DIR)/rc/$(level).log \
+	    RC_SETTINGS=$(call rc_settings,$(level)) RC_ESTIMATE=$(MEASURE_RC_DIR)/$(level)_estimate.spef \
+	    RC_LENGTHS=$(MEASURE_RC_DIR)/$(level)_lengths.txt RC_LOG=$(MEASURE_RC_DIR)/$(level).log \
 	    $(MAKE) --no-print-directory measure-rc-session || status=1; \
 	  $(PYTHON) scripts/rc_compare.py --level $(level) \
-	    --estimate $(MEASURE_DIR)/rc/$(level)_estimate.spef \
+	    --estimate $(MEASURE_RC_DIR)/$(level)_estimate.spef \
 	    --extracted $($(level)_SIGNOFF_RUN)/parasitics/SS.spef \
 	    --flow-extracted $($(level)_RESULTS)/6_final.spef \
-	    --lengths $(MEASURE_DIR)/rc/$(level)_lengths.txt --settings $(MEASURE_RC_SETTINGS) \
+	    --lengths $(MEASURE_RC_DIR)/$(level)_lengths.txt --settings $(call rc_settings,$(level)) \
 	    --stage-summary $($(level)_REPORTS)/stage_summary.rpt \
 	    --place-report $($(level)_REPORTS)/place_repair.rpt --config flow/$(level)/config.mk \
 	    --signoff $($(level)_SIGNOFF_RUN)/report.json --layout $($(level)_RESULTS)/6_final.def \
-	    --json $(MEASURE_DIR)/rc/$(level).json || status=1;) \
-	$(PYTHON) scripts/rc_record.py --out runs/rc_and_slack_shift.rst \
-	  $(foreach level,$(MEASURE_LEVELS),--level $(level)=$(MEASURE_DIR)/rc/$(level).json) || status=1; \
+	    --json $(MEASURE_RC_DIR)/$(level).json || status=1;) \
+	$(PYTHON) scripts/rc_record.py --out $(MEASURE_RC_RECORD) \
+	  $(if $(wildcard $(RC_FIT_DIR)/rc_fit.json),--fit $(RC_FIT_DIR)/rc_fit.json) \
+	  $(foreach level,$(MEASURE_LEVELS),--level $(level)=$(MEASURE_RC_DIR)/$(level).json) || status=1; \
 	exit $$status
 
 .PHONY: measure-rc-session
 measure-rc-session:
 	$(call layout_script,$(ROOT)/scripts/rc_estimate.tcl,$(RC_LOG))
+
+# ---------------------------------------------------------------------------
+# Layer RC fit
+# ---------------------------------------------------------------------------
+
+# Each level's table is fitted to the extraction that its sign-off run timed
+# with, at SS, on the same routed database as the estimates. RC_FIT_ARGS may
+# add estimates made otherwise (--alternative LEVEL:MODEL=SPEF) to be scored.
+RC_FIT_DIR ?= $(BUILD)/rcfit
+khe_slice_RC_FIT_RUN ?= sign-off run F5 of the slice on commit 6ea3ea9's layout
+khe_top_RC_FIT_RUN   ?= sign-off run F4 of the top
+
+.PHONY: rc-fit rc-fit-session
+rc-fit:
+	mkdir -p $(RC_FIT_DIR)
+	$(foreach level,$(MEASURE_LEVELS),\
+	  rm -rf $(RC_FIT_DIR)/$(level) && \
+	  RC_ODB=$($(level)_RESULTS)/6_final.odb RC_LIBS="$(KIT_SLOW_LIB_FILES) $(foreach block,$($(level)_BLOCKS),$(call block_view,$(block),_slow.lib))" \
+	    RC_MAX_LAYER=$(KIT_$(call uppercase,$(level))_MAX_ROUTING_LAYER) RC_PROBES=$(RC_FIT_DIR)/$(level) \
+	    RC_LOG=$(RC_FIT_DIR)/$(level).log \
+	    $(MAKE) --no-print-directory rc-fit-session &&) true
+	$(PYTHON) scripts/rc_fit.py --stock $(KIT_PLATFORM_DIR)/setRC.tcl --json $(RC_FIT_DIR)/rc_fit.json \
+	  $(foreach level,$(MEASURE_LEVELS),--level $(level) --probes $(RC_FIT_DIR)/$(level) \
+	    --extracted $($(level)_SIGNOFF_RUN)/parasitics/SS.spef --cuts $($(level)_SIGNOFF_RUN)/parasitics/SS.tcl \
+	    --database $($(level)_RESULTS)/6_final.odb --layout $($(level)_RESULTS)/6_final.def \
+	    --source "$($(level)_RC_FIT_RUN)" \
+	    --table flow/$(level)/layer_rc.tcl) $(RC_FIT_ARGS)
+
+rc-fit-session:
+	$(call layout_script,$(ROOT)/scripts/rc_fit_lengths.tcl,$(RC_LOG))

@@ -5,22 +5,24 @@
 
 import argparse
 import json
-import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from flat_inputs import plain  # noqa: E402
 from signoff_run import stale  # noqa: E402
 
 # Setup and hold are met at both corners, flat as at each level
 SLACK_MIN_PS = 0.0
 
-# Tie cells drive nets without wires, so about 0.3% of the drivers stay
-# without parasitics; a missing, foreign or older SPEF leaves more.
-UNANNOTATED_MAX_SHARE = 0.005
+# The top's own timing with the block views must find the worst boundary
+# paths within this of flat timing
+BOUNDARY_AGREEMENT_PS = 10.0
 
 SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 SUMMARY_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+VIEW_SUMMARY_KEYS = ("setup_wns", "hold_wns")
+ANNOTATION_KEYS = ("unannotated_loaded", "unannotated_unloaded", "partially_annotated")
 
 
 class InputError(Exception):
@@ -39,25 +41,33 @@ def read_summary(path):
         words = line.split()
         if len(words) == 2:
             values[words[0]] = words[1]
-    missing = [key for key in SUMMARY_KEYS if key not in values]
+    missing = [key for key in SUMMARY_KEYS + ANNOTATION_KEYS if key not in values]
     if missing:
         raise InputError(f"{path} lacks {', '.join(missing)}")
     try:
         return {key: float(values[key]) for key in SUMMARY_KEYS} | {
+            key: int(values[key]) for key in ANNOTATION_KEYS} | {
             "blocks": int(values.get("blocks", 0)), "cells": int(values["cells"]),
             "parasitics": values["parasitics"], "block_parasitics": values.get("block_parasitics")}
     except (KeyError, ValueError) as error:
         raise InputError(f"{path}: no value for {error}") from None
 
 
-def read_annotation(path):
-    """Drivers without parasitics, wholly or in part."""
+def read_view_summary(path):
     if not path.is_file():
         raise InputError(f"{path} does not exist")
-    counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", path.read_text())
-    if len(counts) != 2:
-        raise InputError(f"{path} does not give the unannotated drivers")
-    return sum(int(count) for count in counts)
+    values = {}
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            values[words[0]] = words[1]
+    missing = [key for key in VIEW_SUMMARY_KEYS if key not in values]
+    if missing:
+        raise InputError(f"{path} lacks {', '.join(missing)}")
+    try:
+        return {key: float(values[key]) for key in VIEW_SUMMARY_KEYS}
+    except ValueError as error:
+        raise InputError(f"{path}: {error}") from None
 
 
 def read_paths(path):
@@ -140,6 +150,28 @@ def block_of(pin, blocks):
     return None
 
 
+def boundary_paths(paths, direction, blocks, view):
+    """Worst path for each pair of top register or port and block, by name.
+
+    Flat paths end or start at a register inside the block; the top's own
+    paths end or start at the block's pin, whose instance name may still
+    carry its escapes."""
+    found = {}
+    for path in paths:
+        pin = path["end"] if direction == "into" else path["start"]
+        if view:
+            block = plain(pin.rsplit("/", 1)[0])
+            block = block if block in blocks else None
+        else:
+            block = block_of(pin, blocks)
+        if block is None:
+            continue
+        key = (path["start"], block) if direction == "into" else (block, path["end"])
+        if key not in found or path["slack"] < found[key]:
+            found[key] = path["slack"]
+    return found
+
+
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
@@ -157,6 +189,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the top level's routed DEF")
     parser.add_argument("--block-signoff", help="the block's sign-off run")
     parser.add_argument("--block-layout", help="the block's routed DEF")
+    parser.add_argument("--block-stage-summary", help="the block's stage summary of the flow")
     parser.add_argument("--report", required=True, help="text report to write")
     args = parser.parse_args()
 
@@ -171,9 +204,19 @@ def main():
         signoff_note = stale(args.signoff, args.layout) if args.signoff else "no run was given"
         signoff = None if signoff_note else read_signoff(Path(args.signoff) / "report.json")
         summaries = {corner: read_summary(flat / f"{corner}_summary.txt") for corner in args.corners}
-        unannotated = {corner: read_annotation(flat / f"{corner}_annotation.rpt") for corner in args.corners}
         crossing = {(corner, direction, check): read_paths(flat / f"{corner}_{direction}_{check}.json")
                     for corner in args.corners for direction in ("into", "out") for check in ("setup", "hold")}
+        block_stage = read_stage_summary(Path(args.block_stage_summary), args.stage) \
+            if args.block_stage_summary else None
+        block_signoff_note = stale(args.block_signoff, args.block_layout) if args.block_signoff else \
+            "no run was given"
+        block_signoff = None if block_signoff_note else read_signoff(Path(args.block_signoff) / "report.json")
+        views = {}
+        view_summaries = {}
+        if blocks:
+            view_summaries = {corner: read_view_summary(flat / f"{corner}_view_summary.txt")
+                              for corner in args.corners}
+            views = {key: read_paths(flat / f"{key[0]}_view_{key[1]}_{key[2]}.json") for key in crossing}
     except InputError as error:
         print(f"FAIL flat_timing: {error}")
         return 1
@@ -193,9 +236,11 @@ def main():
                 if reason:
                     print(f"FAIL flat_timing: {spef} is of no present layout: {reason}")
                     return 1
-        if unannotated[corner] > UNANNOTATED_MAX_SHARE * summary["cells"]:
-            print(f"FAIL flat_timing: {unannotated[corner]} drivers of {summary['cells']} cells have no parasitics "
-                  f"at the {corner} corner")
+        # The session stops on these itself, so a count here means a stale
+        # or foreign summary
+        if summary["unannotated_loaded"] or summary["partially_annotated"]:
+            print(f"FAIL flat_timing: {summary['unannotated_loaded']} drivers with loads lack parasitics and "
+                  f"{summary['partially_annotated']} have them in part at the {corner} corner")
             return 1
         if summary["blocks"] != len(blocks):
             print(f"FAIL flat_timing: the {corner} session read {summary['blocks']} blocks, the list has {len(blocks)}")
@@ -206,27 +251,35 @@ def main():
 
     # Whole design
     lines.append(f"Flat timing of {args.top} with {len(blocks)} blocks, func mode, in ps.")
-    lines.append(f"Flow is the {args.stage} stage of {args.top} alone, and sign-off its own report where one "
-                 "exists.")
+    lines.append(f"Flow is the {args.stage} stage of each level alone, and sign-off the level's own report where "
+                 "one exists.")
     for corner, summary in summaries.items():
         lines.append(f"Parasitics at {corner}: {summary['parasitics']}"
                      + (f", blocks {summary['block_parasitics']}" if summary["block_parasitics"] else ""))
-    lines.append("Drivers without parasitics: " + ", ".join(f"{count} at {corner}"
-                                                             for corner, count in unannotated.items()) + ".\n")
+    lines.append("Drivers with loads but without parasitics: " + ", ".join(
+        f"{summary['unannotated_loaded'] + summary['partially_annotated']} at {corner}"
+        for corner, summary in summaries.items()) + ".")
+    lines.append("Outputs without loads, which have no wires: " + ", ".join(
+        f"{summary['unannotated_unloaded']} at {corner}" for corner, summary in summaries.items()) + ".\n")
+    # Flat timing sees the blocks' inner paths, which the top's own timing
+    # does not, so its WNS is compared with both levels
     rows = []
     for corner, summary in summaries.items():
-        alone = stage.get(corner, (None, None))
-        own = signoff.get(corner, (None, None)) if signoff else (None, None)
-        rows.append([corner, ps(summary["setup_wns"]), ps(summary["setup_tns"]), ps(alone[0]), ps(own[0]),
-                     ps(summary["hold_wns"]), ps(summary["hold_tns"]), ps(alone[1]), ps(own[1])])
-        for check in ("setup", "hold"):
+        for index, check in enumerate(("setup", "hold")):
+            references = [stage.get(corner), signoff.get(corner) if signoff else None,
+                          block_stage.get(corner) if block_stage else None,
+                          block_signoff.get(corner) if block_signoff else None]
+            rows.append([corner, check, ps(summary[f"{check}_wns"]), ps(summary[f"{check}_tns"])]
+                        + [ps(reference[index] if reference else None) for reference in references])
             value = summary[f"{check}_wns"]
             if value < SLACK_MIN_PS:
                 failures.append(f"{check} WNS {value:.1f} ps at the {corner} corner")
-    lines.append(table(["corner", "setup WNS", "setup TNS", "flow", "sign-off",
-                        "hold WNS", "hold TNS", "flow", "sign-off"], rows))
+    lines.append(table(["corner", "check", "flat WNS", "flat TNS", "top flow", "top sign-off", "block flow",
+                        "block sign-off"], rows))
     if signoff is None:
-        lines.append(f"The sign-off column is empty: {signoff_note}.")
+        lines.append(f"The top sign-off column is empty: {signoff_note}.")
+    if blocks and block_signoff is None:
+        lines.append(f"The block sign-off column is empty: {block_signoff_note}.")
 
     # Paths across the boundary
     if blocks:
@@ -241,56 +294,78 @@ def main():
                          f"{worst['start']} -> {worst['end']}"])
         lines.append(table(["corner", "direction", "check", "paths", "worst slack", "worst path"], rows))
 
-        # Clock arrival at the registers of the spine paths
-        lines.append("\nClock arrival at the registers on register-to-register paths across the boundary, in ps,"
-                     "\nwith derates: late launch and early capture on setup paths, the reverse on hold paths."
-                     "\nSkew is capture less launch.\n")
+        # Same paths in the top's own timing with the block views
+        lines.append("\nThe same paths in the top's own timing with the block views, matched by top register or "
+                     "port and block, in ps.\nA difference is the top's slack less the flat slack.\n")
         rows = []
-        means = {}
-        for (corner, direction, check), paths in crossing.items():
-            timed = [path for path in paths if path["launch"] is not None and path["capture"] is not None]
-            per_block = {}
-            for path in timed:
-                pin = path["capture_pin"] if direction == "into" else path["launch_pin"]
-                block = block_of(pin, blocks)
-                if block is None:
-                    print(f"FAIL flat_timing: {pin} lies in no listed block")
-                    return 1
-                inner, outer = (path["capture"], path["launch"]) if direction == "into" else \
-                    (path["launch"], path["capture"])
-                per_block.setdefault(block, []).append((inner, outer, path["capture"] - path["launch"]))
-            if not timed:
-                rows.append([corner, direction, check, "0", "-", "-", "-", "-"])
+        for key, paths in crossing.items():
+            corner, direction, check = key
+            flat_paths = boundary_paths(paths, direction, blocks, view=False)
+            view_paths = boundary_paths(views[key], direction, blocks, view=True)
+            common = set(flat_paths) & set(view_paths)
+            unmatched = len(flat_paths) + len(view_paths) - 2 * len(common)
+            if not common or unmatched:
+                failures.append(f"{unmatched} of the {corner} {direction} {check} paths are found at one "
+                                f"level only")
+                rows.append([corner, direction, check, str(len(common)), str(unmatched), "-", "-", "-", "-", "-"])
                 continue
-            inner, outer, skew = zip(*(entry for entries in per_block.values() for entry in entries))
-            widest = max(per_block, key=lambda block: max(abs(entry[2]) for entry in per_block[block]))
-            rows.append([corner, direction, check, str(len(timed)), f"{min(inner):.1f} to {max(inner):.1f}",
-                         f"{min(outer):.1f} to {max(outer):.1f}", f"{min(skew):.1f} to {max(skew):.1f}", widest])
-            if check == "setup":
-                for block, entries in per_block.items():
-                    means.setdefault((corner, block), {})[direction] = (
-                        sum(entry[0] for entry in entries) / len(entries),
-                        sum(entry[1] for entry in entries) / len(entries))
-        lines.append(table(["corner", "direction", "check", "paths", "block register", "top register", "skew",
-                            "largest skew"], rows))
+            differences = [view_paths[name] - flat_paths[name] for name in common]
+            flat_worst = min(flat_paths[name] for name in common)
+            view_worst = min(view_paths[name] for name in common)
+            largest = max(differences, key=abs)
+            rows.append([corner, direction, check, str(len(common)), "0", ps(flat_worst), ps(view_worst),
+                         f"{view_worst - flat_worst:+.1f}", f"{largest:+.1f}",
+                         str(sum(abs(value) > BOUNDARY_AGREEMENT_PS for value in differences))])
+            if abs(view_worst - flat_worst) > BOUNDARY_AGREEMENT_PS:
+                failures.append(f"the top's own worst {direction} {check} slack at the {corner} corner is "
+                                f"{view_worst - flat_worst:+.1f} ps from flat timing's")
+        lines.append(table(["corner", "direction", "check", "paths", "unmatched", "flat worst", "top worst",
+                            "difference", "largest", f"over {BOUNDARY_AGREEMENT_PS:.0f}"], rows))
+        lines.append("Top WNS with the block views: " + ", ".join(
+            f"setup {view['setup_wns']:.1f} and hold {view['hold_wns']:.1f} at {corner}"
+            for corner, view in view_summaries.items()) + ".")
 
-        lines.append("\nMean clock arrival on the setup paths of each block, in ps.\n")
+        # Clock arrival at the boundary registers
+        lines.append("\nMean clock arrival at the registers on register-to-register paths across the boundary, "
+                     "in ps.\nLate arrivals are taken from the launch of setup paths and the capture of hold "
+                     "paths,\nearly ones from the other ends, so that each pair carries the same derate.\n")
+        arrivals = {}
+        for (corner, direction, check), paths in crossing.items():
+            for path in paths:
+                if path["launch"] is None or path["capture"] is None:
+                    continue
+                inner_end = "capture" if direction == "into" else "launch"
+                for end in ("launch", "capture"):
+                    side = "late" if (end == "launch") == (check == "setup") else "early"
+                    block = block_of(path[f"{inner_end}_pin"], blocks)
+                    if block is None:
+                        print(f"FAIL flat_timing: {path[f'{inner_end}_pin']} lies in no listed block")
+                        return 1
+                    level = "block" if end == inner_end else "top"
+                    registers = arrivals.setdefault((corner, block, side, level), {})
+                    pin, value = path[f"{end}_pin"], path[end]
+                    registers[pin] = max(registers.get(pin, value), value) if side == "late" else \
+                        min(registers.get(pin, value), value)
         rows = []
         for corner in args.corners:
             for block in blocks:
-                found = means.get((corner, block), {})
-                cells = []
-                for direction in ("into", "out"):
-                    inner, outer = found.get(direction, (None, None))
-                    cells += [ps(inner), ps(outer)]
-                rows.append([corner, block] + cells)
-        lines.append(table(["corner", "block", "into: block", "into: top", "out: block", "out: top"], rows))
+                cells = [corner, block]
+                for side in ("late", "early"):
+                    found = [arrivals.get((corner, block, side, level)) for level in ("block", "top")]
+                    means = [sum(entry.values()) / len(entry) if entry else None for entry in found]
+                    cells += [ps(means[0]), ps(means[1]),
+                              "-" if None in means else f"{means[0] - means[1]:+.1f}"]
+                rows.append(cells)
+        lines.append(table(["corner", "block", "late: block", "late: top", "block less top",
+                            "early: block", "early: top", "block less top"], rows))
 
     verdict = "PASS" if not failures else "FAIL"
     lines.append("")
     lines.append(f"{verdict} flat_timing: " + ("; ".join(failures) if failures else
                                                  f"setup and hold WNS at least {SLACK_MIN_PS:.0f} ps at "
-                                                 + " and ".join(args.corners)))
+                                                 + " and ".join(args.corners)
+                                                 + (f", worst boundary paths within {BOUNDARY_AGREEMENT_PS:.0f} ps "
+                                                    "of the top's own timing" if blocks else "")))
     text = "\n".join(lines)
     Path(args.report).write_text(text + "\n")
     print(text)
