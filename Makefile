@@ -89,7 +89,7 @@ $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_DIR)/orfs \
                 NUM_CORES=$$(NUM_CORES) $$(LAYOUT_TOOL_ARGS) \
                 DONT_USE_CELLS="$$(KIT_DONT_USE_CELLS)" MAKE_TRACKS=$$(ROOT)/flow/scripts/tracks.tcl \
-                SKIP_REPORT_METRICS=1 \
+                PLATFORM_DIR=$$($(1)_DIR)/platform SKIP_REPORT_METRICS=1 \
                 -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-picture $(1)-abstract $(1)-clean
@@ -117,9 +117,18 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.s
 
 $(1)-synth: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc
 
+# The stock flow takes its layer values before extraction from the
+# platform's setRC.tcl, so each level runs on a copy of the platform in
+# which that file is the level's own layer RC table
+$$($(1)_DIR)/platform/setRC.tcl: flow/$(1)/layer_rc.tcl
+	test -d $$(dir $$@) || { mkdir -p $$(dir $$@) && \
+	  for entry in $$(PLATFORM_DIR)/*; do ln -s $$$$entry $$(dir $$@); done && rm $$@; }
+	cmp -s $$< $$@ || cp $$< $$@
+
 # The stock flow does not see the hook scripts or the settings, so a change
 # there removes the database of the first step that uses it
-$$($(1)_DIR)/stamps/floorplan: flow/$(1)/config.mk $$(KIT_DIR)/kit.mk $$(FLOORPLAN_SCRIPTS)
+$$($(1)_DIR)/stamps/floorplan: flow/$(1)/config.mk flow/$(1)/stage_margins.mk $$($(1)_DIR)/platform/setRC.tcl \
+                               $$(KIT_DIR)/kit.mk $$(FLOORPLAN_SCRIPTS)
 	mkdir -p $$(dir $$@)
 	rm -f $$($(1)_RESULTS)/2_1_floorplan.odb
 	touch $$@
@@ -146,7 +155,7 @@ $(1)-check: export CHECK_REPORTS  = $$($(1)_DIR)/reports
 $(1)-check: export CHECK_LIBS     = $$(KIT_SLOW_LIB_FILES) $$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),_slow.lib))
 $(1)-check: export CHECK_MACRO_ORIENTATIONS = $$($(1)_MACRO_ORIENTATIONS)
 $(1)-check: export FLOW_SCRIPTS   = $$(ROOT)/flow/scripts
-$(1)-check: export PLATFORM_DIR   = $$(KIT_PLATFORM_DIR)
+$(1)-check: export PLATFORM_DIR   = $$($(1)_DIR)/platform
 $(1)-check: export CHECK_DONT_USE = $$(KIT_DONT_USE_CELLS)
 $(1)-check: export SCAN_CLOCK_GATES = ICG*
 $(1)-check: export SCAN_CLOCK_GATE_INSTANCES = *.u_icg
@@ -199,6 +208,8 @@ FORCE:
 include mk/backend.mk
 include tools/sim.mk
 include mk/measure.mk
+include mk/margins.mk
+include mk/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Whole sign-off
@@ -208,7 +219,7 @@ include mk/measure.mk
 # project's own checks of the netlists and layouts. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_STEPS = khe_slice-signoff khe_top-signoff khe_slice-scan-sim khe_top-scan-sim \
-                khe_top-reset-sim measure
+                khe_top-reset-sim khe_counters-sim khe_top-equiv measure stage-margins
 
 .PHONY: signoff
 signoff:
