@@ -200,6 +200,12 @@ def write_settings(path, level, run, note, steps, port, kept, floor_kept):
             continue
         lines.append(f"# {step['check']} at {step['corner']}: {STAGE_NAMES[step['from']]} "
                      f"{step['before']:+.1f} ps to {STAGE_NAMES[step['to']]} {step['after']:+.1f} ps")
+        if "worst" in step and step["worst"][0] > needed(step):
+            lines += [f"# {line}" for line in textwrap.wrap(
+                f"The shift varies from run to run, so the margin covers the worst one measured: "
+                f"{step['worst'][1]}.", 73)]
+            lines.append(f"export {step['setting']:<20} = {step['worst'][0]}")
+            continue
         lines.append(f"export {step['setting']:<20} = {needed(step)}")
     if port is None:
         value, reason = kept
@@ -234,6 +240,8 @@ def main():
     parser.add_argument("--extracted-stage", default="routed",
                         help="first stage timed on extracted parasitics after detailed routing")
     parser.add_argument("--note", default="", help="a line on how the run was measured, for the settings")
+    parser.add_argument("--worst", action="append", default=[], metavar="NAME=PS:RUNS",
+                        help="a margin set to the worst shift measured over several runs, which RUNS names")
     parser.add_argument("--keep-port", nargs=2, metavar=("VALUE", "REASON"),
                         help="port hold margin to keep where the run has no input hold figures")
     parser.add_argument("--json", required=True)
@@ -277,6 +285,15 @@ def main():
               f"needed {step['needed']} ps")
         if not passed:
             status = 1
+
+    for entry in args.worst:
+        name, _, rest = entry.partition("=")
+        value, _, runs = rest.partition(":")
+        step = next((step for step in steps if step["setting"] == name), None)
+        if step is None or not runs:
+            print(f"FAIL stage_margins {args.level}: unreadable --worst {entry}")
+            return 1
+        step["worst"] = (int(value), runs)
 
     if args.derive:
         write_settings(Path(args.derive), args.level, args.run, args.note, steps, port,
