@@ -12,190 +12,426 @@ Foix-KHE Integration Notes
 Foix-KHE is delivered as one hard block, ``khe_top``, which contains eight
 copies of the hardened slice ``khe_slice``. The block takes edge records from
 the adjacency fetch unit of one HBM stack, sends new vertices back to the
-accelerator, and is controlled over AHB-Lite. It is built in ASAP7 and
-routed on M1 to M7. The chip may route over the block on M8 and above only.
+accelerator, and is controlled over AHB-Lite. It is built in ASAP7, routes
+on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
+and ordering rules are specified in *Foix-KHE Interface*, and the design,
+floorplan and budgets in *Foix-KHE Specification*.
 
-The die of the present floorplan is 300.2 × 763.4 um, with the long side
-running north to south. It is set again when the slice outline changes, and
-the outline of the delivered LEF is the one that counts. The ports, records,
-registers and ordering rules are specified in *Foix-KHE Interface*, and the
-design, floorplan and budgets in *Foix-KHE Specification*.
+Every measured figure names the run that gave it, as listed in *Runs*. F1
+and F5 are the slice's sign-off runs on the layout of commit de1f72b, F4 is
+the top's whole sign-off run on the layout of commit 79c22ff, and F6 ran two
+of the top's checks again on that layout. Figures named by a ``make measure``
+target come from the project's own measurements of the same two layouts,
+recorded in *First full pass of both levels*.
 
 
-2  Ports and clocks
-===================
+2  Placement and connection
+===========================
 
-2.1  Port groups
-----------------
+2.1  Outline
+------------
 
-The port groups and their edges are listed below. Each port is listed with
-its width in *Foix-KHE Interface*, section 2.1.
+The block is a portrait rectangle with the long side running north to
+south. Its outline, from the routed DEF of run F4, is listed below.
 
-===================  ====================================  ==========  ============
-Group                Ports                                 Edge        Clock
-===================  ====================================  ==========  ============
-ingress              ``ing_valid``, ``ing_ready``,         south       ``clk``
-                     ``ing_data``
-egress               ``egr_valid``, ``egr_ready``,         south       ``clk``
-                     ``egr_data``
-core clock, reset    ``clk``, ``rst_n``                    south       asynchronous
-                                                                       reset
-test controls        ``scan_en``, ``scan_mode``            south
-AHB-Lite             ``ahb_h*``                            north       ``hclk``
-interrupt            ``ahb_irq``                           north       ``hclk``
-fabric clock, reset  ``hclk``, ``hresetn``                 north       ``hclk``
-core scan chains     ``scan_in[c]``, ``scan_out[c]``,      east, west  ``clk``
-                     c < 16
-fabric scan chain    ``scan_in[16]``, ``scan_out[16]``     north       ``hclk``
-===================  ====================================  ==========  ============
+=============================  ================================================
+Item                           Value
+=============================  ================================================
+die                            312.336 × 806.400 um (251,868 um2)
+core rows                      308.016 × 801.900 um, 2.16 um inside the die
+slices                         two columns of four, 119.664 × 190.080 um each,
+                               the west column mirrored (MY)
+spine                          60.048 um wide, between the two columns
+channels                       8.064 um between slices, 6.480 um at the east
+                               and west edges, 10.944 um at the south and
+                               north edges
+routing layers                 M1 to M7
+obstruction in the LEF         M1 to M7 over the whole die
+layers left to the chip        M8 and M9
+=============================  ================================================
 
-The ingress, egress and core control pins lie within 60 um of the centre of
-the south edge, and the AHB-Lite and fabric pins within 30 um of the centre
-of the north edge. The two pins of each core scan chain lie on the east or
-west edge beside the slice that ends the chain.
+The derivation of the outline from the slice's cell area is given in
+*Foix-KHE Specification*, section 9.1 (Outlines).
+
+2.2  Pins
+---------
+
+The signal pins are listed below by interface, from the routed DEF of run
+F4. Spans are pin centres, x from the west edge and y from the south edge.
+The die's centre line is at x = 156.168 um.
+
+=================  =============================  ====  =====  ==========  ================
+Interface          Ports                          Pins  Edge   Layers      Span (um)
+=================  =============================  ====  =====  ==========  ================
+ingress            ``ing_valid``, ``ing_ready``,  520   south  305 on M5,  x 129.5 to 180.8
+                   ``ing_data``                                215 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  78 on M5,   x 152.5 to 179.4
+                   ``egr_data``                                70 on M7
+core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 154.5 to 161.9
+                   ``scan_en``, ``scan_mode``                  1 on M7
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  60 on M5,   x 126.2 to 186.1
+                   35 outputs                                  34 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  M5, M7      x 156.6 to 159.2
+fabric scan chain  ``scan_in[16]``,               2     north  M5, M7      x 133.6 to 179.7
+                   ``scan_out[16]``
+core scan chains   ``scan_in[c]``,                16    west   12 on M4,   y 19.3 to 731.7
+                   ``scan_out[c]``, c < 8                      4 on M6
+core scan chains   ``scan_in[c]``,                16    east   12 on M4,   y 21.0 to 736.7
+                   ``scan_out[c]``, 8 ≤ c < 16                 4 on M6
+=================  =============================  ====  =====  ==========  ================
+
+The pin placement script holds the south pins within 60 um of the centre line and the
+north pins within 30 um of it. ``clk`` is at x = 154.5 um on the south edge
+and ``hclk`` at x = 156.6 um on the north edge, both on M5. The two pins of
+each core scan chain lie on the edge behind the slice that the chain passes,
+within that slice's height. Slices 0 to 3 form the west column and slices 4
+to 7 the east column, each numbered from south to north.
 
 Every port is registered inside the block, and no combinational path runs
 from an input to an output. ``ahb_irq`` is an active-high level in the
 ``hclk`` domain.
 
-2.2  Clocks
------------
-
-The clocks are listed below. ``clk`` and ``hclk`` are asynchronous to each
-other, and the block synchronizes every signal that crosses between them.
-
-========  ============  ============  =========================================
-Clock     Functional    Test          Use
-========  ============  ============  =========================================
-``clk``   1.0 GHz       100 MHz       datapath, every slice, ingress, egress
-``hclk``  500 MHz       100 MHz       AHB-Lite slave and fabric registers
-========  ============  ============  =========================================
-
-The Liberty views carry the clock insertion delay of each clock inside the
-block. The chip balances its own clocks to the block's clock pins with
-that delay.
-
-2.3  Port budgets
------------------
-
-The external delays in the block's constraints are listed below.
-They are measured from the clock at the block's clock pin, at SS and FF
-with 5% OCV, with a BUFx4 (RVT) driver and a 10 fF load on every port.
-
-=====================  ========  ================  ================
-Interface              Clock     Input delay       Output delay
-=====================  ========  ================  ================
-ingress                ``clk``   400 ps            400 ps
-egress                 ``clk``   450 ps            450 ps
-AHB-Lite, ``hresetn``  ``hclk``  900 ps            1,000 ps
-test modes             both      40% of 10 ns      40% of 10 ns
-=====================  ========  ================  ================
-
-``hresetn`` is a synchronous input. The fabric registers take it directly as
-their reset, so the chip must drive it from the ``hclk`` domain, as the bus
-does for its other signals, and meet the 900 ps input delay on both of its
-edges. ``rst_n`` is asynchronous and needs no timing relation to either
-clock.
-
-
-3  Physical integration
-=======================
-
-3.1  Supplies
+2.3  Supplies
 -------------
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
-straps. The chip's straps above M7 must cross the block's M7 straps and
-connect to them with a pitch of at most 40 um between connection points.
-The block's static drop is computed with its supplies fed only at those
-crossings. Its limit of 3% on each rail is divided between the top (1.5%)
-and the slices (1.5%). The drop in the chip's own grid above M7 comes on top
-of that and is the chip's to budget. A chip grid that connects less often
-than every 40 um makes the block's figure invalid.
+straps, which are its supply pins. The straps of the top's grid, from its
+grid script and the routed DEF of run F4, are listed below.
 
-Each SRAM is counted at 1.5 mW, or 72 mW for the 48 SRAMs. The logic is
-counted at the activity of the sustained workload. Its power is not yet
-measured.
+=====  ==========  ========  ===============  ====================================
+Layer  Direction   Width     Pitch of a net   Extent
+=====  ==========  ========  ===============  ====================================
+M1     horizontal  0.018 um  0.54 um          cell rails of the top's rows
+M2     horizontal  0.018 um  0.54 um          over the M1 rails
+M5     vertical    0.120 um  4.32 um          spine and channels, ending 2.16 um
+                                              from the slices' sides
+M6     horizontal  0.288 um  5.376 um         spine and channels, ending 2.16 um
+                                              from the slices' sides
+M7     vertical    0.544 um  10.88 um         whole height, over the slices and
+                                              the spine, 28 VDD and 30 VSS straps
+=====  ==========  ========  ===============  ====================================
 
-3.2  Reserved routing
----------------------
+VDD and VSS straps alternate on each layer, so a VDD strap lies half a pitch
+from its VSS neighbours (5.44 um on M7). The grid script asks for a pitch of
+10.8 um on M7, which snaps to the M7 track grid as 10.88 um. The top's M7
+straps cross every M6 supply strap of each slice and connect to it there.
 
-Inside the block one M6 track in three over each slice is kept free of
-slice wiring, and the top uses those tracks for its buses. A design that
-places the slice elsewhere must route only its own buses on those tracks.
-The chip sees only the obstruction of the top, which covers M1 to M7.
+The chip must connect its straps above M7 to every M7 strap of the block at
+least every 40 um along the strap. The top's static drop was computed with
+supplies fed at exactly those points and nowhere else. The points lie at
+y = 20, 60, and so on to 780 um on every M7 strap, 560 points on ``VDD``
+and 600 on ``VSS``, and are written from the routed grid by
+``scripts/feed_points.py``. A chip grid that connects less often, or misses
+straps, makes the block's drop figures invalid.
+
+2.4  Static IR drop
+-------------------
+
+The static drop limit is 3% on each rail, shared between the levels as
+*Foix-KHE Specification*, section 9.5 (Static IR drop) derives. The slice
+takes 1.5%, measured from its M6 pins, and the top 1.5%, measured from the
+feed points to the slice pins and its own cells. The drop in the chip's grid
+above M7 comes on top of these and is the chip's to budget. Sign-off
+computes the drop at the typical corner with the workload's power and gives
+it as a share of the typical supply of 0.70 V. The sum at each slice is a
+project measurement against 0.63 V. The measured drops are listed below.
+
+================  =====  ======================  ======================  ====================
+Level             Share  ``VDD``                 ``VSS``                 Source
+================  =====  ======================  ======================  ====================
+slice             1.5%   2.40 mV (0.34%)         1.56 mV (0.22%)         F5
+top               1.5%   6.72 mV (0.96%)         5.98 mV (0.86%)         F4
+sum at a slice    3%     9.01 mV (1.43%), at     7.54 mV (1.20%), at     ``make measure-ir``
+                         slice 4                 slice 0                 on F4 and F5
+================  =====  ======================  ======================  ====================
+
+Run F4 counted each slice instance at 0 mW, because the top's sign-off
+configuration did not yet name the slice's own sign-off report (it does
+from commit ae83574). The top's grid therefore carried only the top's own
+cells (37.5 mW at TT) and not the 34.9 mW that each slice draws (F5), so
+the top's drop and the sum will rise in the next whole run of the top. The
+slice's figure counts its six SRAMs at the power of their typical Liberty
+view, 26.2 mW together in F5.
+
+2.5  Routing over the block
+---------------------------
+
+The top's LEF obstructs M1 to M7 over the whole die, so the chip routes
+over the block on M8 and M9 only, and feeds the M7 straps from straps on
+those layers. Inside the block one M6 track in three over each slice is
+kept free of slice wiring for the top's buses. The chip sees only the top's
+obstruction and needs no rule of its own for those tracks. A design that
+places the slice by itself must route only its own buses on them.
+
+
+3  Clocks, budgets and resets
+=============================
+
+3.1  Clocks
+-----------
+
+The clocks are listed below. The insertion delay is the mean arrival of the
+clock at the top's registers, from the sign-off report of run F4.
+
+========  ==========  ===========  =====================================
+Clock     Functional  Test modes   Insertion delay at SS, TT and FF
+========  ==========  ===========  =====================================
+``clk``   1.0 GHz     100 MHz      550 ps, 423 ps, 350 ps
+``hclk``  500 MHz     100 MHz      115 ps, 83 ps, 66 ps
+========  ==========  ===========  =====================================
+
+``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
+only the AHB-Lite slave, the fabric registers and the fabric side of the
+register handshake. The two clocks are asynchronous. Every signal between
+them passes a two-flop synchronizer inside the block, so the chip needs no
+phase or frequency relation between them. The Liberty views carry each
+clock's insertion delay as its clock tree path, and the chip balances its
+own clocks to the block's clock pins with that delay.
+
+3.2  Port budgets
+-----------------
+
+The external delays of the block's constraints are listed below. They apply
+at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
+BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
+delay is counted from the clock's mean arrival at the block's registers
+(section 3.1), not from the clock pin. Every minimum delay is 0.
+
+=========================  =====================  ========  ===========  ============
+Interface                  Ports                  Clock     Input delay  Output delay
+=========================  =====================  ========  ===========  ============
+ingress                    ``ing_valid``,         ``clk``   400 ps       400 ps
+                           ``ing_data`` in,
+                           ``ing_ready`` out
+egress                     ``egr_ready`` in,      ``clk``   450 ps       450 ps
+                           ``egr_valid``,
+                           ``egr_data`` out
+AHB-Lite, interrupt        ``ahb_*``              ``hclk``  900 ps       1,000 ps
+fabric reset               ``hresetn``            ``hclk``  900 ps
+core scan chains 0 to 15   ``scan_in[c]``,        ``clk``   4,000 ps     4,000 ps
+                           ``scan_out[c]``
+fabric scan chain 16       ``scan_in[16]``,       ``hclk``  4,000 ps     4,000 ps
+                           ``scan_out[16]``
+scan controls              ``scan_en``,           both      4,000 ps
+                           ``scan_mode``
+=========================  =====================  ========  ===========  ============
+
+The budgets of the lanes and the bus apply in the functional mode. In the
+shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
+against its own clock, and in the functional mode ``scan_en`` and
+``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
+against either clock. Its path to the reset synchronizer is held to 1.0 ns,
+with no hold check. The worst setup path of the top in run F4 is an ingress
+input, ``ing_valid[0]`` to its skid register, with +47.1 ps at SS. The worst
+hold slack is +9.2 ps at FF.
+
+3.3  Resets
+-----------
+
+The block has one reset for each clock domain, both active low. Their
+rules are listed below. What each reset does alone is specified in
+*Foix-KHE Interface*, section 7 (Resets), and the minimum lengths are
+derived in *Foix-KHE Specification*, section 6.3 (Minimum lengths).
+
+===========  ==================  ==============================  =============================
+Reset        Minimum length      Timing                          Alone
+===========  ==================  ==============================  =============================
+``rst_n``    16 ``clk`` cycles   asynchronous, synchronized      clears the datapath, every
+                                 inside on both edges, so it     slice, the core registers and
+                                 may change at any phase of      the counters, and loses what
+                                 either clock                    is in flight. The AHB-Lite
+                                                                 slave keeps answering.
+``hresetn``  8 ``hclk`` cycles   synchronous, asserted and       clears the AHB-Lite slave,
+                                 released from the ``hclk``      the fabric registers and
+                                 domain with the bus inputs'     ``ahb_irq``. The query keeps
+                                 900 ps input delay              running.
+===========  ==================  ==============================  =============================
+
+Both clocks must run during either reset. At power-up both resets are held
+until both clocks are stable and then for at least their minimum lengths.
+The two resets may be given alone or together, in any order. After a core
+reset each slice initializes its predicate table, which takes about 260
+``clk`` cycles, and software then follows the sequence of *Foix-KHE
+Interface*, section 4.2 (Software sequence).
 
 
 4  Hand-off views
 =================
 
-The views delivered for each level are listed below. The Makefile builds
-them from a clean checkout.
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``, one folder for ``khe_slice`` and one for
+``khe_top``. The files of a level's folder are listed below.
 
-=========  ===============================================================
-View       Contents
-=========  ===============================================================
-GDS        full layout, the kit's cells merged in
-LEF        abstract with pins, obstructions and supply straps
-Liberty    timing view of the ``func`` mode, one per corner (SS at 0.63 V
-           and 100 C, FF at 0.77 V)
-netlist    Verilog of the routed design, with scan chains stitched
-SPEF       extracted parasitics, one per corner
-SDC        constraints of each mode (``func``, ``shift``, ``capture``)
-=========  ===============================================================
+=========================  ================  =============================================
+File                       View              Contents
+=========================  ================  =============================================
+``<level>.gds``            GDS               full layout with the kit's cells merged in,
+                                             and the SRAMs as empty cells
+``<level>.lef``            LEF               outline, signal pins, supply pins and
+                                             obstruction. The slice's M6 obstruction
+                                             leaves the reserved tracks open.
+``<level>_<corner>.lib``   Liberty           functional mode at each corner, ``slow``
+                                             (SS, 0.63 V, 100 C), ``typ`` (TT, 0.70 V,
+                                             25 C) and ``fast`` (FF, 0.77 V, 0 C), with
+                                             each clock's insertion delay
+``<level>.v``              netlist           routed Verilog with the scan chains
+                                             stitched
+``<level>.spef``           SPEF              parasitics of the routed layout. ASAP7 has
+                                             one set of extraction rules, so one file
+                                             serves every corner.
+``<level>_<mode>.sdc``     SDC               constraints of each mode, ``func``,
+                                             ``shift`` and ``capture``, written
+                                             standalone with every shared file and
+                                             helper resolved into plain commands
+``kit/``                   generated set-up  library lists, don't-use list, clock and
+                                             hold buffer lists, scan map and Vt rule, as
+                                             generated from the installed kit
+``layer_rc.tcl``           layer RC          layer resistance and capacitance used before
+                                             extraction
+``stage_margins.mk``       margin table      setup and hold margin of each stage, with
+                                             the slack shifts measured on this block
+``MANIFEST``               manifest          every file with its SHA-256 sum, the commit
+                                             and the sign-off run that it comes from
+=========================  ================  =============================================
 
 The top's netlist instantiates the slice by name, so flat timing of the
 block reads both netlists and the slice's SPEF once for each slice
-instance.
+instance. The layer RC table and the margin table are those that the flow
+used for the level, and the measurements behind them are recorded in
+*Layer RC and slack shifts*.
 
 
 5  Test
 =======
 
-The block is full scan and has 2N + 1 chains at N slices, 17 at eight
-slices. No chain mixes clock domains. Chains 0 to 2N − 1 are in the ``clk``
-domain, and each runs through a segment of the top and then one of the two
-chains of a slice. Chain 2N holds the ``hclk`` flops. The order of the
-chains is given in *Foix-KHE Interface*, section 9. Their lengths are not
-yet measured.
+5.1  Modes
+----------
 
-In functional mode ``scan_mode`` and ``scan_en`` must be tied to 0. In test,
-``scan_mode`` is 1, and the core reset synchronizer passes ``rst_n`` straight
-through, so the tester drives ``rst_n`` and ``hresetn`` directly. Shift runs
-both clocks at 100 MHz with ``scan_en`` at 1. Each capture pulse must clock
-one domain only, because paths between the domains are not timed for
-capture.
+The test modes are listed below.
+
+========  =============  ===========  ==========================================
+Mode      ``scan_mode``  ``scan_en``  Clocks
+========  =============  ===========  ==========================================
+func      0              0            ``clk`` 1.0 GHz, ``hclk`` 500 MHz
+shift     1              1            both at 100 MHz
+capture   1              0            100 MHz, one domain pulsed at a time
+========  =============  ===========  ==========================================
+
+Each capture pulse must clock one domain only, because paths between
+``clk`` and ``hclk`` are not timed for capture. In both test modes the core
+reset synchronizer passes ``rst_n`` straight through and ``hresetn`` reaches
+the fabric registers directly, so the tester drives both resets. The test
+enable of every clock gate is driven by ``scan_en``.
+
+5.2  Scan chains
+----------------
+
+Scan is full. Every flop of both levels is a scan flop except the two flops
+of the core reset synchronizer, and no chain mixes clock domains. The 17
+chains of the top, traced from each scan output back to its scan input in
+the routed netlists of runs F4 and F5, are listed below.
+
+============  ========  ======================  ==================================  ======  ==========
+Chains        Domain    Pins                    Path from input to output           Flops   Output
+============  ========  ======================  ==================================  ======  ==========
+0, 3, 12      ``clk``   ``scan_in[c]`` and      chain c mod 2 of slice c div 2      6,424   as shifted
+                        ``scan_out[c]``, on     (5,864 flops), then a segment of
+                        the west edge for       560 of the top's ``clk`` flops
+                        c < 8 and the east
+                        edge for the others
+other 13      ``clk``   the same                the same, with a segment of 561     6,425   inverted
+16            ``hclk``  ``scan_in[16]`` and     the top's ``hclk`` flops            269     inverted
+                        ``scan_out[16]``, on
+                        the north edge
+============  ========  ======================  ==================================  ======  ==========
+
+The chains hold 103,066 scan flops, 11,728 in each slice and 9,242 in the
+top, so a full load takes 6,425 shift cycles, or 64.25 us at 100 MHz. The
+kit's scan flops have an inverted output only. The slice's chains also pass
+262 and 10 inverters, an even number each, so a chain delivers its data
+inverted when its number of flops is odd.
+
+5.3  Unknown values in capture
+------------------------------
+
+The SRAMs have no bypass in test, and no test pattern writes them, so their
+read data is unknown in capture. Every register in the combinational
+fan-out of SRAM read data can therefore capture an unknown value, and test
+patterns must mask it. The registers were found by tracing every read data
+bit of the six SRAMs through the routed slice netlist of run F5 to the
+first register. The SRAMs are ``u_frontier_fifo.u_sram``,
+``u_pred_filter.u_sram`` and the four banks ``u_visited_set.g_bank[b].u_sram``.
+The registers are listed below for one slice, by their instance names inside
+``khe_slice``.
+
+======================  ==================================================  =====
+Source                  Registers                                           Flops
+======================  ==================================================  =====
+frontier FIFO           ``u_frontier_fifo.head_data`` and the slice's       128
+                        output register ``out_data``, which take the read
+                        data through their load multiplexers
+visited set, data       ``u_visited_set.u_kick_engine.held_id``, which      128
+                        takes the victim IDs from the read data
+visited set, logic      ``u_visited_set.s3_id``, ``s3_h1``, ``s3_h2`` and   96
+                        ``u_kick_engine.held_address``, through the kick
+                        and lookup logic
+visited set, control    16 control flops of ``u_visited_set``, S3 and S4    16
+                        valid, insert and push pointers, event bits, kick
+                        state and choices
+predicate SRAM          ``u_pred_filter.s1_pass_held``, ``skid_valid``,     4
+                        ``out_valid`` and the filtered event bit, through
+                        the window compare
+======================  ==================================================  =====
+
+The four banks reach the same 240 registers. Each slice thus has 372
+registers that can capture an unknown value, and the block has 2,976.
 
 
-6  Resets
-=========
+6  What the views leave out
+===========================
 
-Both resets are active low, and both clocks must run during a reset. The
-minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for
-``hresetn``. ``rst_n`` is synchronized inside the block on both edges, so it
-may be asserted and released at any phase of either clock. ``hresetn`` must
-change only from the ``hclk`` domain (section 2.3). It is the reset of the
-AHB-Lite bus, so the bus master shares it. The two resets may be given alone
-or together, in any order.
+The kit and the checks leave the items below unmeasured or estimated.
 
-At power-up both resets are held until both clocks are stable and then for
-at least their minimum lengths. After ``rst_n`` is released each slice
-initializes its predicate table, which takes about 260 ``clk`` cycles.
+================  ===========================================================
+Item              Limit
+================  ===========================================================
+SRAM timing       The kit's SRAM views have typical timing only. Sign-off
+                  derates them by 10%, from 218 ps to 240 ps of clock to
+                  output, so every figure on a path through an SRAM is an
+                  estimate.
+SRAM layout       The kit has no layout for the SRAMs. The GDS places each
+                  SRAM as a reference to an empty cell, which the chip must
+                  fill, and DRC and LVS take the SRAMs as their LEF pins.
+LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
+                  vias to the cells' pins and extracted no device (F4, F5).
+                  At the top the slices were traced to their pins only.
+DRC               The deck ran on the sample of windows that sign-off draws,
+                  48 of 240 at the slice (F5) and 519 of 2,592 at the top
+                  (F4). Markers in rules that stock blocks break too are not
+                  judged (27,936 in 11 rules and 214,664 in 14 rules).
+antennas          The kit has no antenna rules, so antennas are not checked.
+parasitics        One set of extraction rules serves the slow and the fast
+                  corner.
+power             Activity comes from a simulation without cell delays, so
+                  glitch power is left out. The SRAMs count only at their
+                  typical Liberty power, so power and drop are estimates.
+================  ===========================================================
 
-Either reset may also be given alone. A core reset alone ends the query in
-progress and loses every edge and vertex in flight, while the AHB-Lite
-slave keeps answering. A fabric reset alone leaves the query running, and
-the slave takes a transfer in the first cycle after ``hresetn`` rises. The
-outcomes at the ports and registers are given in *Foix-KHE Interface*,
-section 7.
+The slice's worst setup path at sign-off is a read path. It runs from the
+read data of visited-set bank 2 to the kick engine's address choice, with
++27.95 ps at SS (F5), and is an estimate. *Foix-KHE Specification*, section
+9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
+derated view gives, and at that figure this path would be about 57 ps
+short. Flat timing of both levels together (``make measure-flat`` on the
+layouts of F4 and F5) gave +26.6 ps of setup at SS, on read paths of
+visited-set bank 0 inside the slices, and is an estimate for the same
+reason. It also found the slices'
+registers clocked 70 to 80 ps before the top's on the paths across the
+boundary, which the top's Liberty views, timed against the slices' own
+views, do not show. Flat hold at FF was +5.3 ps, against +9.4 ps for the
+top alone.
 
-
-7  Software start sequence
-==========================
-
-After a reset, software polls ``STATUS`` until ``INIT_DONE`` reads 1, loads
-the predicate entries of the edge types in use, and writes ``CTRL`` with
-``START`` and the query tag. It then polls ``STATUS`` until ``BUSY`` reads 0,
-and only then sends the edges of the query. Each further query repeats the
-start with a new tag. The registers are specified in *Foix-KHE Interface*,
-sections 4.2 and 5.
+The slice is signed off (F5, SIGNOFF PASS). The top is not. Its whole run
+F4 failed the levels check and left the RTL check open. Both checks passed
+when run alone on the same layout with the final configuration (F6), but no
+whole run of the top on that configuration has been made.

@@ -739,8 +739,8 @@ must be 0.
 ===========  ======  ====================================================
 Chain        Domain  Contents
 ===========  ======  ====================================================
-c < 2N       clk     a segment of top flops, then chain c mod 2 of slice
-                     c div 2
+c < 2N       clk     chain c mod 2 of slice c div 2, then a segment of
+                     top flops
 2N           hclk    the top's ``hclk`` flops
 ===========  ======  ====================================================
 

@@ -549,13 +549,13 @@ which faces the spine. Its outline as built is listed below.
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-core                       109.3 × 175.0 um
-die                        113.6 × 179.3 um
-utilization at floorplan   52.8%, as defined in section 9.1
-signal pins                742 on the west edge, 534 on M4 and
-                           208 on M6
-M6 tracks                  2,802 over the die height
-M6 tracks left to the top  867 after the supply straps (30.9%)
+core                       115.344 × 185.760 um, 688 rows
+die                        119.664 × 190.080 um
+utilization at floorplan   52.7%, as defined in section 9.1
+signal pins                742 on the west edge, 527 on M4 and
+                           215 on M6
+M6 tracks                  2,970 over the die height
+M6 tracks left to the top  851 after the supply straps (28.7%)
 =========================  ======================================
 
 The six SRAMs stand in three columns at the east edge, with their pins
@@ -580,41 +580,48 @@ total over the inner column      622
 
 A 256 × 64 SRAM has 139 signal pins. The predicate SRAM uses 97 of its 128
 data bits, so 205 of its pins carry signals and the others are tied or left
-open beside it. One M6 track in three (934 of 2,802) is kept free of slice
-wiring for the top's buses, and 867 of them remain free after the slice's
-supply straps. The 622 crossing signals take a third of the 1,868 tracks
-left to the slice before the straps.
+open beside it. One M6 track in three (990 of 2,970) is kept free of slice
+wiring for the top's buses. The slice's 69 M6 supply straps, 0.288 um wide,
+each cover one reserved track and reach into the next, so 851 reserved
+tracks remain free of metal in the slice's abstract, and the top's global
+router counts about 862 of them as usable. The 622 crossing signals take
+31% of the 1,980 tracks left to the slice before the straps.
 
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures come from the floorplan built from the netlist with 12-entry
-lane FIFOs. The 16-entry FIFOs of section 9.2 add 1,920 flops to each slice,
-and the outline is set again from the next synthesis.
+These figures are those of the routed slice of run F5, on the layout of
+commit de1f72b, read from its DEF and its LEF abstract.
 
 8.2  Top
 --------
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built is listed below.
+the spine. The outline as built, from the routed top of run F4 on the layout
+of commit 79c22ff, is listed below.
 
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-die                        300.2 × 763.4 um
-spine width                60 um
-channel between slices     8.1 um
-east and west channels     6.5 um
-south and north channels   10.9 um and 11.0 um
+die                        312.336 × 806.400 um
+core                       308.016 × 801.900 um
+slice pitch                198.144 um
+spine width                60.048 um
+channel between slices     8.064 um
+east and west channels     6.480 um
+south and north channels   10.944 um
 =========================  ======================================
 
 The spine was 30 um wide at first. A trial global route of the placed top
 overflowed heavily with a spine of 30 um and again with 45 um, because the
 broadcast, return and configuration buses cross its busiest stretch with
 some 2,000 to 2,600 wires, so the spine is 60 um wide. The slice's abstract
-still blocks part of the reserved M6 capacity over each slice, which keeps
-the top from using all of those tracks. This is not yet resolved.
+draws its M6 obstruction as stripes of the slice's own minimum wire width
+(DESIGNRULEWIDTH 0.032 um), so that the wide-metal spacing rule does not
+close the reserved track beside each stripe. The top's global router then
+sees about 862 M6 tracks over each slice, of the 990 reserved; the rest
+lie beside the slice's supply straps. Before that change it saw about 2.
 
 Ingress and egress pins lie on the south edge near the spine, with ``clk``,
 ``rst_n`` and the scan controls. Their skid registers, the head registers,
@@ -650,27 +657,41 @@ whole strap.
 -------------
 
 The slice outline follows from its cell and SRAM area at 53% utilization,
-counted as cell and macro area over core area. The six SRAMs take 4,916 um2
-(five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). The floorplan of
-section 8.1 holds 10,100 um2 of cells and SRAMs in a core of 19,122 um2,
-which is 52.8%, so the standard cells of that netlist take about
-5,180 um2. At 1:1.6 that core is 109.3 × 175.0 um, and a margin of 2.16 um
-on each side gives the die of 113.6 × 179.3 um. The three SRAM columns take
-50.2 um of the width before their escape gaps, and the outer column of
-126 um fits the height with room for its own gap.
+counted as cell and macro area over core area. The floorplan step sizes the
+core from the synthesized netlist, and counts every flop that the scan step
+will swap at the area of its scan twin, because the outline is fixed before
+the swap. Counted so, the synthesized netlist of the final build gives
+6,310 um2 of cells, 11,728 flops among them, and the six SRAMs take
+4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
+need a core of 21,180 um2, which at 1:1.6 is 115.05 × 184.1 um. The step
+rounds the width up to whole steps of 0.432 um (eight sites) and the height
+to whole steps of 2.16 um (eight rows), which gives a core of
+115.344 × 185.760 um, at 1:1.61. A margin of 2.16 um on each side gives the
+die of 119.664 × 190.080 um. With the tap cells added, the floorplan holds
+6,379 um2 of cells and 4,916 um2 of SRAM in a core of 21,426 um2, which is
+52.7%. The three SRAM columns take 50.2 um of the width, and 59.1 um with
+the gaps of 4.45 um between them. The outer column of 126 um and its gap
+take 130.3 um of the 185.8 um core height.
 
 The flops of the slice are mostly the lane FIFOs (4 × 16 × 120 = 7,680),
 the valid bits (1,024), the stash (520) and the write buffer (about 300),
-with the pipeline and control registers. The change from 12 to 16 entries a
-lane adds 1,920 flops, about 690 um2 of SDFHx1 cells before their read
-multiplexers.
+with the pipeline and control registers, 11,728 in all.
 
 The top's outline follows from the slice die, the spine and the channels of
-section 8.2. Its width is 2 × 113.6 um of slices, the 60 um spine and
-2 × 6.5 um at the east and west edges, 300.2 um in all. Its height is
-4 × 179.3 um of slices, 3 × 8.1 um between them and 10.9 um and 11.0 um at
-the south and north edges, 763.4 um in all. Every channel is within the
-12 um limit.
+section 8.2. The slices stand on a grid of 0.432 um in x, a whole number of
+sites, and 0.192 um in y, which keeps their M4 pins and reserved M6 tracks
+on the top's own tracks. The spine of 60 um, the channels of 6.48 um at the
+east and west edges and 10.8 um at the south and north edges and the gap
+of 8 um between slices are each rounded up to that grid. The width is
+2 × 119.664 um of slices, the 60.048 um spine and 2 × 6.480 um at the east
+and west edges, 312.336 um in all. The height is 4 × 190.080 um of slices,
+3 × 8.064 um between them and 2 × 10.944 um at the south and north edges,
+806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
+is within the 12 um limit. The core lies 2.16 um inside the die on each
+side and measures 308.016 × 801.900 um. Counted as for the slice, the top's
+floorplan holds 5,005 um2 of its own cells and 181,966 um2 of slices in a
+core of 246,998 um2, which is 75.7%. The requirements set no utilization
+for the top.
 
 9.2  Queue depth
 ----------------
@@ -678,7 +699,8 @@ the south and north edges, 763.4 um in all. Every channel is within the
 The lane FIFO depth is set by a cycle model of the slice's scheduling as
 designed (``model/cycle_model.py``). It models four lane FIFOs, lookups that
 read only valid slots, the bank priority, the write buffer, the two-cycle
-kick with its replay and a credit round trip of six cycles. The depth is the
+kick with its replay, a kick chain that evicts four IDs before the stash,
+and a credit round trip of eight cycles, as in the RTL. The depth is the
 smallest that gives no ingress stall in 200 seeded runs of the sustained
 workload, and the RTL follows the model.
 
@@ -697,37 +719,34 @@ slices are listed below. Kicks per insert are counted over inserts into
 slices that are at least 60% full, and the overflow and stash figures are
 for seeds 1 to 200.
 
-==========  ==========  ==========  ============  =========  ============  ============
-Choice      Depth,      Depth,      Depth,        Kicks per  Runs with     Stash peak,
-            seeds 1     seeds 201   round trip    insert     overflow      mean and
-            to 200      to 400      of 8, seeds                            worst
-                                    1 to 200
-==========  ==========  ==========  ============  =========  ============  ============
-rotating    23          22          24            0.541      182 of 200    7.96, 8
-balanced    15          16          15            0.341      0 of 200      3.22, 7
-==========  ==========  ==========  ============  =========  ============  ============
+==========  ==========  ==========  =========  ============  ============
+Choice      Depth,      Depth,      Kicks per  Runs with     Stash peak,
+            seeds 1     seeds 201   insert     overflow      mean and
+            to 200      to 400                               worst
+==========  ==========  ==========  =========  ============  ============
+rotating    24          22          0.538      175 of 200    7.93, 8
+balanced    15          16          0.341      1 of 200      3.17, 8
+==========  ==========  ==========  =========  ============  ============
 
 ``LANE_DEPTH`` is 16, with the balanced choice. The 200-run rule gives 15 on
 seeds 1 to 200, and 16 covers seeds 201 to 400 as well. Each slice's queue
 then holds 4 × 16 × 120 = 7,680 flops. The frontier FIFO held at most 55 of
 its 256 entries in these runs.
 
-The rotating choice was not kept. It needs 23 entries a lane (11,040 flops a
-slice), and its stash overflows in 182 of 200 runs at 70% fill, so IDs
+The rotating choice was not kept. It needs 24 entries a lane (11,520 flops a
+slice), and its stash overflows in 175 of 200 runs at 70% fill, so IDs
 would be emitted again in most queries. The balanced choice overflowed in
-none of those runs and in one of all 400. It costs the kick's read cycle
+one of those runs and in three of all 400. It costs the kick's read cycle
 both banks of the target table, which the model charges for.
 
-The model's credit round trip is 6 cycles. In the RTL a credit spent by a
-dispatch is usable again 8 cycles later when the slice pops the edge at
-once: 4 cycles forward (dispatch register, two broadcast stages and the
-slice input register) and 4 back (credit register, two return stages and
-the counter update). With a round trip of 8 the model gives 15 on seeds 1
-to 200, so 16 entries hold there too. A round trip of 8 on seeds 201 to 400
-was not run.
+The model's credit round trip is 8 cycles, the same as in the RTL. A
+credit spent by a dispatch is usable again 8 cycles later when the slice
+pops the edge at once, 4 cycles forward (dispatch register, two broadcast
+stages and the slice input register) and 4 back (credit register, two
+return stages and the counter update).
 
 A single 16-entry queue per slice, written by all four lanes, stalled the
-ingress in 141 of 200 runs with the balanced choice and in every run with
+ingress in 160 of 200 runs with the balanced choice and in every run with
 the rotating one. At six slices each slice carries 0.58 edges a cycle
 instead of 0.5. With 3.5 edges offered a cycle the balanced choice then
 needs 25 entries a lane (32 with the rotating one), so a six-slice build
@@ -738,9 +757,11 @@ with 16 entries would stall the ingress.
 
 S4 starts at the SRAM's clock-to-output and ends at the insert registers.
 The kit's SRAM model is typical-only and gives 218 ps, or 240 ps with the
-sign-off derate. The kit's cells are 1.48 times slower at SS than at TT, so
-the design budgets 325 ps for the SRAM read. This figure is an estimate and
-rests on the typical-only SRAM model. The stage is budgeted below.
+10% derate that sign-off applies to it. Neither is an SS figure, so both
+are estimates. The kit's cells are 1.48 times slower at SS than at TT, so
+the design budgets 325 ps for the SRAM read, which is an estimate too.
+Every figure on a path through an SRAM rests on the typical-only model and
+is an estimate. The stage is budgeted below.
 
 ======================================  ==========
 Item                                    ps
@@ -750,13 +771,19 @@ setup uncertainty                       −30
 SRAM clock to output (estimate)         −325
 capture flop setup (SDFHx1, SS)         −25
 OCV of 5% on the remaining logic        −30
-compare, choice and forwarding          590
+compare, choice and forwarding          590 (estimate)
 ======================================  ==========
 
 The 590 ps hold the compare of four 64-bit slots, the stash and the kick
 register, the forwarding from the write buffer and from the previous
 insert, and the slot choice. Banks 0 to 3 stand in the two columns nearest
 the S4 logic to keep their output wires short.
+
+At sign-off the slice's worst setup path is an S4 read path, from the read
+data of bank 2 to the kick engine's address choice, with +27.95 ps at SS in
+run F5. Sign-off times it with the derated 240 ps, so this slack is an
+estimate. With the 325 ps budgeted above in place of 240 ps, the same path
+would be about 57 ps short.
 
 9.4  Ports
 ----------

@@ -84,7 +84,7 @@ $(1)-final: $(1)-route $$($(1)_DIR)/stamps/final
 $(1)-signoff: $(1)-final
 	mkdir -p $$($(1)_SIGNOFF)
 	flock $$(BUILD)/signoff.lock \
-	  signoff run signoff/$(1).toml -j $$(NUM_CORES) --out $$($(1)_SIGNOFF) \
+	  signoff run signoff/$(1).toml -j $$(NUM_CORES) --record --out $$($(1)_SIGNOFF) \
 	  > $$($(1)_DIR)/signoff.log 2>&1; status=$$$$?; tail -n 40 $$($(1)_DIR)/signoff.log; exit $$$$status
 
 endef
