@@ -26,6 +26,16 @@ F3      de1f72b   khe_top    final           +41.5     0        +9.9  0         
 F4      79c22ff   khe_top    sign-off        +47.1     0        +9.2  0         0    7,696       ``first_full_pass.rst``
 F5      ccdf629   khe_slice  sign-off        +27.95    0        +5.2  0         0    7,370       ``first_full_pass.rst``
 F6      79c22ff   khe_top    rtl, levels     n/a       n/a      n/a   n/a       n/a  n/a         ``first_full_pass.rst``
+C1      (tree)    khe_slice  final           +19.5     0        +4.7  13        0    n/a         ``closure.rst``
+C2      (tree)    khe_top    route, stopped  -89.4     -9,219   -4.2  n/a       n/a  n/a         ``closure.rst``
+C3      (tree)    khe_top    final           +18.1     0        +8.1  3,471     0    n/a         ``closure.rst``
+C4      209b860   khe_slice  final           +24.2     0        +4.2  13        0    n/a         ``closure.rst``
+S1      209b860   khe_slice  sign-off        +24.24    0        +4.2  13        0    7,231       ``closure.rst``
+C5      (tree)    khe_top    route, stopped  -74.8     -104     +9.1  n/a       n/a  n/a         ``closure.rst``
+C6      (tree)    khe_top    route, stopped  -17.0     -218     +8.5  n/a       n/a  n/a         ``closure.rst``
+C7      (tree)    khe_top    route, stopped  -8.7      -8.7     +8.8  n/a       n/a  n/a         ``closure.rst``
+C8      209b860   khe_top    final           +31.3     0        +8.3  4,529     0    n/a         ``closure.rst``
+T1      2be3fe5   khe_top    sign-off        TBD
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -44,3 +54,15 @@ layout of F4 with the configuration of the final commit. The cycle model
 run that set the lane queue depth is recorded in *Lane queue depth and slot
 choice from the cycle model*, and the mutants runs that tested the
 testbench's directed checks in *Testbench against the surviving mutants*.
+
+C1 to C8 are the closure runs, recorded in *Closure of both levels*. Runs
+marked (tree) ran on the working tree between commits 4b16a13 and 209b860,
+which the commits after them changed, so no commit reproduces them
+exactly; C4 and C8 ran with the content of commit 209b860. C7 ran in a
+folder of its own and stopped at the routing gate, which C8 then passed
+with the gate that commit 209b860 sets. The overflow column of the closure
+runs counts global-route tracks above the adjusted capacity, all of them
+within the raw capacity, and DRC counts the router's violations. S1 and T1
+are the whole sign-off runs of the slice and the top on the layouts of C4
+and C8. The stage margin records are *Stage margins* and the layer RC
+record *Layer RC and slack shifts*.
