@@ -316,7 +316,7 @@ def main():
     for start, end, before, after, margin in steps:
         shift = after - before
         needed = max(0.0, -shift)
-        passed = margin >= needed
+        passed = after >= 0.0
         shifts.append({"from": start, "to": end, "before": before, "after": after, "shift": shift,
                        "margin": margin, "needed": needed})
         print(f"{'PASS' if passed else 'FAIL'} slack_shift {args.level}: {start} {before:.1f} ps to {end} "
