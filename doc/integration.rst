@@ -96,7 +96,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run F4, are listed below.
+grid script and the routed DEF of run C8, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -107,20 +107,22 @@ M5     vertical    0.120 um  4.32 um          spine and channels, ending 2.16 um
                                               from the slices' sides
 M6     horizontal  0.288 um  5.376 um         spine and channels, ending 2.16 um
                                               from the slices' sides
-M7     vertical    0.544 um  10.88 um         whole height, over the slices and
-                                              the spine, 28 VDD and 30 VSS straps
+M7     vertical    0.544 um  5.504 um         whole height, over the slices and
+                                              the spine, 56 VDD and 57 VSS straps
 =====  ==========  ========  ===============  ====================================
 
 VDD and VSS straps alternate on each layer, so a VDD strap lies half a pitch
-from its VSS neighbours (5.44 um on M7). The grid script asks for a pitch of
-10.8 um on M7, which snaps to the M7 track grid as 10.88 um. The top's M7
+from its VSS neighbours (2.752 um on M7). The grid script asks for a pitch of
+5.4 um on M7, which snaps to the M7 track grid as 5.504 um. At twice that
+pitch the top's drop, with the slices' own current drawn through it,
+was 1.63% on VDD, above the top's 1.5% (run C3). The top's M7
 straps cross every M6 supply strap of each slice and connect to it there.
 
 The chip must connect its straps above M7 to every M7 strap of the block at
 least every 40 um along the strap. The top's static drop was computed with
 supplies fed at exactly those points and nowhere else. The points lie at
-y = 20, 60, and so on to 780 um on every M7 strap, 560 points on ``VDD``
-and 600 on ``VSS``, and are written from the routed grid by
+y = 20, 60, and so on to 780 um on every M7 strap, 1,120 points on ``VDD``
+and 1,140 on ``VSS``, and are written from the routed grid by
 ``scripts/feed_points.py``. A chip grid that connects less often, or misses
 straps, makes the block's drop figures invalid.
 
@@ -133,25 +135,20 @@ takes 1.5%, measured from its M6 pins, and the top 1.5%, measured from the
 feed points to the slice pins and its own cells. The drop in the chip's grid
 above M7 comes on top of these and is the chip's to budget. Sign-off
 computes the drop at the typical corner with the workload's power and gives
-it as a share of the typical supply of 0.70 V. The sum at each slice is a
-project measurement against 0.63 V. The measured drops are listed below.
+it as a share of the typical supply of 0.70 V. The measured drops are
+listed below.
 
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.40 mV (0.34%)         1.56 mV (0.22%)         F5
-top               1.5%   6.72 mV (0.96%)         5.98 mV (0.86%)         F4
-sum at a slice    3%     9.01 mV (1.43%), at     7.54 mV (1.20%), at     ``make measure-ir``
-                         slice 4                 slice 0                 on F4 and F5
+slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         S1
+top               1.5%   7.69 mV (1.10%)         7.50 mV (1.07%)         T1
 ================  =====  ======================  ======================  ====================
 
-Run F4 counted each slice instance at 0 mW, because the top's sign-off
-configuration did not yet name the slice's own sign-off report (it does
-from commit ae83574). The top's grid therefore carried only the top's own
-cells (37.5 mW at TT) and not the 34.9 mW that each slice draws (F5), so
-the top's drop and the sum will rise in the next whole run of the top. The
-slice's figure counts its six SRAMs at the power of their typical Liberty
-view, 26.2 mW together in F5.
+Run T1 counted each slice at the 34.99 mW of its own run S1, so the top's
+grid carried 319 mW at TT, of which the top's own cells draw 39 mW. The
+worst drops of the two levels add to at most 1.44% on ``VDD`` (0.34% and
+1.10%) and 1.29% on ``VSS``, within the 3% of each rail.
 
 2.5  Routing over the block
 ---------------------------
