@@ -35,7 +35,7 @@ C5      (tree)    khe_top    route, stopped  -74.8     -104     +9.1  n/a       
 C6      (tree)    khe_top    route, stopped  -17.0     -218     +8.5  n/a       n/a  n/a         ``closure.rst``
 C7      (tree)    khe_top    route, stopped  -8.7      -8.7     +8.8  n/a       n/a  n/a         ``closure.rst``
 C8      209b860   khe_top    final           +31.3     0        +8.3  4,529     0    n/a         ``closure.rst``
-T1      2be3fe5   khe_top    sign-off        TBD
+T1      2be3fe5   khe_top    sign-off        +31.43    0        +8.3  4,529     0    7,554       ``closure.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,

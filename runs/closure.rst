@@ -88,8 +88,8 @@ global route, first    +17.4   -16.3   +10.6   -26.6   -23.4   -9.9
 global route, repaired +29.1   -89.4   +31.9   -74.8   -17.0   -8.7
 final setup            +40.6   n/a     +18.1   n/a     n/a     +31.3
 final hold             +9.4    n/a     +8.1    n/a     n/a     +8.3
-sign-off setup         +47.1   n/a     +23.4   n/a     n/a     see T1
-sign-off hold          +9.2    n/a     +7.6    n/a     n/a     see T1
+sign-off setup         +47.1   n/a     +23.4   n/a     n/a     +31.4
+sign-off hold          +9.2    n/a     +7.6    n/a     n/a     +8.3
 =====================  ======  ======  ======  ======  ======  ======
 
 The top's setup after the tree and global-route repairs swings by tens of
