@@ -78,7 +78,9 @@ requirement 6's share of nets within 10% (slice 53.9%, top 38.9% on the
 final layouts, after three fitted models; the spread follows each net's
 coupling to its neighbours, which no value per layer can carry) and the
 top's global-route WNS (40.1 ps from sign-off's); requirement 7 at the
-top's tree (the first global route started at -9.9 ps). Also open:
+top's tree (the first global route started at -9.9 ps); the top's own
+hold into the slices, 20.4 ps above flat timing's on scan-in paths (flat
+timing itself meets +21.1 ps setup and +4.2 ps hold). Also open:
 `make signoff` was not run end to end (each of its steps was run on its
 own at commit 209b860 or later, as recorded); the top's setup on global routes swings by tens of ps
 between runs, so the routing gate lets detailed routing start from -50 ps;
