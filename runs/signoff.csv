@@ -31,8 +31,8 @@ khe_top,exceptions,12
 khe_top,hold_slack_ns,0.009203
 khe_top,max_delays_ns,1
 khe_top,period_ns,1
-khe_top,power_mw,37.4979
+khe_top,power_mw,319.253
 khe_top,setup_slack_ns,0.047147
 khe_top,synth_cells,23980
 khe_top,timed_endpoints,70513
-khe_top,wire_length_um,1.37775e+06
+khe_top,wire_length_um,1.46335e+06
