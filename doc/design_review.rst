@@ -173,3 +173,52 @@ F1    A transfer whose address phase falls    medium, a silent    ``hresetn``, w
       is lost while the master sees it
       complete.
 ====  ======================================  ==================  ====================================  ================================
+
+
+4  Implementation findings
+==========================
+
+The findings G1 to G6 were made on the first routed build, against the
+sign-off reports, the run records and the documents. They change the flow,
+the views and the records, not the RTL. Each is listed below with the run
+or test that shows its state. G2 is still open, with its row in the
+project's open items.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+G1    Sign-off's RTL check reported 296       medium, a check     The entry was removed. The check      ``make khe_top-equiv`` (routed
+      registers of ``u_counters`` as          waived on a wrong   reads the unpacked ``carry`` array    top equal to the RTL), the
+      differing, and a ``retimed`` entry      reason, and a       as a vector whose bit k is element    counters' unit bench
+      waived them on the grounds that         mutant of the       8 − k and pairs it with the           (``make khe_counters-sim``),
+      synthesis re-encodes the counters,      counters' shadow    netlist's element k. Synthesis keeps  which kills mutant 104, and the
+      which no run showed. The testbench      survived            every counter register. The item is   RTL check, still open on the
+      read the counters' upper halves only                        open against the check, with the      check's own fault
+      at zero, so mutant 104 survived.                            equivalence proof standing in. A
+                                                                  unit bench preloads the totals and
+                                                                  reads across the carries.
+G2    Flat timing of both levels read the     medium, a budget    Views are written from the same       ``make measure-flat``, which
+      slices' registers 70 to 80 ps early     overstated at the   OpenRCX parasitics as sign-off, one   fails on an unannotated driver
+      against the top's, and left 1,015       boundary            corner a session and without the      and on a boundary class more
+      drivers without parasitics.                                 port's driving cell. Flat timing      than 10 ps from the top's own
+                                                                  fails on any loaded driver without    timing. Hold from ``scan_in``
+                                                                  parasitics. The slices' boundary      into the slices still reads
+                                                                  registers are then clocked 12 to 29   20.4 ps better in the top's own
+                                                                  ps before the top's, and the          timing (open).
+                                                                  boundary setup classes agree within
+                                                                  4.5 ps.
+G3    The slice's abstract blocked nearly     medium, routing     The obstruction stripes carry a       the top's global-route resources
+      all reserved M6 tracks, because its     capacity            design-rule width of 0.032 um, so     over a slice with each LEF
+      0.096 um stripes fell under the wide    overstated          the router sees about 862 of the 990  variant, and nets routed across
+      spacing rule.                                               reserved tracks.                      one slice
+G4    The specification's outlines were       low, documents      Sections 8.1, 8.2 and 9.1 were        the final build's DEFs
+      those of the 12-entry netlist, and      out of date         derived again from the final build,
+      figures through the SRAMs were not                          and SRAM-path figures are marked as
+      marked as estimates.                                        estimates.
+G5    The open items were empty while the     medium, misses      Every miss stands in the open items   ``signoff/pending``
+      project's scripts reported misses.      not listed          with its figure and cause.
+G6    The cycle model's credit round trip     medium, queue       The model takes the RTL's round trip  200 seeded runs at depth 16,
+      was 6 cycles against 8 in the RTL,      depth set on a      of 8 cycles and its four evictions    with no ingress stall
+      and its kick chain did one eviction     different design    before the stash.                     (``model/cycle_model.py``)
+      more.
+====  ======================================  ==================  ====================================  ================================
