@@ -167,9 +167,27 @@ def boundary_paths(paths, direction, blocks, view):
         if block is None:
             continue
         key = (path["start"], block) if direction == "into" else (block, path["end"])
-        if key not in found or path["slack"] < found[key]:
-            found[key] = path["slack"]
+        if key not in found or path["slack"] < found[key]["slack"]:
+            found[key] = path
     return found
+
+
+def reference_shift(flat_path, view_path, check):
+    """Slack that the top's own path gains over the flat one from its port
+    budget's reference clock alone.
+
+    A port's external delay counts from the register clock pin nearest the
+    mean arrival of the registers that the session holds. Flat timing
+    counts the blocks' registers too, so the two sessions may launch or
+    capture a port path at different pins."""
+    shift = 0.0
+    if "/" not in flat_path["start"]:
+        later = view_path["launch"] - flat_path["launch"]
+        shift += later if check == "hold" else -later
+    if "/" not in flat_path["end"]:
+        later = view_path["capture"] - flat_path["capture"]
+        shift += later if check == "setup" else -later
+    return shift
 
 
 # ---------------------------------------------------------------------------
@@ -296,8 +314,11 @@ def main():
 
         # Same paths in the top's own timing with the block views
         lines.append("\nThe same paths in the top's own timing with the block views, matched by top register or "
-                     "port and block, in ps.\nA difference is the top's slack less the flat slack.\n")
+                     "port and block, in ps.\nOn a port's path the top's slack is taken again from the flat "
+                     "session's reference clock pin (as\nlisted below the table), and a difference is that "
+                     "slack less the flat slack.\n")
         rows = []
+        references = set()
         for key, paths in crossing.items():
             corner, direction, check = key
             flat_paths = boundary_paths(paths, direction, blocks, view=False)
@@ -309,18 +330,34 @@ def main():
                                 f"level only")
                 rows.append([corner, direction, check, str(len(common)), str(unmatched), "-", "-", "-", "-", "-"])
                 continue
-            differences = [view_paths[name] - flat_paths[name] for name in common]
-            flat_worst = min(flat_paths[name] for name in common)
-            view_worst = min(view_paths[name] for name in common)
+            shifts = {name: reference_shift(flat_paths[name], view_paths[name], check) for name in common}
+            for name, shift in shifts.items():
+                if abs(shift) > 0.05:
+                    references.add((corner, check, flat_paths[name]["launch_pin" if "/" not in name[0] else
+                                                                     "capture_pin"],
+                                    view_paths[name]["launch_pin" if "/" not in name[0] else "capture_pin"],
+                                    shift))
+            differences = [view_paths[name]["slack"] - shifts[name] - flat_paths[name]["slack"]
+                           for name in common]
+            flat_worst = min(flat_paths[name]["slack"] for name in common)
+            view_worst = min(view_paths[name]["slack"] - shifts[name] for name in common)
+            raw_worst = min(view_paths[name]["slack"] for name in common)
             largest = max(differences, key=abs)
-            rows.append([corner, direction, check, str(len(common)), "0", ps(flat_worst), ps(view_worst),
-                         f"{view_worst - flat_worst:+.1f}", f"{largest:+.1f}",
+            rows.append([corner, direction, check, str(len(common)), "0", ps(flat_worst), ps(raw_worst),
+                         ps(view_worst), f"{view_worst - flat_worst:+.1f}", f"{largest:+.1f}",
                          str(sum(abs(value) > BOUNDARY_AGREEMENT_PS for value in differences))])
             if abs(view_worst - flat_worst) > BOUNDARY_AGREEMENT_PS:
                 failures.append(f"the top's own worst {direction} {check} slack at the {corner} corner is "
                                 f"{view_worst - flat_worst:+.1f} ps from flat timing's")
         lines.append(table(["corner", "direction", "check", "paths", "unmatched", "flat worst", "top worst",
-                            "difference", "largest", f"over {BOUNDARY_AGREEMENT_PS:.0f}"], rows))
+                            "top, flat ref.", "difference", "largest", f"over {BOUNDARY_AGREEMENT_PS:.0f}"], rows))
+        lines.append("Port budgets count from the register clock pin nearest the mean arrival of the registers "
+                     "in the session,\nthe blocks' registers included in flat timing. Reference pins that "
+                     "differ, with the slack that\nthe top's own paths gain from the difference:")
+        for corner, check, flat_pin, view_pin, shift in sorted(references):
+            lines.append(f"  {corner} {check}: flat {flat_pin}, top {view_pin}, {shift:+.1f} ps")
+        if not references:
+            lines.append("  none")
         lines.append("Top WNS with the block views: " + ", ".join(
             f"setup {view['setup_wns']:.1f} and hold {view['hold_wns']:.1f} at {corner}"
             for corner, view in view_summaries.items()) + ".")
