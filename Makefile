@@ -97,7 +97,8 @@ $(1)_FLOW     = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)_RTL_FILES := $$(shell $$(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_RTL_FILES) $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc) tools/synth.tcl \
-                           $$(KIT_DIR)/kit.mk $$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),.lef))
+                           $$(KIT_DIR)/kit.mk $$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),.lef) \
+                             $$(call block_view,$$(block),_slow.lib))
 	$$(call synthesize,$(1),$$($(1)_SDC),$$($(1)_DIR)/synth,$$(addprefix $$(ROOT)/,$$($(1)_RTL_FILES)),$$($(1)_RESETS),$$($(1)_BLOCKS),$$(foreach block,$$($(1)_BLOCKS),$$(call block_view,$$(block),_slow.lib)))
 
 # The stock flow is told that these two are up to date, so it does not
@@ -128,7 +129,9 @@ $$($(1)_DIR)/platform/setRC.tcl: flow/$(1)/layer_rc.tcl
 # The stock flow does not see the hook scripts or the settings, so a change
 # there removes the database of the first step that uses it
 $$($(1)_DIR)/stamps/floorplan: flow/$(1)/config.mk flow/$(1)/stage_margins.mk $$($(1)_DIR)/platform/setRC.tcl \
-                               $$(KIT_DIR)/kit.mk $$(FLOORPLAN_SCRIPTS)
+                               $$(KIT_DIR)/kit.mk $$(FLOORPLAN_SCRIPTS) \
+                               $$(foreach block,$$($(1)_BLOCKS),$$(foreach view,.lef _slow.lib _typ.lib _fast.lib,\
+                                 $$(call block_view,$$(block),$$(view))))
 	mkdir -p $$(dir $$@)
 	rm -f $$($(1)_RESULTS)/2_1_floorplan.odb
 	touch $$@
