@@ -11,10 +11,10 @@ MEASURE_CORNERS = slow fast
 khe_slice_SIGNOFF_RUN ?= $(khe_slice_SIGNOFF)
 khe_top_SIGNOFF_RUN   ?= $(khe_top_SIGNOFF)
 
-# Layer values of the estimates before extraction, as the flow takes them;
-# LEVEL_RC_SETTINGS gives a level its own
-MEASURE_RC_SETTINGS ?= $(KIT_PLATFORM_DIR)/setRC.tcl
-rc_settings = $(or $($(1)_RC_SETTINGS),$(MEASURE_RC_SETTINGS))
+# Layer values of the estimates before extraction, the level's own table
+# as the flow takes it; MEASURE_RC_SETTINGS (every level) or
+# LEVEL_RC_SETTINGS gives others, such as the platform's stock values
+rc_settings = $(or $($(1)_RC_SETTINGS),$(MEASURE_RC_SETTINGS),$(ROOT)/flow/$(1)/layer_rc.tcl)
 
 # $(call signoff_corner,CORNER): sign-off's name of a corner
 signoff_corner = $(if $(filter slow,$(1)),SS,FF)
@@ -143,6 +143,7 @@ measure-ir:
 # a level misses a limit.
 MEASURE_RC_DIR    ?= $(MEASURE_DIR)/rc
 MEASURE_RC_RECORD ?= runs/rc_and_slack_shift.rst
+MEASURE_RUN       ?=
 
 measure-rc:
 	mkdir -p $(MEASURE_RC_DIR)
@@ -163,7 +164,7 @@ measure-rc:
 	    --place-report $($(level)_REPORTS)/place_repair.rpt --config flow/$(level)/config.mk \
 	    --signoff $($(level)_SIGNOFF_RUN)/report.json --layout $($(level)_RESULTS)/6_final.def \
 	    --json $(MEASURE_RC_DIR)/$(level).json || status=1;) \
-	$(PYTHON) scripts/rc_record.py --out $(MEASURE_RC_RECORD) \
+	$(PYTHON) scripts/rc_record.py --out $(MEASURE_RC_RECORD) $(if $(MEASURE_RUN),--run "$(MEASURE_RUN)") \
 	  $(if $(wildcard $(RC_FIT_DIR)/rc_fit.json),--fit $(RC_FIT_DIR)/rc_fit.json) \
 	  $(foreach level,$(MEASURE_LEVELS),--level $(level)=$(MEASURE_RC_DIR)/$(level).json) || status=1; \
 	exit $$status

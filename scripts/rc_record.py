@@ -50,8 +50,12 @@ def cause(level, caps, flow_caps):
     side = "high" if caps["median"] > 0 else "low"
     sentences = [f"On {level} the estimate is {side} on most long nets, by {pct(abs(caps['median']))} at the median."]
     if flow_caps:
-        sentences.append(f"Against the flow's own extraction the median error is {pct(flow_caps['median'], True)}, "
-                         "so the two extractions also differ on these nets.")
+        if abs(flow_caps["median"] - caps["median"]) < 0.005:
+            sentences.append(f"Against the flow's own extraction the median error is "
+                             f"{pct(flow_caps['median'], True)} too, so the two extractions agree on these nets.")
+        else:
+            sentences.append(f"Against the flow's own extraction the median error is "
+                             f"{pct(flow_caps['median'], True)}, so the two extractions differ on these nets.")
     if caps["route_ratio"]:
         sentences.append(f"The global routes of these nets are {pct(caps['route_ratio'] - 1)} longer than "
                          f"their detailed routes at the median.")
@@ -111,6 +115,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, metavar="NAME=JSON")
     parser.add_argument("--fit", help="figures of scripts/rc_fit.py")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--run", help="the runs whose layouts and sign-off reports were measured")
     args = parser.parse_args()
 
     fit = None
@@ -149,7 +154,8 @@ def main():
         "at SS in the functional mode, from the flow's stage summary and the sign-off report. "
         f"Requirement 6 asks for {100 * CAP_SHARE_MIN:.0f}% of nets over {LONG_NET_UM:g} um within "
         f"{100 * CAP_TOLERANCE:.0f}% and a global-route WNS within {GRT_SIGNOFF_MAX_PS:g} ps of sign-off's. "
-        "Requirement 7 asks for each stage's setup margin to cover the slack lost before the next stage."))
+        "Requirement 7 asks for each stage's setup margin to cover the slack lost before the next stage."
+        + (f" The layouts and reports measured are those of {args.run}." if args.run else "")))
 
     # Capacitance
     out.append(heading("1  Capacitance", "-"))
