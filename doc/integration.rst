@@ -17,12 +17,11 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. F1
-and F5 are the slice's sign-off runs on the layout of commit de1f72b, F4 is
-the top's whole sign-off run on the layout of commit 79c22ff, and F6 ran two
-of the top's checks again on that layout. Figures named by a ``make measure``
-target come from the project's own measurements of the same two layouts,
-recorded in *First full pass of both levels*.
+Every measured figure names the run that gave it, as listed in *Runs*. R1
+is the release run of release 1.0 (commit bb3f312). It built both levels
+from a clean checkout, ran both sign-offs and the project's own
+simulations and measurements, and is recorded in *Release 1.0*. Figures
+from earlier layouts name their run.
 
 
 2  Placement and connection
@@ -32,7 +31,7 @@ recorded in *First full pass of both levels*.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run F4, is listed below.
+south. Its outline, from the routed DEF of run R1, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -57,32 +56,34 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-F4. Spans are pin centres, x from the west edge and y from the south edge.
+R1. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.168 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  305 on M5,  x 129.5 to 180.8
-                   ``ing_data``                                215 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  78 on M5,   x 152.5 to 179.4
-                   ``egr_data``                                70 on M7
-core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 154.5 to 161.9
+ingress            ``ing_valid``, ``ing_ready``,  520   south  307 on M5,  x 129.5 to 181.1
+                   ``ing_data``                                213 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  72 on M5,   x 146.5 to 168.4
+                   ``egr_data``                                76 on M7
+core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 149.5 to 155.7
                    ``scan_en``, ``scan_mode``                  1 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  60 on M5,   x 126.2 to 186.1
-                   35 outputs                                  34 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  M5, M7      x 156.6 to 159.2
-fabric scan chain  ``scan_in[16]``,               2     north  M5, M7      x 133.6 to 179.7
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  62 on M5,   x 126.2 to 186.1
+                   35 outputs                                  32 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  M5          x 143.4 to 155.9
+fabric scan chain  ``scan_in[16]``,               2     north  M5, M7      x 132.7 to 178.9
                    ``scan_out[16]``
-core scan chains   ``scan_in[c]``,                16    west   12 on M4,   y 19.3 to 731.7
+core scan chains   ``scan_in[c]``,                16    west   12 on M4,   y 18.9 to 731.7
                    ``scan_out[c]``, c < 8                      4 on M6
-core scan chains   ``scan_in[c]``,                16    east   12 on M4,   y 21.0 to 736.7
-                   ``scan_out[c]``, 8 ≤ c < 16                 4 on M6
+core scan chains   ``scan_in[c]``,                16    east   11 on M4,   y 21.0 to 731.7
+                   ``scan_out[c]``, 8 ≤ c < 16                 5 on M6
 =================  =============================  ====  =====  ==========  ================
 
 The pin placement script holds the south pins within 60 um of the centre line and the
-north pins within 30 um of it. ``clk`` is at x = 154.5 um on the south edge
-and ``hclk`` at x = 156.6 um on the north edge, both on M5. The two pins of
+north pins within 30 um of it. ``clk`` is at x = 155.2 um on the south edge
+and ``hclk`` at x = 155.9 um on the north edge, both on M5. The pins are
+placed by the layout tool within those ranges, so their exact positions can
+move between builds. The two pins of
 each core scan chain lie on the edge behind the slice that the chain passes,
 within that slice's height. Slices 0 to 3 form the west column and slices 4
 to 7 the east column, each numbered from south to north.
@@ -96,7 +97,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run C8, are listed below.
+grid script and the routed DEF of run R1, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -141,12 +142,13 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         S1
-top               1.5%   7.69 mV (1.10%)         7.50 mV (1.07%)         T1
+slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         R1
+top               1.5%   7.70 mV (1.10%)         7.50 mV (1.07%)         R1
 ================  =====  ======================  ======================  ====================
 
-Run T1 counted each slice at the 34.99 mW of its own run S1, so the top's
-grid carried 319 mW at TT, of which the top's own cells draw 39 mW. The
+Run R1 counted each slice at the 34.99 mW of the slice's own sign-off in
+the same run, so the top's grid carried 317 mW at TT, of which the top's
+own cells draw 37 mW. The
 worst drops of the two levels add to at most 1.44% on ``VDD`` (0.34% and
 1.10%) and 1.29% on ``VSS``, within the 3% of each rail.
 
@@ -168,13 +170,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's registers, from the sign-off report of run F4.
+clock at the top's own registers, from the sign-off report of run R1.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      550 ps, 423 ps, 350 ps
-``hclk``  500 MHz     100 MHz      115 ps, 83 ps, 66 ps
+``clk``   1.0 GHz     100 MHz      621 ps, 477 ps, 395 ps
+``hclk``  500 MHz     100 MHz      120 ps, 86 ps, 68 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -191,8 +193,12 @@ own clocks to the block's clock pins with that delay.
 The external delays of the block's constraints are listed below. They apply
 at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
-delay is counted from the clock's mean arrival at the block's registers
-(section 3.1), not from the clock pin. Every minimum delay is 0.
+delay is counted from the register clock pin nearest the clock's mean
+arrival at the top's own registers (section 3.1), not from the clock pin.
+The slices' registers are not counted in that mean. They are clocked 15 to
+26 ps before the top's at SS (flat timing of run R1), so a chip that times
+the block flat, with every register counted, starts the port budgets up to
+27 ps earlier at SS and 14 ps earlier at FF (run R1). Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
 Interface                  Ports                  Clock     Input delay  Output delay
@@ -218,9 +224,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run F4 is an ingress
-input, ``ing_valid[0]`` to its skid register, with +47.1 ps at SS. The worst
-hold slack is +9.2 ps at FF.
+with no hold check. The worst setup path of the top in run R1 is an
+ingress input, ``ing_valid[2]`` to its skid register, with +52.2 ps at SS.
+The worst hold slack is +8.4 ps at FF.
 
 3.3  Resets
 -----------
@@ -326,7 +332,8 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of runs F4 and F5, are listed below.
+the routed netlists of run R1 and shifted through them in simulation, are
+listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
 Chains        Domain    Pins                    Path from input to output           Flops   Output
@@ -356,7 +363,8 @@ read data is unknown in capture. Every register in the combinational
 fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
 bit of the six SRAMs through the routed slice netlist of run F5 to the
-first register. The SRAMs are ``u_frontier_fifo.u_sram``,
+first register. The list was not traced again on the layout of run R1,
+whose netlist has the same registers. The SRAMs are ``u_frontier_fifo.u_sram``,
 ``u_pred_filter.u_sram`` and the four banks ``u_visited_set.g_bank[b].u_sram``.
 The registers are listed below for one slice, by their instance names inside
 ``khe_slice``.
@@ -400,12 +408,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (F4, F5).
+                  vias to the cells' pins and extracted no device (R1).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  48 of 240 at the slice (F5) and 519 of 2,592 at the top
-                  (F4). Markers in rules that stock blocks break too are not
-                  judged (27,936 in 11 rules and 214,664 in 14 rules).
+                  48 of 240 at the slice and 519 of 2,592 at the top (R1).
+                  Markers in rules that stock blocks break too are not
+                  judged (25,899 in 10 rules and 226,986 in 14 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -416,19 +424,23 @@ power             Activity comes from a simulation without cell delays, so
 
 The slice's worst setup path at sign-off is a read path. It runs from the
 read data of visited-set bank 2 to the kick engine's address choice, with
-+27.95 ps at SS (F5), and is an estimate. *Foix-KHE Specification*, section
++24.2 ps at SS (R1), and is an estimate. *Foix-KHE Specification*, section
 9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
-derated view gives, and at that figure this path would be about 57 ps
-short. Flat timing of both levels together (``make measure-flat`` on the
-layouts of F4 and F5) gave +26.6 ps of setup at SS, on read paths of
-visited-set bank 0 inside the slices, and is an estimate for the same
-reason. It also found the slices'
-registers clocked 70 to 80 ps before the top's on the paths across the
-boundary, which the top's Liberty views, timed against the slices' own
-views, do not show. Flat hold at FF was +5.3 ps, against +9.4 ps for the
-top alone.
+derated view gives, and at that figure this path would be about 61 ps
+short. Flat timing of both levels together (``make measure-flat`` in R1)
+gave +24.0 ps of setup at SS and +0.3 ps of hold at FF. Its worst hold path
+is an ingress input, whose budget flat timing counts from a reference
+register about 14 ps earlier (section 3.2). Inside the slices flat hold is
++4.2 ps, as in the slice's own sign-off.
 
-The slice is signed off (F5, SIGNOFF PASS). The top is not. Its whole run
-F4 failed the levels check and left the RTL check open. Both checks passed
-when run alone on the same layout with the final configuration (F6), but no
-whole run of the top on that configuration has been made.
+Timed with the slices' Liberty views, the top's worst slack on every class
+of path across the slice boundary lies within 1.9 ps of flat timing's,
+once the port paths are counted from the same reference register. Single
+paths from ``u_config_mid.u_pred_entry`` into the slices' predicate data
+inputs differ more. At SS, 18 of them have 10 to 14 ps less setup slack in
+the top's own timing than flat, and 2 have 11 ps more hold slack.
+
+The slice is signed off (R1, SIGNOFF PASS). The top is not. Its whole run in
+R1 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
+carry registers with the wrong array elements, and the equivalence proof of
+the routed top against the RTL stands in for it.

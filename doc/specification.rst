@@ -590,16 +590,16 @@ router counts about 862 of them as usable. The 622 crossing signals take
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of run F5, on the layout of
-commit de1f72b, read from its DEF and its LEF abstract.
+These figures are those of the routed slice of release run R1, read from
+its DEF and its LEF abstract.
 
 8.2  Top
 --------
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built, from the routed top of run F4 on the layout
-of commit 79c22ff, is listed below.
+the spine. The outline as built, from the routed top of release run R1, is
+listed below.
 
 =========================  ======================================
 Item                       Value
@@ -780,10 +780,10 @@ insert, and the slot choice. Banks 0 to 3 stand in the two columns nearest
 the S4 logic to keep their output wires short.
 
 At sign-off the slice's worst setup path is an S4 read path, from the read
-data of bank 2 to the kick engine's address choice, with +27.95 ps at SS in
-run F5. Sign-off times it with the derated 240 ps, so this slack is an
-estimate. With the 325 ps budgeted above in place of 240 ps, the same path
-would be about 57 ps short.
+data of bank 2 to the kick engine's address choice, with +24.2 ps at SS in
+release run R1. Sign-off times it with the derated 240 ps, so this slack is
+an estimate. With the 325 ps budgeted above in place of 240 ps, the same
+path would be about 61 ps short.
 
 9.4  Ports
 ----------

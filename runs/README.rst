@@ -36,6 +36,8 @@ C6      (tree)    khe_top    route, stopped  -17.0     -218     +8.5  n/a       
 C7      (tree)    khe_top    route, stopped  -8.7      -8.7     +8.8  n/a       n/a  n/a         ``closure.rst``
 C8      209b860   khe_top    final           +31.3     0        +8.3  4,529     0    n/a         ``closure.rst``
 T1      2be3fe5   khe_top    sign-off        +31.43    0        +8.3  4,529     0    7,554       ``closure.rst``
+R1      bb3f312   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
+R1      bb3f312   khe_top    release         +52.18    0        +8.4  2,796     0    7,266       ``release_1_0.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -66,3 +68,12 @@ within the raw capacity, and DRC counts the router's violations. S1 and T1
 are the whole sign-off runs of the slice and the top on the layouts of C4
 and C8. The stage margin records are *Stage margins* and the layer RC
 record *Layer RC and slack shifts*.
+
+R1 is the release run of release 1.0, recorded in *Release 1.0*. It
+built both levels from a clean checkout of commit bb3f312 with an empty
+build folder, ran ``make signoff`` end to end and then each level's
+release run of sign-off. Its overflow column is the last overflow count of
+the global router's log. Its slice layout equals that of C4 (same DEF and
+netlist). Its top differs from C8, whose netlist had been synthesized
+against the slice's views from before they were written from OpenRCX
+parasitics.
