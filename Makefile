@@ -187,6 +187,8 @@ $(1)-abstract: $$($(1)_DIR)/abstract/$(1).lef
 $$($(1)_DIR)/abstract/$(1).lef:
 	$$(MAKE) --no-print-directory $(1)-final
 
+$$(foreach corner,slow typ fast,$$($(1)_DIR)/abstract/$(1)_$$(corner).lib): $$($(1)_DIR)/abstract/$(1).lef
+
 $(1)-clean:
 	rm -rf $$($(1)_DIR)
 
