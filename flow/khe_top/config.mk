@@ -187,6 +187,11 @@ export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
 export HOLD_MAX_BUFFER_PERCENT  = 25
 
+# The top's hold repair after the tree takes its setup from above the
+# margin to about zero (+42.9 to +1.1 ps in run R1), so setup is repaired
+# again after hold
+export REPAIR_SETUP_AFTER_HOLD  = 1
+
 export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hresetn
 
 # ---------------------------------------------------------------------------

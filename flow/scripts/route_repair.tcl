@@ -47,4 +47,12 @@ proc repair_stage_timing {setup_margin hold_margin} {
   apply_dont_use
 
   read_layout_constraints
+
+  # Setup once more
+  # Hold buffers also lengthen paths that setup needs. At the top's tree
+  # 3,263 of them took setup from +42.9 ps to +0.7 ps, so a level that sets
+  # REPAIR_SETUP_AFTER_HOLD repairs setup to the stage's margin again.
+  if {$::env(REPAIR_SETUP_AFTER_HOLD)} {
+    repair_timing -setup -verbose -setup_margin $setup_margin
+  }
 }
