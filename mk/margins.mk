@@ -24,11 +24,13 @@ stage-margins:
 	exit $$status
 
 # New margins from the present runs, written over the levels' settings.
-# MARGIN_RUN_<level> names the run, as the settings file will say.
+# MARGIN_RUN_<level> names the run, as the settings file will say, and
+# MARGIN_ARGS_<level> may hold a margin set to the worst shift of several
+# runs (--worst SETTING=PS:RUNS).
 stage-margins-derive:
 	mkdir -p $(MARGIN_DIR)
 	$(foreach level,$(MEASURE_LEVELS),\
 	  test -n "$(MARGIN_RUN_$(level))" || { echo "MARGIN_RUN_$(level) is not set"; exit 1; }; \
 	  $(PYTHON) scripts/stage_margins.py $(call margin_args,$(level)) --run "$(MARGIN_RUN_$(level))" \
-	    --derive flow/$(level)/stage_margins.mk.new; \
+	    $(MARGIN_ARGS_$(level)) --derive flow/$(level)/stage_margins.mk.new; \
 	  mv flow/$(level)/stage_margins.mk.new flow/$(level)/stage_margins.mk;)
