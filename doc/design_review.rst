@@ -201,12 +201,12 @@ G2    Flat timing of both levels read the     medium, a budget    Views are writ
       slices' registers 70 to 80 ps early     overstated at the   OpenRCX parasitics as sign-off, one   fails on an unannotated driver
       against the top's, and left 1,015       boundary            corner a session and without the      and on a boundary class more
       drivers without parasitics.                                 port's driving cell. Flat timing      than 10 ps from the top's own
-                                                                  fails on any loaded driver without    timing. In run R1 every class
-                                                                  parasitics, and counts port paths     agrees within 1.9 ps, but single
+                                                                  fails on any loaded driver without    timing. In run R2 every class
+                                                                  parasitics, and counts port paths     agrees within 1.7 ps, but single
                                                                   from the top's reference register.    paths from ``u_config_mid`` into
                                                                   The slices' boundary registers are    the slices differ by up to
-                                                                  clocked 15 to 26 ps before the        14.0 ps (open).
-                                                                  top's at SS in run R1.
+                                                                  clocked 15 to 26 ps before the        14.8 ps (open).
+                                                                  top's at SS in run R2.
 G3    The slice's abstract blocked nearly     medium, routing     The obstruction stripes carry a       the top's global-route resources
       all reserved M6 tracks, because its     capacity            design-rule width of 0.032 um, so     over a slice with each LEF
       0.096 um stripes fell under the wide    overstated          the router sees about 862 of the 990  variant, and nets routed across

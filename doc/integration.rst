@@ -17,8 +17,8 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R1
-is the release run of release 1.0 (commit bb3f312). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R2
+is the release run of release 1.0 (commit 94bc12f). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
 simulations and measurements, and is recorded in *Release 1.0*. Figures
 from earlier layouts name their run.
@@ -31,7 +31,7 @@ from earlier layouts name their run.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R1, is listed below.
+south. Its outline, from the routed DEF of run R2, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -56,7 +56,7 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R1. Spans are pin centres, x from the west edge and y from the south edge.
+R2. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.168 um.
 
 =================  =============================  ====  =====  ==========  ================
@@ -97,7 +97,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R1, are listed below.
+grid script and the routed DEF of run R2, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -142,13 +142,13 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         R1
-top               1.5%   7.70 mV (1.10%)         7.50 mV (1.07%)         R1
+slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         R2
+top               1.5%   7.70 mV (1.10%)         7.50 mV (1.07%)         R2
 ================  =====  ======================  ======================  ====================
 
-Run R1 counted each slice at the 34.99 mW of the slice's own sign-off in
-the same run, so the top's grid carried 317 mW at TT, of which the top's
-own cells draw 37 mW. The
+Run R2 counted each slice at the 34.99 mW of the slice's own sign-off in
+the same run, so the top's grid carried 318 mW at TT, of which the top's
+own cells draw 38 mW. The
 worst drops of the two levels add to at most 1.44% on ``VDD`` (0.34% and
 1.10%) and 1.29% on ``VSS``, within the 3% of each rail.
 
@@ -170,13 +170,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R1.
+clock at the top's own registers, from the sign-off report of run R2.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      621 ps, 477 ps, 395 ps
-``hclk``  500 MHz     100 MHz      120 ps, 86 ps, 68 ps
+``clk``   1.0 GHz     100 MHz      619 ps, 476 ps, 394 ps
+``hclk``  500 MHz     100 MHz      119 ps, 86 ps, 68 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -196,9 +196,9 @@ BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
 The slices' registers are not counted in that mean. They are clocked 15 to
-26 ps before the top's at SS (flat timing of run R1), so a chip that times
+26 ps before the top's at SS (flat timing of run R2), so a chip that times
 the block flat, with every register counted, starts the port budgets up to
-27 ps earlier at SS and 14 ps earlier at FF (run R1). Every minimum delay is 0.
+27 ps earlier at SS and 13 ps earlier at FF (run R2). Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
 Interface                  Ports                  Clock     Input delay  Output delay
@@ -224,9 +224,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R1 is an
-ingress input, ``ing_valid[2]`` to its skid register, with +52.2 ps at SS.
-The worst hold slack is +8.4 ps at FF.
+with no hold check. The worst setup path of the top in run R2 is an
+ingress input, ``ing_valid[1]`` to its skid register, with +49.8 ps at SS.
+The worst hold slack is +8.8 ps at FF.
 
 3.3  Resets
 -----------
@@ -332,7 +332,7 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R1 and shifted through them in simulation, are
+the routed netlists of run R2 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
@@ -363,7 +363,7 @@ read data is unknown in capture. Every register in the combinational
 fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
 bit of the six SRAMs through the routed slice netlist of run F5 to the
-first register. The list was not traced again on the layout of run R1,
+first register. The list was not traced again on the layout of run R2,
 whose netlist has the same registers. The SRAMs are ``u_frontier_fifo.u_sram``,
 ``u_pred_filter.u_sram`` and the four banks ``u_visited_set.g_bank[b].u_sram``.
 The registers are listed below for one slice, by their instance names inside
@@ -408,12 +408,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R1).
+                  vias to the cells' pins and extracted no device (R2).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  48 of 240 at the slice and 519 of 2,592 at the top (R1).
+                  48 of 240 at the slice and 519 of 2,592 at the top (R2).
                   Markers in rules that stock blocks break too are not
-                  judged (25,899 in 10 rules and 226,986 in 14 rules).
+                  judged (25,899 in 10 rules and 223,754 in 15 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -424,23 +424,22 @@ power             Activity comes from a simulation without cell delays, so
 
 The slice's worst setup path at sign-off is a read path. It runs from the
 read data of visited-set bank 2 to the kick engine's address choice, with
-+24.2 ps at SS (R1), and is an estimate. *Foix-KHE Specification*, section
++24.2 ps at SS (R2), and is an estimate. *Foix-KHE Specification*, section
 9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
 derated view gives, and at that figure this path would be about 61 ps
-short. Flat timing of both levels together (``make measure-flat`` in R1)
-gave +24.0 ps of setup at SS and +0.3 ps of hold at FF. Its worst hold path
-is an ingress input, whose budget flat timing counts from a reference
-register about 14 ps earlier (section 3.2). Inside the slices flat hold is
-+4.2 ps, as in the slice's own sign-off.
+short. Flat timing of both levels together (``make measure-flat`` in R2)
+gave +24.0 ps of setup at SS and +4.2 ps of hold at FF, the hold inside
+the slices as in the slice's own sign-off.
 
 Timed with the slices' Liberty views, the top's worst slack on every class
-of path across the slice boundary lies within 1.9 ps of flat timing's,
+of path across the slice boundary lies within 1.7 ps of flat timing's,
 once the port paths are counted from the same reference register. Single
-paths from ``u_config_mid.u_pred_entry`` into the slices' predicate data
-inputs differ more. At SS, 18 of them have 10 to 14 ps less setup slack in
-the top's own timing than flat, and 2 have 11 ps more hold slack.
+paths differ more. In R2, 24 paths into the slices, 23 of them from
+``u_config_mid.u_pred_entry`` into the predicate data inputs, differ by
+10.1 to 14.8 ps, the top's own timing giving less setup slack and more
+hold slack than flat timing.
 
-The slice is signed off (R1, SIGNOFF PASS). The top is not. Its whole run in
-R1 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
+The slice is signed off (R2, SIGNOFF PASS). The top is not. Its whole run in
+R2 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
 carry registers with the wrong array elements, and the equivalence proof of
 the routed top against the RTL stands in for it.

@@ -38,6 +38,10 @@ C8      209b860   khe_top    final           +31.3     0        +8.3  4,529     
 T1      2be3fe5   khe_top    sign-off        +31.43    0        +8.3  4,529     0    7,554       ``closure.rst``
 R1      bb3f312   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
 R1      bb3f312   khe_top    release         +52.18    0        +8.4  2,796     0    7,266       ``release_1_0.rst``
+X1      (tree)    khe_top    route, stopped  -3.4      -4.8     +2.6  n/a       n/a  n/a         ``release_1_0.rst``
+X2      (tree)    khe_top    final           +50.1     0        +8.8  n/a       0    n/a         ``release_1_0.rst``
+R2      94bc12f   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
+R2      94bc12f   khe_top    release         +49.83    0        +8.8  2,560     0    7,245       ``release_1_0.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -69,11 +73,21 @@ are the whole sign-off runs of the slice and the top on the layouts of C4
 and C8. The stage margin records are *Stage margins* and the layer RC
 record *Layer RC and slack shifts*.
 
-R1 is the release run of release 1.0, recorded in *Release 1.0*. It
-built both levels from a clean checkout of commit bb3f312 with an empty
-build folder, ran ``make signoff`` end to end and then each level's
-release run of sign-off. Its overflow column is the last overflow count of
-the global router's log. Its slice layout equals that of C4 (same DEF and
+R1 and R2 are the release runs, recorded in *Release 1.0*. Each built
+both levels from a clean checkout with an empty build folder, ran ``make
+signoff`` end to end and then each level's release run of sign-off. R1 ran
+on commit bb3f312, and R2 on commit 94bc12f, which is release 1.0. Their
+overflow column is the last overflow count of the global router's log.
+R2's slice is that of R1. Its slice layout equals that of C4 (same DEF and
 netlist). Its top differs from C8, whose netlist had been synthesized
 against the slice's views from before they were written from OpenRCX
 parasitics.
+
+X1 and X2 were trial builds of the top from a clean build folder at 4
+threads, on the working tree after commit 4159eba. X1 raised the tree's
+hold margin to 12 ps and was stopped in detailed routing once its first
+global route had read -3.4 ps setup and +2.6 ps hold (the figures given).
+X2 also repaired setup again after the hold repair, as commit af8621c
+does, and ran to its final stage. It differs from commit 94bc12f only in
+ECO_SETUP_MARGIN (0 against 2). Both built the slice before that change,
+to the same DEF as R1's.
