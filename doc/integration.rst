@@ -303,6 +303,35 @@ instance. The layer RC table and the margin table are those that the flow
 used for the level, and the measurements behind them are recorded in
 *Layer RC and slack shifts*.
 
+The target reads its views back by timing the top's port paths from the
+hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty,
+and fails if they differ from the flow's database with the same
+constraints by more than 1 ps. In run R2 they agreed exactly. The worst
+slack of each interface against sign-off's is listed below, in ps.
+
+=========  =========  ===========  ========  ========  ==========
+Interface  Direction  Check        Views     Sign-off  Difference
+=========  =========  ===========  ========  ========  ==========
+ingress    in         setup, SS    +50.6     +49.8     +0.8
+ingress    in         hold, FF     +23.4     +21.7     +1.8
+ingress    out        setup, SS    +241.3    +276.1    −34.9
+ingress    out        hold, FF     +71.8     +92.5     −20.7
+egress     in         setup, SS    +76.7     +77.2     −0.5
+egress     in         hold, FF     +29.1     +30.0     −0.8
+egress     out        setup, SS    +230.0    +264.8    −34.9
+egress     out        hold, FF     +45.7     +66.4     −20.7
+AHB-Lite   in         setup, SS    +664.1    +692.2    −28.1
+AHB-Lite   in         hold, FF     +9.9      +13.0     −3.1
+AHB-Lite   out        setup, SS    +748.1    +763.6    −15.6
+AHB-Lite   out        hold, FF     +58.2     +63.8     −5.6
+=========  =========  ===========  ========  ========  ==========
+
+On the lane inputs the views agree with sign-off within 1.8 ps. On the
+outputs and the bus inputs they give 3 to 35 ps less slack than sign-off,
+and the flow's own constraints give 6 to 23 ps less on the same outputs
+as well. The cause was not found. The difference lies on the safe side for
+a chip that times the block from these views.
+
 
 5  Test
 =======

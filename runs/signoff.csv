@@ -23,16 +23,16 @@ khe_top,bench_idle_latency_cycles,17
 khe_top,bench_ingress_stall_cycles,0
 khe_top,bench_workload_end_ns,3335
 khe_top,bench_workload_start_ns,456.2
-khe_top,cell_area_um2,7266.16
+khe_top,cell_area_um2,7244.77
 khe_top,core_area_um2,246998
 khe_top,die_area_um2,251868
 khe_top,excepted_endpoints,1026
 khe_top,exceptions,12
-khe_top,hold_slack_ns,0.008413
+khe_top,hold_slack_ns,0.008779
 khe_top,max_delays_ns,1
 khe_top,period_ns,1
-khe_top,power_mw,317.475
-khe_top,setup_slack_ns,0.052177
+khe_top,power_mw,317.797
+khe_top,setup_slack_ns,0.049826
 khe_top,synth_cells,23927
 khe_top,timed_endpoints,70513
-khe_top,wire_length_um,1.40283e+06
+khe_top,wire_length_um,1.40197e+06

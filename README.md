@@ -11,82 +11,99 @@ predicate loads and counters. The design is specified in
 [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top (left, 312.3 x 806.4 um die) and one routed slice (right, 119.7 x 190.1 um die, enlarged)](doc/images/khe_routed.png)
+![Routed top (left, 312.3 x 806.4 um die) and one routed slice (right, 119.7 x 190.1 um die, enlarged), from release run R2](doc/images/khe_routed.png)
 
-**Status: closure runs.** The slice is signed off: its whole run S1 on the
-layout of commit 209b860 gave SIGNOFF PASS. The top's whole run T1 on the
-layout of the same commit gave SIGNOFF FAIL, on sign-off's record check alone (its power and wire length moved from the figures recorded for F4, because the slices' own power is now counted and the M7 grid is denser; the record was renewed after the run), with 28 checks passed. It is not signed off:
-only SIGNOFF PASS counts, and the top's RTL check stays open on a fault of
-the check itself (a `tool:` row in [signoff/pending](signoff/pending),
-with the project's equivalence proof of the routed top standing in).
-The RTL is frozen at commit 620bcab. Figures below come from commit
-209b860's layouts (runs C4, S1, C8 and T1 in [runs/](runs/README.rst)).
+## Release 1.0
+
+Release 1.0 is commit 94bc12f. Its release run R2 built both levels from a
+clean checkout with an empty build folder, ran `make signoff` once end to
+end, then `signoff run --release` at each level and `make handoff`
+([runs/release_1_0.rst](runs/release_1_0.rst)). Every figure below comes
+from R2 unless it names another run. An earlier release run, R1 on commit
+bb3f312, missed requirement 7 at the top's tree, and its fixes are in the
+release.
+
+- **khe_slice is signed off.** Its whole sign-off run in `make signoff`
+  gave SIGNOFF PASS, and so did its release run.
+- **khe_top is not signed off.** Its whole sign-off run gave SIGNOFF OPEN,
+  with 28 checks passed and the RTL check open on a fault of the check
+  itself (the `tool:` row in [signoff/pending](signoff/pending)). The
+  check pairs the counters' carry registers with the wrong array elements.
+  The project's equivalence proof of the routed top against the RTL
+  (`make khe_top-equiv`, EQUIVALENT in R2) stands in for it. The release
+  run, which allows nothing open, read SIGNOFF FAIL on that item alone
+  (29 checks passed).
+- `make signoff` ran every step and failed two of them: `measure`, on
+  requirement 6's share of nets, and `stage-margins`, on the top's port
+  hold margin. Each miss is listed below and in
+  [signoff/pending](signoff/pending).
+
+The RTL is frozen at commit 620bcab.
 
 ## Targets and results
 
-The slice's figures come from its sign-off run S1, the top's from T1, and
-the measured ones from the project's scripts on the same layouts, recorded
-in [runs/closure.rst](runs/closure.rst),
-[runs/stage_margins.rst](runs/stage_margins.rst) and
-[runs/rc_and_slack_shift.rst](runs/rc_and_slack_shift.rst). Setup is at SS
-(0.63 V, 100 C) and hold at FF, with 5% derates and 30 ps and 8 ps of
-uncertainty. Figures on paths through the SRAMs are estimates, because the
-kit's SRAM views have typical timing only (sign-off derates them by 10%):
-the slice's worst setup path is an SRAM read, and at the 325 ps that the
-specification budgets for an SRAM read at SS it would miss by about 60 ps.
+Setup is at SS (0.63 V, 100 C) and hold at FF, with 5% derates and 30 ps
+and 8 ps of uncertainty. Figures on paths through the SRAMs are estimates,
+because the kit's SRAM views have typical timing only (sign-off derates
+them by 10%). The slice's worst setup path is an SRAM read, and at the
+325 ps that the specification budgets for an SRAM read at SS it would miss
+by about 61 ps. Measured figures come from the project's scripts in the
+same run ([runs/rc_and_slack_shift.rst](runs/rc_and_slack_shift.rst),
+[runs/stage_margins.rst](runs/stage_margins.rst)).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured in R2 | Source |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +24.2 ps (estimate, SRAM read path) | S1 |
-| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +31.4 ps | T1 |
-| Hold, slice and top | slack >= 0 at every corner | slice +4.2 ps, top +8.3 ps (FF) | S1, T1 |
+| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +24.2 ps (estimate, SRAM read path) | sign-off |
+| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +49.8 ps (`ing_valid[1]` to its skid register) | sign-off |
+| Hold, slice and top | slack >= 0 at every corner | slice +4.2 ps, top +8.8 ps (FF) | sign-off |
 | Sustained throughput | 4.0 edges per cycle | 4.000, no ingress stall | bench `+test=workload` |
 | Idle latency | at most 20 cycles | 17 cycles | bench `+test=idle_latency` |
 | Slice utilization | 53% at the floorplan | 52.7% at the floorplan, 57.0% final | `make measure-area` |
 | Slice aspect | near 1:1.6 | 1:1.61 (115.3 x 185.8 um core) | floorplan |
 | Top channels | at most 12 um | 8.1 um between slices, 10.9 um at most | floorplan check |
-| SLVT share | at most 25% of cells per level | slice 3.1%, top 14.9% | `make measure-area` |
-| Static IR drop | 3% per rail, 1.5% to each level | slice VDD 0.34%, VSS 0.22%; top VDD 1.10%, VSS 1.07% with the slices' 35.0 mW each | S1, T1 |
-| Cells, slice | 24,000 estimated | 29,438 at synthesis | S1 |
-| Cells, top's own | 14,000 estimated | 23,912 at synthesis | T1 |
+| SLVT share | at most 25% of cells per level | slice 3.1%, top 14.7% | `make measure-area` |
+| Static IR drop | 3% per rail, 1.5% to each level | slice VDD 0.34%, VSS 0.22%; top VDD 1.10%, VSS 1.07% with the slices' 35.0 mW each | sign-off |
+| Cells, slice | 24,000 estimated | 29,438 at synthesis | sign-off |
+| Cells, top's own | 14,000 estimated | 23,927 at synthesis | sign-off |
 | SRAMs | 48 | 48 (8 slices of 6) | |
-| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 53.9%, top 38.9% (not met) | `make measure-rc` |
-| Requirement 6, global route | WNS within 25 ps of sign-off | slice 8.2 ps, top 40.1 ps (not met: -8.7 ps on global routes, +31.4 ps at sign-off) | `make measure-rc` |
-| Requirement 7, stage margins | each shift measured and covered | every margin derived from measured shifts; each next stage starts at or above zero at the slice; at the top the first global route started at -9.9 ps setup and -5.4 ps hold (not met) | `make stage-margins` |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-offs |
-| Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench) | [runs/bench_mutants.rst](runs/bench_mutants.rst) |
+| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 53.9%, top 38.6% (not met) | `make measure-rc` |
+| Requirement 6, global route | WNS within 25 ps of sign-off | slice 8.2 ps, top 13.7 ps (met) | `make measure-rc` |
+| Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every stage starts at or above zero at both levels; the top's port hold margin (0 ps) is 1 ps short of R2's shift, with +9.9 ps input hold left (not met) | `make stage-margins` |
+| Coverage | 90% of lines and branches | 100% at both levels | sign-off |
+| Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference and
-cycle models (credit round trip and kick chain as in the RTL); the RTL of
-both levels, frozen; the self-checking testbench (12 runs) and the
-counters' unit bench; constraints for every level and mode; the generated
-kit set-up; layer RC tables fitted to each level's extraction; stage
-margins derived from measured shifts; floorplan, power grid, scan, clock
-trees, routing, the ECO stage on OpenRCX parasitics, and GDS of both
-levels at 1.0 GHz; the slice's abstract with its reserved M6 tracks open
-to the top's router (about 862 of 990 usable); the hand-off target
-(`make handoff`); the scan shift, capture and four-state reset
+cycle models; the RTL of both levels, frozen; the self-checking testbench
+(12 runs) and the counters' unit bench; constraints for every level and
+mode; the generated kit set-up; layer RC tables fitted to each level's
+extraction; stage margins derived from measured shifts; floorplan, power
+grid, scan, clock trees, routing, the ECO stage on OpenRCX parasitics, and
+GDS of both levels at 1.0 GHz; the slice's abstract with its reserved M6
+tracks open to the top's router (about 862 of 990 usable); the hand-off
+views (`make handoff`); the scan shift, capture and four-state reset
 simulations of the routed netlists; the equivalence proof of the routed
-top; the slice's sign-off.
+top; the slice's sign-off; the global-route WNS against sign-off at both
+levels; every stage's start at or above zero; flat timing of both levels
+(+24.0 ps setup, +4.2 ps hold) and its worst slack per boundary class.
 
-Open, each with its row in [signoff/pending](signoff/pending): the top's
-RTL check, which pairs the counters' registers wrongly (a fault of the
-check); a whole run of the top that passes sign-off's record check;
-requirement 6's share of nets within 10% (slice 53.9%, top 38.9% on the
-final layouts, after three fitted models; the spread follows each net's
-coupling to its neighbours, which no value per layer can carry) and the
-top's global-route WNS (40.1 ps from sign-off's); requirement 7 at the
-top's tree (the first global route started at -9.9 ps); the top's own
-hold into the slices, 20.4 ps above flat timing's on scan-in paths (flat
-timing itself meets +21.1 ps setup and +4.2 ps hold). Also open:
-`make signoff` was not run end to end (each of its steps was run on its
-own at commit 209b860 or later, as recorded); the top's setup on global routes swings by tens of ps
-between runs, so the routing gate lets detailed routing start from -50 ps;
-the 325 ps SRAM read budget; SRAM outputs that capture unknown values in
-scan (372 registers a slice), which test patterns must mask; the release
-run of the hand-off views.
+Open, each with its row in [signoff/pending](signoff/pending):
+
+| Item | Best figure | Cause |
+|---|---|---|
+| The top's RTL check | 296 counter registers reported as differing | a fault of the check, which pairs `u_counters.carry[k]` with element 8 - k; the equivalence proof stands in |
+| Requirement 6, share of nets within 10% | slice 53.9%, top 38.6% in R2 (57.6% and 42.0% on the fit's own data) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries (three fitted models tried); the top's table, fitted on run F4, does worse on R2 than the platform's stock values (42.8%) |
+| Requirement 7, the top's port hold margin | 0 ps set, 1 ps needed in R2 | the input-hold shift to the final stage changed sign between R1 (+2.7 ps) and R2 (-2.3 ps) |
+| Flat timing against the top's own, single paths | 24 paths into the slices differ by 10.1 to 14.8 ps | not found; 23 of them come from `u_config_mid.u_pred_entry` |
+
+Also open: the 325 ps SRAM read budget; SRAM outputs that capture unknown
+values in scan (372 registers a slice), which test patterns must mask; the
+hand-off views give 3 to 35 ps less slack than sign-off on the top's
+output and bus input paths (integration notes, section 4); in R2, `make
+handoff` wrote the kit's set-up again and rebuilt both levels although no
+input had changed (the rebuilt DEFs equal the signed-off ones), cause not
+found.
 
 ## Building
 
