@@ -75,7 +75,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,flow_utils.tcl core_size.tcl top_s
                       floorplan_post.tcl scan_swap.tcl vt_cap.tcl slice_macros.tcl top_macros.tcl \
                       top_regions.tcl tapcell.tcl slice_pdn.tcl top_pdn.tcl)
 PLACE_SCRIPTS     = $(addprefix flow/scripts/,scan_stitch.tcl top_scan_stitch.tcl top_regions_release.tcl \
-                      top_pins.tcl resize_post.tcl place_repair.tcl)
+                      top_pins.tcl port_buffers.tcl resize_post.tcl place_repair.tcl)
 
 # $(1) level name. Each stage restarts from the stage whose inputs changed.
 # The platform sets the don't-use list and the track script outright, so

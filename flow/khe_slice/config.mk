@@ -118,6 +118,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY            = 0.60
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
+# Input port buffers go next to their pins before placement repair, so
+# that the timing view sees a short wire at each input
+export PRE_RESIZE_TCL           = $(FLOW_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL          = $(FLOW_SCRIPTS)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL    = $(FLOW_SCRIPTS)/place_repair.tcl
 
