@@ -70,7 +70,9 @@ def level_section(number, figures):
                      f"{step['shift']:+.1f}", f"{step['margin']:g}", str(step["needed"]), step["result"]])
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     title = f"{number}  {level}"
-    text = (f"The margins below were in effect in {figures['run']}, which also measured the shifts. "
+    # make signoff leaves the run unnamed; the record then names the build
+    run = figures["run"] or "the build that this record was written from"
+    text = (f"The margins below were in effect in {run}, which also measured the shifts. "
             "A setup or hold step passes when the next stage starts with non-negative slack after "
             "its shift. The port hold step passes when its margin covers what the input paths lose "
             "beyond other paths.")
