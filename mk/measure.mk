@@ -202,3 +202,18 @@ rc-fit:
 
 rc-fit-session:
 	$(call layout_script,$(ROOT)/scripts/rc_fit_lengths.tcl,$(RC_LOG))
+
+# ---------------------------------------------------------------------------
+# Unknown SRAM data in capture
+# ---------------------------------------------------------------------------
+
+# Registers of the routed slice that take SRAM read data through their data
+# input, which test patterns must mask; not part of make measure
+XCAPTURE_DIR = $(MEASURE_DIR)/xcapture
+
+.PHONY: measure-xcapture
+measure-xcapture:
+	mkdir -p $(XCAPTURE_DIR)
+	$(PYTHON) scripts/sram_xcapture.py --netlist $(khe_slice_RESULTS)/6_final.v \
+	  $(foreach lib,$(KIT_SLOW_LIB_FILES),--liberty $(lib)) \
+	  --report $(XCAPTURE_DIR)/khe_slice.rpt --list $(XCAPTURE_DIR)/khe_slice.list
