@@ -181,8 +181,7 @@ F1    A transfer whose address phase falls    medium, a silent    ``hresetn``, w
 The findings G1 to G6 were made on the first routed build, against the
 sign-off reports, the run records and the documents. They change the flow,
 the views and the records, not the RTL. Each is listed below with the run
-or test that shows its state. G2 is still open, with its row in the
-project's open items.
+or test that shows its state.
 
 ====  ======================================  ==================  ====================================  ================================
 Case  Failing case                            Severity            Fix                                   Covering test or run
@@ -201,12 +200,15 @@ G2    Flat timing of both levels read the     medium, a budget    Views are writ
       slices' registers 70 to 80 ps early     overstated at the   OpenRCX parasitics as sign-off, one   fails on an unannotated driver
       against the top's, and left 1,015       boundary            corner a session and without the      and on a boundary class more
       drivers without parasitics.                                 port's driving cell. Flat timing      than 10 ps from the top's own
-                                                                  fails on any loaded driver without    timing. In run R2 every class
-                                                                  parasitics, and counts port paths     agrees within 1.7 ps, but single
-                                                                  from the top's reference register.    paths from ``u_config_mid`` into
-                                                                  The slices' boundary registers are    the slices differ by up to
-                                                                  clocked 15 to 26 ps before the        14.8 ps (open).
-                                                                  top's at SS in run R2.
+                                                                  fails on any loaded driver without    timing. In release run R2 24
+                                                                  parasitics, and counts port paths     single paths from
+                                                                  from the top's reference register.    ``u_config_mid`` into the
+                                                                  The slice's input port buffers stand  slices differed by up to
+                                                                  next to their pins, so that no long   14.8 ps, behind pins with up to
+                                                                  wire lies behind a pin of the view    17.7 fF of wire inside. In R3
+                                                                  (release run R3). The slices'         every path across the boundary
+                                                                  boundary registers are clocked 5 to   agrees within 4.3 ps.
+                                                                  20 ps before the top's at SS (R3).
 G3    The slice's abstract blocked nearly     medium, routing     The obstruction stripes carry a       the top's global-route resources
       all reserved M6 tracks, because its     capacity            design-rule width of 0.032 um, so     over a slice with each LEF
       0.096 um stripes fell under the wide    overstated          the router sees about 862 of the 990  variant, and nets routed across

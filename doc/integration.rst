@@ -17,11 +17,12 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R2
-is the release run of release 1.0 (commit 94bc12f). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R3
+is the release run of release 1.1 (commit dc06562). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
-simulations and measurements, and is recorded in *Release 1.0*. Figures
-from earlier layouts name their run.
+simulations and measurements, and is recorded in *Release 1.1*. Figures
+from earlier layouts name their run, R2 being the release run of release
+1.0.
 
 
 2  Placement and connection
@@ -31,7 +32,7 @@ from earlier layouts name their run.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R2, is listed below.
+south. Its outline, from the routed DEF of run R3, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -56,32 +57,32 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R2. Spans are pin centres, x from the west edge and y from the south edge.
+R3. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.168 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  307 on M5,  x 129.5 to 181.1
-                   ``ing_data``                                213 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  72 on M5,   x 146.5 to 168.4
-                   ``egr_data``                                76 on M7
-core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 149.5 to 155.7
+ingress            ``ing_valid``, ``ing_ready``,  520   south  299 on M5,  x 129.2 to 182.6
+                   ``ing_data``                                221 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  83 on M5,   x 145.9 to 171.9
+                   ``egr_data``                                65 on M7
+core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 140.8 to 155.9
                    ``scan_en``, ``scan_mode``                  1 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  62 on M5,   x 126.2 to 186.1
-                   35 outputs                                  32 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  M5          x 143.4 to 155.9
-fabric scan chain  ``scan_in[16]``,               2     north  M5, M7      x 132.7 to 178.9
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  58 on M5,   x 126.2 to 186.1
+                   35 outputs                                  36 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  M5          x 142.7 to 155.3
+fabric scan chain  ``scan_in[16]``,               2     north  M7          x 132.2 to 178.4
                    ``scan_out[16]``
-core scan chains   ``scan_in[c]``,                16    west   12 on M4,   y 18.9 to 731.7
-                   ``scan_out[c]``, c < 8                      4 on M6
-core scan chains   ``scan_in[c]``,                16    east   11 on M4,   y 21.0 to 731.7
-                   ``scan_out[c]``, 8 ≤ c < 16                 5 on M6
+core scan chains   ``scan_in[c]``,                16    west   13 on M4,   y 21.0 to 731.7
+                   ``scan_out[c]``, c < 8                      3 on M6
+core scan chains   ``scan_in[c]``,                16    east   13 on M4,   y 21.0 to 738.0
+                   ``scan_out[c]``, 8 ≤ c < 16                 3 on M6
 =================  =============================  ====  =====  ==========  ================
 
 The pin placement script holds the south pins within 60 um of the centre line and the
-north pins within 30 um of it. ``clk`` is at x = 155.2 um on the south edge
-and ``hclk`` at x = 155.9 um on the north edge, both on M5. The pins are
+north pins within 30 um of it. ``clk`` is at x = 154.8 um on the south edge,
+on M7, and ``hclk`` at x = 155.3 um on the north edge, on M5. The pins are
 placed by the layout tool within those ranges, so their exact positions can
 move between builds. The two pins of
 each core scan chain lie on the edge behind the slice that the chain passes,
@@ -97,7 +98,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R2, are listed below.
+grid script and the routed DEF of run R3, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -142,15 +143,15 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.39 mV (0.34%)         1.54 mV (0.22%)         R2
-top               1.5%   7.70 mV (1.10%)         7.50 mV (1.07%)         R2
+slice             1.5%   2.89 mV (0.41%)         1.41 mV (0.20%)         R3
+top               1.5%   7.70 mV (1.10%)         7.51 mV (1.07%)         R3
 ================  =====  ======================  ======================  ====================
 
-Run R2 counted each slice at the 34.99 mW of the slice's own sign-off in
-the same run, so the top's grid carried 318 mW at TT, of which the top's
-own cells draw 38 mW. The
-worst drops of the two levels add to at most 1.44% on ``VDD`` (0.34% and
-1.10%) and 1.29% on ``VSS``, within the 3% of each rail.
+Run R3 counted each slice at the 35.01 mW of the slice's own sign-off in
+the same run, so the top's grid carried 317 mW at TT, of which the top's
+own cells draw 37 mW. The worst drops of the two levels add to at most
+1.51% on ``VDD`` (0.41% and 1.10%) and 1.27% on ``VSS``, within the 3% of
+each rail.
 
 2.5  Routing over the block
 ---------------------------
@@ -170,13 +171,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R2.
+clock at the top's own registers, from the sign-off report of run R3.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      619 ps, 476 ps, 394 ps
-``hclk``  500 MHz     100 MHz      119 ps, 86 ps, 68 ps
+``clk``   1.0 GHz     100 MHz      565 ps, 434 ps, 360 ps
+``hclk``  500 MHz     100 MHz      116 ps, 84 ps, 66 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -195,10 +196,10 @@ at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
-The slices' registers are not counted in that mean. They are clocked 15 to
-26 ps before the top's at SS (flat timing of run R2), so a chip that times
+The slices' registers are not counted in that mean. They are clocked 5 to
+20 ps before the top's at SS (flat timing of run R3), so a chip that times
 the block flat, with every register counted, starts the port budgets up to
-27 ps earlier at SS and 13 ps earlier at FF (run R2). Every minimum delay is 0.
+16 ps earlier at SS and 5 ps earlier at FF (run R3). Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
 Interface                  Ports                  Clock     Input delay  Output delay
@@ -224,9 +225,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R2 is an
-ingress input, ``ing_valid[1]`` to its skid register, with +49.8 ps at SS.
-The worst hold slack is +8.8 ps at FF.
+with no hold check. The worst setup path of the top in run R3 is an
+ingress input, ``ing_valid[1]`` to its skid register, with +38.1 ps at SS.
+The worst hold slack is +5.5 ps at FF.
 
 3.3  Resets
 -----------
@@ -306,31 +307,32 @@ used for the level, and the measurements behind them are recorded in
 The target reads its views back by timing the top's port paths from the
 hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty,
 and fails if they differ from the flow's database with the same
-constraints by more than 1 ps. In run R2 they agreed exactly. The worst
+constraints by more than 1 ps. In run R3 they agreed exactly. The worst
 slack of each interface against sign-off's is listed below, in ps.
 
 =========  =========  ===========  ========  ========  ==========
 Interface  Direction  Check        Views     Sign-off  Difference
 =========  =========  ===========  ========  ========  ==========
-ingress    in         setup, SS    +50.6     +49.8     +0.8
-ingress    in         hold, FF     +23.4     +21.7     +1.8
-ingress    out        setup, SS    +241.3    +276.1    −34.9
-ingress    out        hold, FF     +71.8     +92.5     −20.7
-egress     in         setup, SS    +76.7     +77.2     −0.5
-egress     in         hold, FF     +29.1     +30.0     −0.8
-egress     out        setup, SS    +230.0    +264.8    −34.9
-egress     out        hold, FF     +45.7     +66.4     −20.7
-AHB-Lite   in         setup, SS    +664.1    +692.2    −28.1
-AHB-Lite   in         hold, FF     +9.9      +13.0     −3.1
-AHB-Lite   out        setup, SS    +748.1    +763.6    −15.6
-AHB-Lite   out        hold, FF     +58.2     +63.8     −5.6
+ingress    in         setup, SS    +37.6     +38.1     −0.5
+ingress    in         hold, FF     +17.7     +17.2     +0.6
+ingress    out        setup, SS    +161.4    +198.9    −37.6
+ingress    out        hold, FF     +63.0     +85.7     −22.8
+egress     in         setup, SS    +74.5     +82.4     −7.9
+egress     in         hold, FF     +17.3     +15.7     +1.6
+egress     out        setup, SS    +221.5    +259.0    −37.6
+egress     out        hold, FF     +45.0     +67.8     −22.8
+AHB-Lite   in         setup, SS    +668.9    +696.7    −27.8
+AHB-Lite   in         hold, FF     +13.3     +12.6     +0.8
+AHB-Lite   out        setup, SS    +742.7    +749.0    −6.3
+AHB-Lite   out        hold, FF     +62.9     +66.2     −3.3
 =========  =========  ===========  ========  ========  ==========
 
-On the lane inputs the views agree with sign-off within 1.8 ps. On the
-outputs and the bus inputs they give 3 to 35 ps less slack than sign-off,
-and the flow's own constraints give 6 to 23 ps less on the same outputs
-as well. The cause was not found. The difference lies on the safe side for
-a chip that times the block from these views.
+On the lane and bus inputs the views agree with sign-off within 1.6 ps
+for hold, and give up to 28 ps less setup slack. On the outputs they give
+3 to 38 ps less slack than sign-off. The flow's own constraints agree with
+the views within 1.7 ps on every interface in R3. The cause of the
+difference to sign-off was not found. It lies on the safe side for a chip
+that times the block from these views.
 
 
 5  Test
@@ -361,7 +363,7 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R2 and shifted through them in simulation, are
+the routed netlists of run R3 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
@@ -380,9 +382,9 @@ other 13      ``clk``   the same                the same, with a segment of 561 
 
 The chains hold 103,066 scan flops, 11,728 in each slice and 9,242 in the
 top, so a full load takes 6,425 shift cycles, or 64.25 us at 100 MHz. The
-kit's scan flops have an inverted output only. The slice's chains also pass
-262 and 10 inverters, an even number each, so a chain delivers its data
-inverted when its number of flops is odd.
+kit's scan flops have an inverted output only. Each of the slice's chains
+also passes an even number of inverters (traced on R3), so a chain delivers
+its data inverted when its number of flops is odd.
 
 5.3  Unknown values in capture
 ------------------------------
@@ -391,9 +393,11 @@ The SRAMs have no bypass in test, and no test pattern writes them, so their
 read data is unknown in capture. Every register in the combinational
 fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
-bit of the six SRAMs through the routed slice netlist of run F5 to the
-first register. The list was not traced again on the layout of run R2,
-whose netlist has the same registers. The SRAMs are ``u_frontier_fifo.u_sram``,
+bit of the six SRAMs through the routed slice netlist of run R3 to the
+first register's data input (``make measure-xcapture``), which writes the
+full list. The trace sets no constant, so it errs on the large side. No
+clock-gate enable and no other sequential pin is reached. The netlist of
+run R2 gives the same registers. The SRAMs are ``u_frontier_fifo.u_sram``,
 ``u_pred_filter.u_sram`` and the four banks ``u_visited_set.g_bank[b].u_sram``.
 The registers are listed below for one slice, by their instance names inside
 ``khe_slice``.
@@ -437,12 +441,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R2).
+                  vias to the cells' pins and extracted no device (R3).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  48 of 240 at the slice and 519 of 2,592 at the top (R2).
+                  48 of 240 at the slice and 519 of 2,592 at the top (R3).
                   Markers in rules that stock blocks break too are not
-                  judged (25,899 in 10 rules and 223,754 in 15 rules).
+                  judged (25,461 in 11 rules and 230,529 in 15 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -453,22 +457,23 @@ power             Activity comes from a simulation without cell delays, so
 
 The slice's worst setup path at sign-off is a read path. It runs from the
 read data of visited-set bank 2 to the kick engine's address choice, with
-+24.2 ps at SS (R2), and is an estimate. *Foix-KHE Specification*, section
++17.5 ps at SS (R3), and is an estimate. *Foix-KHE Specification*, section
 9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
-derated view gives, and at that figure this path would be about 61 ps
-short. Flat timing of both levels together (``make measure-flat`` in R2)
-gave +24.0 ps of setup at SS and +4.2 ps of hold at FF, the hold inside
+derated view gives, and at that figure this path would be about 68 ps
+short. Flat timing of both levels together (``make measure-flat`` in R3)
+gave +16.5 ps of setup at SS and +4.9 ps of hold at FF, the hold inside
 the slices as in the slice's own sign-off.
 
-Timed with the slices' Liberty views, the top's worst slack on every class
-of path across the slice boundary lies within 1.7 ps of flat timing's,
-once the port paths are counted from the same reference register. Single
-paths differ more. In R2, 24 paths into the slices, 23 of them from
-``u_config_mid.u_pred_entry`` into the predicate data inputs, differ by
-10.1 to 14.8 ps, the top's own timing giving less setup slack and more
-hold slack than flat timing.
+Timed with the slices' Liberty views, the top's slack on every path across
+the slice boundary lies within 4.3 ps of flat timing's, once the port
+paths are counted from the same reference register (R3). The slice's
+input port buffers stand next to their pins, so each loaded input pin of
+the view carries 0.7 to 1.4 fF. In R2, where the buffers stood
+near their loads, the predicate data pins carried up to 17.7 fF of wire
+inside the slice, and 24 paths into them differed from flat timing by
+10.1 to 14.8 ps.
 
-The slice is signed off (R2, SIGNOFF PASS). The top is not. Its whole run in
-R2 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
+The slice is signed off (R3, SIGNOFF PASS). The top is not. Its whole run in
+R3 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
 carry registers with the wrong array elements, and the equivalence proof of
 the routed top against the RTL stands in for it.

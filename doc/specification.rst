@@ -590,7 +590,7 @@ router counts about 862 of them as usable. The 622 crossing signals take
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of release run R2, read from
+These figures are those of the routed slice of release run R3, read from
 its DEF and its LEF abstract.
 
 8.2  Top
@@ -598,7 +598,7 @@ its DEF and its LEF abstract.
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built, from the routed top of release run R2, is
+the spine. The outline as built, from the routed top of release run R3, is
 listed below.
 
 =========================  ======================================
@@ -780,10 +780,10 @@ insert, and the slot choice. Banks 0 to 3 stand in the two columns nearest
 the S4 logic to keep their output wires short.
 
 At sign-off the slice's worst setup path is an S4 read path, from the read
-data of bank 2 to the kick engine's address choice, with +24.2 ps at SS in
-release run R2. Sign-off times it with the derated 240 ps, so this slack is
+data of bank 2 to the kick engine's address choice, with +17.5 ps at SS in
+release run R3. Sign-off times it with the derated 240 ps, so this slack is
 an estimate. With the 325 ps budgeted above in place of 240 ps, the same
-path would be about 61 ps short.
+path would be about 68 ps short.
 
 9.4  Ports
 ----------

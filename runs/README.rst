@@ -42,6 +42,8 @@ X1      (tree)    khe_top    route, stopped  -3.4      -4.8     +2.6  n/a       
 X2      (tree)    khe_top    final           +50.1     0        +8.8  n/a       0    n/a         ``release_1_0.rst``
 R2      94bc12f   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
 R2      94bc12f   khe_top    release         +49.83    0        +8.8  2,560     0    7,245       ``release_1_0.rst``
+R3      dc06562   khe_slice  release         +17.51    0        +4.9  31        0    7,227       ``release_1_1.rst``
+R3      dc06562   khe_top    release         +38.10    0        +5.5  4,030     0    7,416       ``release_1_1.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -91,3 +93,9 @@ X2 also repaired setup again after the hold repair, as commit af8621c
 does, and ran to its final stage. It differs from commit 94bc12f only in
 ECO_SETUP_MARGIN (0 against 2). Both built the slice before that change,
 to the same DEF as R1's.
+
+R3 is the release run of release 1.1 (commit dc06562), recorded in
+*Release 1.1*, and ran as R2 did. Its slice differs from R2's in the
+places of the input port buffers, which stand next to their pins, and its
+top follows the slice's new views and the port hold margin derived from
+R2.
