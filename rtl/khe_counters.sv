@@ -33,8 +33,9 @@ module khe_counters #(
 
   logic [STEP_BITS-1:0] step [COUNTERS];
   logic [STEP_BITS-1:0] step_next [COUNTERS];
+  logic [LOW_BITS:0]    low_sum [COUNTERS];
   logic [LOW_BITS-1:0]  low [COUNTERS];
-  logic                 carry [COUNTERS];
+  logic [COUNTERS-1:0]  carry;
   logic [HIGH_BITS-1:0] high [COUNTERS];
   logic [LOW_BITS-1:0]  low_late [COUNTERS];
 
@@ -58,6 +59,16 @@ module khe_counters #(
     step_next[INGRESS_STALL] = STEP_BITS'(|stall_event);
   end
 
+  // Low sums
+  // The carry is a packed vector taken from a named sum, because tools
+  // number the elements of a one-bit unpacked array written through a
+  // concatenation differently.
+  always_comb begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      low_sum[counter] = {1'b0, low[counter]} + (LOW_BITS + 1)'(step[counter]);
+    end
+  end
+
   // Step and total registers
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
@@ -68,10 +79,11 @@ module khe_counters #(
         high[counter]     <= '0;
         low_late[counter] <= '0;
       end else begin
-        step[counter]                   <= step_next[counter];
-        {carry[counter], low[counter]}  <= {1'b0, low[counter]} + (LOW_BITS + 1)'(step[counter]);
-        high[counter]                   <= high[counter] + HIGH_BITS'(carry[counter]);
-        low_late[counter]               <= low[counter];
+        step[counter]     <= step_next[counter];
+        carry[counter]    <= low_sum[counter][LOW_BITS];
+        low[counter]      <= low_sum[counter][LOW_BITS-1:0];
+        high[counter]     <= high[counter] + HIGH_BITS'(carry[counter]);
+        low_late[counter] <= low[counter];
       end
     end
   end
