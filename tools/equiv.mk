@@ -50,3 +50,19 @@ endef
 
 $(eval $(call equiv_rules,khe_slice))
 $(eval $(call equiv_rules,khe_top))
+
+# ---------------------------------------------------------------------------
+# Synthesized netlist against an earlier one
+# ---------------------------------------------------------------------------
+
+# EQUIV_GOLDEN_NETLIST names the earlier netlist, such as a release's
+# synthesized top; the registers must pair one to one by name.
+khe_top_EQUIV_SYNTH_DIR ?= $(khe_top_DIR)/equiv_synth
+
+.PHONY: khe_top-equiv-synth
+khe_top-equiv-synth: khe_top-synth
+	@test -n "$(EQUIV_GOLDEN_NETLIST)" || { echo "EQUIV_GOLDEN_NETLIST is not set"; exit 1; }
+	EQUIV_TOP=khe_top EQUIV_GOLDEN=$(EQUIV_GOLDEN_NETLIST) EQUIV_CANDIDATE=$(khe_top_DIR)/synth/khe_top.v \
+	  EQUIV_DIR=$(khe_top_EQUIV_SYNTH_DIR) EQUIV_LIBS="$(khe_top_EQUIV_LIBS)" \
+	  EQUIV_CLOCKS="$(khe_top_CLOCKS)" EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
+	  EQUIV_EXE=$(EQUIV_EXE) bash $(ROOT)/tools/equiv_netlists.sh
