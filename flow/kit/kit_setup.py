@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -267,7 +268,16 @@ def main():
     ]
     write_if_changed(out / "summary.txt", "\n".join(summary) + "\n")
     write_if_changed(out / "inputs.sha256", digest)
-    (out / "kit.mk").touch()
+
+    # kit.mk is dated again only when an output changed, since both levels
+    # are synthesized again after it. The digest takes the date of kit.mk,
+    # so that make sees the set-up as current.
+    kit_mk = out / "kit.mk"
+    outputs = [path for path in out.iterdir() if path.name not in ("inputs.sha256", "kit.mk")]
+    if any(path.stat().st_mtime_ns > kit_mk.stat().st_mtime_ns for path in outputs):
+        kit_mk.touch()
+    kit_mk_time = kit_mk.stat().st_mtime_ns
+    os.utime(out / "inputs.sha256", ns=(kit_mk_time, kit_mk_time))
     print("\n".join(summary))
 
 

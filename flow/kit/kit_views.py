@@ -134,10 +134,14 @@ def lef_layers(path):
 # ---------------------------------------------------------------------------
 
 def digest(paths):
-    total = hashlib.sha256()
-    for path in sorted(set(str(p) for p in paths)):
-        total.update(path.encode())
+    """Content digest of the inputs, keyed by file name, so that the same
+    files reached by another path or from another checkout give the same
+    digest."""
+    entries = []
+    for path in set(str(p) for p in paths):
+        content = hashlib.sha256()
         with open(path, "rb") as data:
             for block in iter(lambda: data.read(1 << 20), b""):
-                total.update(block)
-    return total.hexdigest()
+                content.update(block)
+        entries.append(f"{Path(path).name} {content.hexdigest()}\n")
+    return hashlib.sha256("".join(sorted(entries)).encode()).hexdigest()
