@@ -146,9 +146,11 @@ export LAYOUT_SDC_FILE          = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_BUFFERS             = $(KIT_HOLD_BUFFERS)
 export HOLD_MAX_BUFFER_PERCENT  = 25
 
-# The slice's hold repair leaves setup above the stage's margin (+53.5 ps
-# after the tree in run R1, margin 27 ps), so setup is repaired once
-export REPAIR_SETUP_AFTER_HOLD  = 0
+# Hold repair after the tree buffers cfg_pred_valid ahead of its branch to
+# the configuration clock gate, whose enable is timed against the gate's
+# early clock; that left setup at +0.5 ps against the 27 ps margin in
+# release run R3, so setup is repaired again after hold
+export REPAIR_SETUP_AFTER_HOLD  = 1
 
 export PORT_HOLD_GROUPS         = clk:rst_n clk:in_* clk:out_credit clk:cfg_* clk:scan_*
 
