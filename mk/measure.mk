@@ -145,6 +145,10 @@ MEASURE_RC_DIR    ?= $(MEASURE_DIR)/rc
 MEASURE_RC_RECORD ?= runs/rc_and_slack_shift.rst
 MEASURE_RUN       ?=
 
+# The fit's figures are committed with the tables that it wrote, and the
+# record always carries them
+RC_FIT_RECORD     ?= flow/layer_rc_fit.json
+
 measure-rc:
 	mkdir -p $(MEASURE_RC_DIR)
 	@status=0; \
@@ -165,7 +169,7 @@ measure-rc:
 	    --signoff $($(level)_SIGNOFF_RUN)/report.json --layout $($(level)_RESULTS)/6_final.def \
 	    --json $(MEASURE_RC_DIR)/$(level).json || status=1;) \
 	$(PYTHON) scripts/rc_record.py --out $(MEASURE_RC_RECORD) $(if $(MEASURE_RUN),--run "$(MEASURE_RUN)") \
-	  $(if $(wildcard $(RC_FIT_DIR)/rc_fit.json),--fit $(RC_FIT_DIR)/rc_fit.json) \
+	  --fit $(RC_FIT_RECORD) \
 	  $(foreach level,$(MEASURE_LEVELS),--level $(level)=$(MEASURE_RC_DIR)/$(level).json) || status=1; \
 	exit $$status
 
@@ -181,8 +185,8 @@ measure-rc-session:
 # with, at SS, on the same routed database as the estimates. RC_FIT_ARGS may
 # add estimates made otherwise (--alternative LEVEL:MODEL=SPEF) to be scored.
 RC_FIT_DIR ?= $(BUILD)/rcfit
-khe_slice_RC_FIT_RUN ?= sign-off run F5 of the slice on commit 6ea3ea9's layout
-khe_top_RC_FIT_RUN   ?= sign-off run F4 of the top
+khe_slice_RC_FIT_RUN ?= sign-off run of B1, release 1.1 rebuilt (release run R3's layout)
+khe_top_RC_FIT_RUN   ?= sign-off run of B1, release 1.1 rebuilt (release run R3's layout)
 
 .PHONY: rc-fit rc-fit-session
 rc-fit:
@@ -193,7 +197,7 @@ rc-fit:
 	    RC_MAX_LAYER=$(KIT_$(call uppercase,$(level))_MAX_ROUTING_LAYER) RC_PROBES=$(RC_FIT_DIR)/$(level) \
 	    RC_LOG=$(RC_FIT_DIR)/$(level).log \
 	    $(MAKE) --no-print-directory rc-fit-session &&) true
-	$(PYTHON) scripts/rc_fit.py --stock $(KIT_PLATFORM_DIR)/setRC.tcl --json $(RC_FIT_DIR)/rc_fit.json \
+	$(PYTHON) scripts/rc_fit.py --stock $(KIT_PLATFORM_DIR)/setRC.tcl --json $(RC_FIT_RECORD) \
 	  $(foreach level,$(MEASURE_LEVELS),--level $(level) --probes $(RC_FIT_DIR)/$(level) \
 	    --extracted $($(level)_SIGNOFF_RUN)/parasitics/SS.spef --cuts $($(level)_SIGNOFF_RUN)/parasitics/SS.tcl \
 	    --database $($(level)_RESULTS)/6_final.odb --layout $($(level)_RESULTS)/6_final.def \

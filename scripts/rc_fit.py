@@ -339,7 +339,7 @@ def main():
     parser.add_argument("--table", action="append", required=True, help="layer table to write")
     parser.add_argument("--alternative", action="append", default=[], metavar="LEVEL:MODEL=SPEF",
                         help="an estimate made otherwise, scored on the same nets")
-    parser.add_argument("--json", help="figures for the run record")
+    parser.add_argument("--json", help="figures of the fit for the layer RC record")
     args = parser.parse_args()
 
     lists = [args.level, args.probes, args.extracted, args.cuts, args.database, args.layout, args.source, args.table]
@@ -406,11 +406,14 @@ def main():
               f"{100 * CAP_TOLERANCE:.0f}% {percent(stock['share'])} with the platform's values, "
               f"{percent(fitted['share'])} fitted, {percent(pooled_figures['share'])} pooled; wrote {table}")
         result.pop("cap_vector")
-        result.update({"source": source, "table": str(table), "database": database, "extracted": spef})
+        result.update({"source": source, "table": str(table), "database": shown(database), "extracted": shown(spef)})
 
+    # The figures are committed beside the tables, so that the layer RC
+    # record keeps its fit section when a clean build writes it again
     if args.json:
         Path(args.json).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.json).write_text(json.dumps(results, indent=1) + "\n")
+        record = {"generator": "scripts/rc_fit.py (make rc-fit); edit the fit, not this file", "levels": results}
+        Path(args.json).write_text(json.dumps(record, indent=1) + "\n")
     return 0
 
 
