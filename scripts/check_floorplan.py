@@ -216,7 +216,7 @@ def check_channels(design, masters, macros, findings):
                          if ((m.x < middle) == west)), key=lambda box: box[1])
         if not column:
             continue
-        widths.append(column[0][0] - die[0] if west else die[2] - column[0][2])
+        widths += [box[0] - die[0] if west else die[2] - box[2] for box in column]
         widths.append(column[0][1] - die[1])
         widths.append(die[3] - column[-1][3])
         widths += [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]

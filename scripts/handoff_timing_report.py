@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import math
 import json
 import sys
 from pathlib import Path
@@ -28,6 +29,8 @@ def read_session(path):
             try:
                 row["slack_ps"] = float(row["slack_ps"])
                 row["endpoints"] = int(row["endpoints"])
+                if not math.isfinite(row["slack_ps"]):
+                    raise ValueError
             except (KeyError, TypeError, ValueError):
                 fail(f"{path} has a line that does not parse: {row}")
             rows[tuple(row[key] for key in KEYS)] = row
@@ -59,7 +62,12 @@ def read_signoff(folder, keys):
                     port = startpoint if direction == "in" else endpoint
                     if port.startswith(f"{interface}_"):
                         key = (interface, direction, check, corner)
-                        value = float(slack) * 1000
+                        try:
+                            value = float(slack) * 1000
+                        except ValueError:
+                            value = math.nan
+                        if not math.isfinite(value):
+                            fail(f"{listing}:{number} has no slack that parses")
                         if key not in worst or value < worst[key][0]:
                             worst[key] = (value, startpoint, endpoint)
     return worst
@@ -73,7 +81,10 @@ def stage_final(path):
     for line in path.read_text().splitlines():
         fields = line.split()
         if len(fields) >= 6 and fields[0] == "final" and fields[1] in ("slow", "fast"):
-            figures[fields[1]] = (float(fields[2]), float(fields[4]))
+            try:
+                figures[fields[1]] = (float(fields[2]), float(fields[4]))
+            except ValueError:
+                fail(f"{path} has a final line without setup and hold slack: {line.strip()}")
     if set(figures) != {"slow", "fast"}:
         fail(f"{path} has no final line for both corners")
     return figures

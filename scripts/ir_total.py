@@ -20,6 +20,9 @@ from signoff_run import stale  # noqa: E402
 SUPPLY_V = 0.63
 TOTAL_PCT = 3.0
 
+# Each level holds its own drop to half of that
+LEVEL_PCT = 1.5
+
 # The solver gives a block one voltage, at one node of its grid. The top's
 # cells within a channel's width of the block's outline show the grid
 # around it, so the worst of those counts as the top's drop there too.
@@ -156,6 +159,11 @@ def main():
                   f"{100 * total / 1000 / SUPPLY_V:5.2f}%  {place}")
             if total > limit_mv:
                 failures.append(f"{rail} at {instance}: {total:.2f} mV")
+        level_mv = 10.0 * LEVEL_PCT * SUPPLY_V
+        for level, drop in (("block", block_drop), ("top", top_drop)):
+            if 1000.0 * drop > level_mv:
+                failures.append(f"{rail}: the {level}'s own drop {1000 * drop:.2f} mV is over its "
+                                f"{LEVEL_PCT:g}% share ({level_mv:.2f} mV)")
         bound = 1000.0 * (block_drop + top_drop)
         print(f"{rail:5} {'worst of each level':20} {1000 * block_drop:6.2f} {1000 * top_drop:6.2f} {bound:6.2f} "
               f"{100 * bound / 1000 / SUPPLY_V:5.2f}%  {worst}")
@@ -163,7 +171,8 @@ def main():
     if failures:
         print(f"FAIL ir_total: " + "; ".join(failures))
         return 1
-    print(f"PASS ir_total: every block's drop and the top's at it stay within {limit_mv:.1f} mV on each rail")
+    print(f"PASS ir_total: every block's drop and the top's at it stay within {limit_mv:.1f} mV on each rail, "
+          f"and each level's own within {LEVEL_PCT:g}%")
     return 0
 
 

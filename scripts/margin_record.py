@@ -35,12 +35,16 @@ def uncertainties(folder):
     found = []
     for path in sorted(Path(folder).glob("*.sdc")):
         for line in path.read_text().splitlines():
-            if line.lstrip().startswith("#") or "set_clock_uncertainty" not in line:
+            if line.lstrip().startswith("#"):
                 continue
-            match = re.search(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s", line + " ")
-            if not match:
-                raise InputError(f"{path}: unreadable uncertainty '{line.strip()}'")
-            found.append((path.name, match[1], float(match[2])))
+            # Several commands may share a line
+            for command in line.split(";"):
+                if "set_clock_uncertainty" not in command:
+                    continue
+                match = re.search(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s", command + " ")
+                if not match:
+                    raise InputError(f"{path}: unreadable uncertainty '{command.strip()}'")
+                found.append((path.name, match[1], float(match[2])))
     if not found:
         raise InputError(f"no set_clock_uncertainty in {folder}")
     return found
@@ -120,8 +124,15 @@ def main():
         f"hold {SETUP_UNCERTAINTY:g} ps of setup and {HOLD_UNCERTAINTY:g} ps of hold uncertainty, "
         "the specification's figures, and no other.", 76) + [""]
     for number, figures in enumerate(levels, start=1):
-        lines += level_section(number, figures)
+        try:
+            lines += level_section(number, figures)
+        except (InputError, KeyError) as error:
+            print(f"FAIL margin_record: {error}")
+            return 1
         if figures.get("status"):
+            failed = [step["setting"] for step in figures["steps"] + [figures.get("port") or {}]
+                      if step.get("result") == "fail"]
+            print(f"FAIL margin_record: {figures['level']} failed {', '.join(failed) or 'a step'}")
             status = 1
     Path(args.out).write_text("\n".join(lines))
     print(f"record written to {args.out}")

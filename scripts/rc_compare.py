@@ -220,6 +220,8 @@ def flow_settings(config, names):
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
         if name in names:
+            if not value.strip():
+                raise InputError(f"{config} does not set {name}")
             try:
                 values[name] = float(value)
             except ValueError:

@@ -375,6 +375,8 @@ def instance(tokens, netlist, cell, line):
     tokens.take("(")
     pins = {}
     while tokens.peek()[1] != ")":
+        if tokens.peek()[0] == "end":
+            tokens.fail(f"the file ends inside a statement, in instance {name}, so it is cut short")
         if tokens.peek()[1] != ".":
             tokens.fail(f"instance {name} connects a pin by position, so its pins cannot be named")
         tokens.take(".")

@@ -14,6 +14,10 @@ import layout_db  # noqa: E402
 # The specification caps SLVT cells at a quarter of each level's cells
 SLVT_MAX_PCT = 25.0
 
+# Taps, fillers and decaps are physical cells, not logic, as in the flow's
+# own cap; a DEF lists them and a netlist does not
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
 
 def def_cells(path):
     masters = {}
@@ -29,6 +33,8 @@ def main():
     path = args.design
     is_def = path.endswith((".def", ".def.gz"))
     masters = def_cells(path) if is_def else layout_db.netlist_cells(path)
+    physical = [name for name in masters if name.startswith(PHYSICAL_PREFIXES)]
+    masters = [name for name in masters if not name.startswith(PHYSICAL_PREFIXES)]
     flavours = Counter(layout_db.flavour(name) for name in masters)
     others = flavours.pop(None, 0)
     cells = sum(flavours.values())
@@ -39,6 +45,7 @@ def main():
     for name in ("RVT", "LVT", "SLVT", "SRAM"):
         print(f"{name:5} {flavours.get(name, 0):8d} {100.0 * flavours.get(name, 0) / cells:6.2f}%")
     print(f"{'other':5} {others:8d}  (macros and hardened blocks, not counted)")
+    print(f"{'phys.':5} {len(physical):8d}  (taps, fillers and decaps, not counted)")
     share = 100.0 * flavours.get("SLVT", 0) / cells
     passed = share <= SLVT_MAX_PCT
     print(f"{'PASS' if passed else 'FAIL'} vt_share: SLVT {share:.2f}% of {cells} cells, cap {SLVT_MAX_PCT:.0f}%")

@@ -146,6 +146,11 @@ def main():
           f"{shapes} signal shapes checked, {len(violations)} reach a reserved track")
     for line in lines[:20]:
         print("  " + line)
+    # A routed level always has signal wires on this layer, so none means
+    # the DEF holds no routing or was not read
+    if shapes == 0:
+        print(f"FAIL route_check_reserved: no signal shapes on {arguments.layer}, so the DEF holds no routing")
+        return 1
     return 1 if violations else 0
 
 
