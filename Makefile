@@ -215,6 +215,7 @@ include tools/sim.mk
 include mk/measure.mk
 include mk/margins.mk
 include mk/handoff.mk
+include mk/tests.mk
 
 # ---------------------------------------------------------------------------
 # Whole sign-off

@@ -65,6 +65,8 @@ ci_needs_slice-scan         = slice-final
 ci_command_slice-scan       = $(MAKE) --no-print-directory khe_slice-scan-sim
 ci_command_counters         = $(MAKE) --no-print-directory khe_counters-sim
 
+ci_command_tests            = $(MAKE) --no-print-directory tests
+
 ci_needs_top-reset          = top-synth
 ci_command_top-reset        = $(MAKE) --no-print-directory khe_top-reset-sim khe_top_RESET_NETLIST=$(CI_TOP_RESET_NETLIST)
 
@@ -95,6 +97,7 @@ ci:
 	@rm -rf $(CI_STATUS) $(CI_LOGS) $(CI_OUT)
 	@mkdir -p $(CI_STATUS) $(CI_LOGS) $(CI_OUT)
 	@$(call ci_step,lock)
+	@$(call ci_step,tests)
 	@$(call ci_step,slice-function)
 	@$(call ci_step,top-function)
 	@$(call ci_step,counters)

@@ -1,0 +1,15 @@
+# ===========================================================================
+# slice_no_rows.def : slice floorplan without placement rows
+# ===========================================================================
+
+VERSION 5.8 ;
+DESIGN khe_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 33264 50490 ) ;
+COMPONENTS 4 ;
+    - u_frontier_fifo.u_sram.u_ram fakeram_256x64 + FIXED ( 14256 4320 ) N ;
+    - u_queue.count_q_0_ SDFHx1_ASAP7_75t_R + PLACED ( 4320 10800 ) N ;
+    - u_queue.count_q_1_ SDFHx1_ASAP7_75t_R + PLACED ( 4320 11070 ) FS ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 2160 2160 ) N ;
+END COMPONENTS
+END DESIGN

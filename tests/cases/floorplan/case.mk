@@ -1,0 +1,57 @@
+# ===========================================================================
+# case.mk : floorplan and scan check on placed slices and tops
+# ===========================================================================
+
+TEST_CASES += floorplan
+
+floorplan_inputs = $(ROOT)/tests/cases/floorplan
+floorplan_check  = FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/scripts/check_floorplan.py
+floorplan_slice  = $(floorplan_check) --config $(floorplan_inputs)/slice_config.mk
+floorplan_top    = $(floorplan_check) --config $(floorplan_inputs)/top_config.mk --lef $(floorplan_inputs)/khe_slice.lef
+
+.PHONY: test-floorplan
+test-floorplan:
+	@$(call expect_pass,floorplan-slice,$(floorplan_slice) $(floorplan_inputs)/slice_good.def)
+	@$(call expect_pass,floorplan-top,$(floorplan_top) $(floorplan_inputs)/top_good.def)
+
+# Slice core of 34.6 x 55.1 um for the same cells, 36.9% utilization
+	@$(call expect_fail,floorplan-slice-utilization,$(floorplan_slice) $(floorplan_inputs)/slice_utilization.def,^FAIL utilization: 36.9%)
+# Slice core of 25.8 x 51.6 um, height over width 2.0
+	@$(call expect_fail,floorplan-slice-aspect,$(floorplan_slice) $(floorplan_inputs)/slice_aspect.def,^FAIL aspect: core height over width 2.00)
+# Flop placed 1.3 um from the SRAM, inside its 2.16 um keep-out
+	@$(call expect_fail,floorplan-slice-halo,$(floorplan_slice) $(floorplan_inputs)/slice_halo.def,^FAIL halo: .* 1 cells inside u_queue.count_q_1_)
+# Settings without MACRO_PLACE_HALO
+	@$(call expect_fail,floorplan-slice-no-halo,$(floorplan_check) --config $(floorplan_inputs)/slice_no_halo.mk $(floorplan_inputs)/slice_good.def,^FAIL halo: the flow sets no MACRO_PLACE_HALO)
+# Scan output on the east edge, away from the spine
+	@$(call expect_fail,floorplan-slice-pin-side,$(floorplan_slice) $(floorplan_inputs)/slice_pin_side.def,^FAIL pin_sides: .*scan_out\[0\] on east)
+# Clock pin on M5, which is neither M4 nor M6
+	@$(call expect_fail,floorplan-slice-pin-layer,$(floorplan_slice) $(floorplan_inputs)/slice_pin_layer.def,^FAIL pin_layers: .*clk on M5)
+# SRAM mirrored (FN), so its pins face east
+	@$(call expect_fail,floorplan-slice-macro-facing,$(floorplan_slice) $(floorplan_inputs)/slice_macro_facing.def,^FAIL macro_orientation: .*faces east$(comma) not west)
+# Settings that route the slice up to M7
+	@$(call expect_fail,floorplan-slice-layers,$(floorplan_check) --config $(floorplan_inputs)/slice_m7.mk $(floorplan_inputs)/slice_good.def,^FAIL routing_layers: .*MAX_ROUTING_LAYER M7)
+# DFFHQN flop that the scan swap left in place
+	@$(call expect_fail,floorplan-slice-plain-flop,$(floorplan_slice) $(floorplan_inputs)/slice_plain_flop.def,^FAIL scan_flops: 2 of 3 .*u_queue.valid_q)
+# Scan flop with nothing on its scan input
+	@$(call expect_fail,floorplan-slice-unchained,$(floorplan_slice) $(floorplan_inputs)/slice_unchained.def,^FAIL scan_chains: .*1 scan flops on no chain)
+# Last flop of the chain not connected to scan_out[0]
+	@$(call expect_fail,floorplan-slice-chain-open,$(floorplan_slice) $(floorplan_inputs)/slice_chain_open.def,^FAIL scan_chains: .*ends at nothing after 2 stages)
+# Second flop of the chain clocked from another port
+	@$(call expect_fail,floorplan-slice-chain-clock,$(floorplan_slice) $(floorplan_inputs)/slice_chain_clock.def,^FAIL scan_chains: .*clocked by \[.clk.$(comma) .test_clk.\])
+# Good slice with the scan checks left out
+	@$(call expect_fail,floorplan-slice-no-scan,$(floorplan_slice) --no-scan $(floorplan_inputs)/slice_good.def,^FAIL scan_chains: not checked)
+# Cell master that no LEF defines
+	@$(call expect_fail,floorplan-slice-unknown-cell,$(floorplan_slice) $(floorplan_inputs)/slice_unknown_cell.def,^FAIL lef: no LEF for SDFHx9_ASAP7_75t_R)
+
+# Channel of 14 um between the two east slices
+	@$(call expect_fail,floorplan-top-channel,$(floorplan_top) $(floorplan_inputs)/top_channel.def,^FAIL channels: .* 14.0 um)
+# AHB pin on the south edge
+	@$(call expect_fail,floorplan-top-pin-side,$(floorplan_top) $(floorplan_inputs)/top_pin_side.def,^FAIL pin_sides: .*ahb_hsel on south)
+# West slices placed R0, so their pins face the die edge
+	@$(call expect_fail,floorplan-top-unmirrored,$(floorplan_top) $(floorplan_inputs)/top_unmirrored.def,^FAIL macro_orientation: 2 of 4)
+# Fabric chain flop clocked by clk
+	@$(call expect_fail,floorplan-top-fabric-chain,$(floorplan_top) $(floorplan_inputs)/top_fabric_chain.def,^FAIL scan_chains: .*chain 1 is clocked by \[.clk.\]$(comma) not hclk)
+# Plain flop fed by ahb_hsel, which is no reset port
+	@$(call expect_fail,floorplan-top-plain-flop,$(floorplan_top) $(floorplan_inputs)/top_plain_flop.def,^FAIL scan_flops: 3 of 4 .*u_ahb.hsel_hold)
+# Upper west slice 14 um from the west edge, above a lower slice at 8 um
+	@$(call expect_fail,floorplan-top-edge-channel,$(floorplan_top) $(floorplan_inputs)/top_edge_channel.def,^FAIL channels: .* 14.0 um)

@@ -1,0 +1,9 @@
+# ===========================================================================
+# khe_top_func.sdc : clocks of the functional mode
+# ===========================================================================
+
+create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_groups -asynchronous -group clk -group hclk
+
+source [file join [file dirname [info script]] khe_common.sdc]
