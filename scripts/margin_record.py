@@ -61,26 +61,36 @@ def table(rows, widths):
     return lines
 
 
+def reached(step):
+    """Whether the stage's repair ended at or above its margin; the port
+    step's margin lowers the inputs' hold requirement and is not a slack."""
+    if step["setting"] == "PORT_HOLD_MARGIN":
+        return "-"
+    return "yes" if round(step["before"], 1) >= step["margin"] else "no"
+
+
 def level_section(number, figures):
     level = figures["level"]
     header = ["Setting", "Check", "From", "To", "End (ps)", "Next (ps)", "Shift (ps)", "Margin (ps)",
-              "Needed (ps)", "Result"]
+              "Reached", "Needed (ps)", "Result"]
     rows = [header]
     for step in figures["steps"] + ([figures["port"]] if figures.get("port") else []):
         if "margin" not in step:
             raise InputError(f"{level}: {step['setting']} has no margin in effect")
         rows.append([step["setting"], f"{step['check']}, {step['corner']}", STAGE_NAMES[step["from"]],
                      STAGE_NAMES[step["to"]], f"{step['before']:+.1f}", f"{step['after']:+.1f}",
-                     f"{step['shift']:+.1f}", f"{step['margin']:g}", str(step["needed"]), step["result"]])
+                     f"{step['shift']:+.1f}", f"{step['margin']:g}", reached(step), str(step["needed"]),
+                     step["result"]])
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     title = f"{number}  {level}"
     # make signoff leaves the run unnamed; the record then names the build
     run = figures["run"] or "the build that this record was written from"
     text = (f"The margins below were in effect in {run}, which also measured the shifts. "
             "A setup or hold step passes when the next stage starts with non-negative slack after "
-            "its shift. The port hold step passes when its margin covers what the input paths lose "
-            "beyond other paths.")
-    lines = [title, "-" * len(title), ""] + textwrap.wrap(text, 76) + [""]
+            "its shift. Reached tells whether the stage's repair ended at or above its margin. The "
+            "port hold step passes when its margin covers what the input paths lose beyond other "
+            "paths.")
+    lines = [title, "-" * len(title), ""] + textwrap.wrap(text, 76, break_on_hyphens=False) + [""]
     return lines + table(rows, widths) + [""]
 
 
