@@ -38,7 +38,7 @@ $(KIT_DIR)/kit.mk: $(KIT_DIR)/inputs.sha256
 kit: $(KIT_DIR)/kit.mk
 
 -include $(KIT_DIR)/kit.mk
-export KIT_VT_RULE KIT_SCAN_MAP
+export KIT_DIR KIT_VT_RULE KIT_SCAN_MAP
 
 # ---------------------------------------------------------------------------
 # Sources

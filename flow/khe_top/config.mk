@@ -3,7 +3,8 @@
 # ===========================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-include $(PROJECT_ROOT)/build/kit/kit.mk
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+include $(KIT_DIR)/kit.mk
 
 # Setup and hold margins of each stage, derived from the slack shifts
 # measured on this level
