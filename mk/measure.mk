@@ -185,8 +185,8 @@ measure-rc-session:
 # with, at SS, on the same routed database as the estimates. RC_FIT_ARGS may
 # add estimates made otherwise (--alternative LEVEL:MODEL=SPEF) to be scored.
 RC_FIT_DIR ?= $(BUILD)/rcfit
-khe_slice_RC_FIT_RUN ?= sign-off run of B1, release 1.1 rebuilt (release run R3's layout)
-khe_top_RC_FIT_RUN   ?= sign-off run of B1, release 1.1 rebuilt (release run R3's layout)
+khe_slice_RC_FIT_RUN ?= the sign-off run of B1, release 1.1 rebuilt with release run R3's layout
+khe_top_RC_FIT_RUN   ?= the sign-off run of B1, release 1.1 rebuilt with release run R3's layout
 
 .PHONY: rc-fit rc-fit-session
 rc-fit:
