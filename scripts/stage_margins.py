@@ -289,7 +289,7 @@ def main():
     for entry in args.worst:
         name, _, rest = entry.partition("=")
         value, _, runs = rest.partition(":")
-        step = next((step for step in steps if step["setting"] == name), None)
+        step = next((step for step in steps + ([port] if port else []) if step["setting"] == name), None)
         if step is None or not runs:
             print(f"FAIL stage_margins {args.level}: unreadable --worst {entry}")
             return 1
