@@ -153,6 +153,10 @@ export HOLD_MAX_BUFFER_PERCENT  = 25
 # release run R3, so setup is repaired again after hold
 export REPAIR_SETUP_AFTER_HOLD  = 1
 
+# The slice's stages end at their hold margins after that (trial X3), and
+# a last hold repair could put the buffer on cfg_pred_valid back
+export REPAIR_HOLD_AFTER_SETUP  = 0
+
 export PORT_HOLD_GROUPS         = clk:rst_n clk:in_* clk:out_credit clk:cfg_* clk:scan_*
 
 # ---------------------------------------------------------------------------

@@ -193,6 +193,10 @@ export HOLD_MAX_BUFFER_PERCENT  = 25
 # again after hold
 export REPAIR_SETUP_AFTER_HOLD  = 1
 
+# That second setup repair took hold at the top's global route from the
+# margin to +0.1 ps (trial X3, margin 2 ps), so hold is repaired last
+export REPAIR_HOLD_AFTER_SETUP  = 1
+
 export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hresetn
 
 # ---------------------------------------------------------------------------

@@ -10,10 +10,9 @@ proc read_layout_constraints {} {
   source $::env(LAYOUT_SDC_FILE)
 }
 
-proc repair_stage_timing {setup_margin hold_margin} {
-  apply_dont_use
-  repair_timing -setup -verbose -setup_margin $setup_margin
-
+# Hold repair at both corners, with the inputs' hold requirement lowered by
+# the port hold margin; the constraints are read again afterwards
+proc repair_stage_hold {hold_margin} {
   # Input hold margin
   # Input budgets count from the register nearest the mean clock arrival,
   # which moves by a few ps once the tree is routed and extracted. Hold at
@@ -28,9 +27,9 @@ proc repair_stage_timing {setup_margin hold_margin} {
     set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
   }
 
-  # Hold is repaired at both corners with the generated hold-buffer list
-  # alone: every other buffer is barred for that call, and the kit's
-  # don't-use list is put back afterwards.
+  # Hold is repaired with the generated hold-buffer list alone: every other
+  # buffer is barred for that call, and the kit's don't-use list is put
+  # back afterwards.
   set buffers {}
   foreach cell [get_lib_cells */*] {
     if {[get_property $cell is_buffer]} {
@@ -47,6 +46,12 @@ proc repair_stage_timing {setup_margin hold_margin} {
   apply_dont_use
 
   read_layout_constraints
+}
+
+proc repair_stage_timing {setup_margin hold_margin} {
+  apply_dont_use
+  repair_timing -setup -verbose -setup_margin $setup_margin
+  repair_stage_hold $hold_margin
 
   # Setup once more
   # Hold buffers also lengthen paths that setup needs. At the top's tree
@@ -54,5 +59,13 @@ proc repair_stage_timing {setup_margin hold_margin} {
   # REPAIR_SETUP_AFTER_HOLD repairs setup to the stage's margin again.
   if {$::env(REPAIR_SETUP_AFTER_HOLD)} {
     repair_timing -setup -verbose -setup_margin $setup_margin
+  }
+
+  # Hold once more
+  # That setup repair sizes drivers up and takes hold back. At the top's
+  # global route it left hold at +0.1 ps against a 2 ps margin (trial X3),
+  # so a level that sets REPAIR_HOLD_AFTER_SETUP repairs hold last.
+  if {$::env(REPAIR_HOLD_AFTER_SETUP)} {
+    repair_stage_hold $hold_margin
   }
 }
