@@ -925,3 +925,16 @@ levels through layout and sign-off. Line and branch coverage of the bench
 is 100% at both levels and is checked in CI from this commit on. Any later
 change to the RTL cites the report, review finding or failing test that
 calls for it.
+
+The changes made since the freeze are listed below.
+
+=======  ==============================================  ==============================================
+Commit   Change                                          Reason
+=======  ==============================================  ==============================================
+ce86325  The counters' carry flags are a packed vector   Sign-off's RTL check read the one-bit unpacked
+         (``logic [COUNTERS-1:0] carry``) taken from a   carry array, written through a concatenation
+         named low sum, in place of a one-bit unpacked   with the low part, in reverse element order and
+         array written through a concatenation. The      reported 296 counter registers as differing in
+         registers, their names, reset and function are  release run R3 (review finding H1). No other
+         unchanged.                                      such declaration is in the RTL.
+=======  ==============================================  ==============================================
