@@ -305,34 +305,120 @@ used for the level, and the measurements behind them are recorded in
 *Layer RC and slack shifts*.
 
 The target reads its views back by timing the top's port paths from the
-hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty,
-and fails if they differ from the flow's database with the same
-constraints by more than 1 ps. In run R3 they agreed exactly. The worst
-slack of each interface against sign-off's is listed below, in ps.
+hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
+the layout tool, and fails if they differ from the flow's database with the
+same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
+layout of release run R3, they agreed exactly.
 
-=========  =========  ===========  ========  ========  ==========
-Interface  Direction  Check        Views     Sign-off  Difference
-=========  =========  ===========  ========  ========  ==========
-ingress    in         setup, SS    +37.6     +38.1     −0.5
-ingress    in         hold, FF     +17.7     +17.2     +0.6
-ingress    out        setup, SS    +161.4    +198.9    −37.6
-ingress    out        hold, FF     +63.0     +85.7     −22.8
-egress     in         setup, SS    +74.5     +82.4     −7.9
-egress     in         hold, FF     +17.3     +15.7     +1.6
-egress     out        setup, SS    +221.5    +259.0    −37.6
-egress     out        hold, FF     +45.0     +67.8     −22.8
-AHB-Lite   in         setup, SS    +668.9    +696.7    −27.8
-AHB-Lite   in         hold, FF     +13.3     +12.6     +0.8
-AHB-Lite   out        setup, SS    +742.7    +749.0    −6.3
-AHB-Lite   out        hold, FF     +62.9     +66.2     −3.3
-=========  =========  ===========  ========  ========  ==========
+The worst slack of each interface is listed below, in ps, from three
+sessions on the same netlist and parasitics: the hand-off views in the
+layout tool, the hand-off SDC in OpenSTA as sign-off runs it (one corner a
+session, on sign-off's layout and extraction), and sign-off itself, all
+from run B1.
 
-On the lane and bus inputs the views agree with sign-off within 1.6 ps
-for hold, and give up to 28 ps less setup slack. On the outputs they give
-3 to 38 ps less slack than sign-off. The flow's own constraints agree with
-the views within 1.7 ps on every interface in R3. The cause of the
-difference to sign-off was not found. It lies on the safe side for a chip
-that times the block from these views.
+=========  =========  ===========  ========  ============  ========
+Interface  Direction  Check        Views     Hand-off SDC  Sign-off
+                                             in OpenSTA
+=========  =========  ===========  ========  ============  ========
+ingress    in         setup, SS    +37.6     +38.0         +38.1
+ingress    in         hold, FF     +17.7     +18.8         +17.2
+ingress    out        setup, SS    +161.4    +199.1        +198.9
+ingress    out        hold, FF     +63.0     +84.1         +85.7
+egress     in         setup, SS    +74.5     +82.3         +82.4
+egress     in         hold, FF     +17.3     +17.4         +15.7
+egress     out        setup, SS    +221.5    +259.1        +259.0
+egress     out        hold, FF     +45.0     +66.1         +67.8
+AHB-Lite   in         setup, SS    +668.9    +675.3        +675.3
+AHB-Lite   in         hold, FF     +13.3     +13.3         +12.6
+AHB-Lite   out        setup, SS    +742.7    +749.0        +749.0
+AHB-Lite   out        hold, FF     +62.9     +65.4         +66.2
+=========  =========  ===========  ========  ============  ========
+
+The views are correct. Read by OpenSTA, the hand-off SDC gives sign-off's
+slack within 0.1 ps at SS and 1.6 ps at FF. Both differences come from the
+reference pin. The hand-off SDC is written once, at SS, and names
+``g_ingress[0].u_ingress.head_slice[2]`` as the ``clk`` register nearest
+the mean arrival. Sign-off chooses again in each corner's session, and its
+register at SS (``u_counters.high[0][20]``) is clocked 0.1 ps earlier and
+its register at FF (``g_ingress[1].u_ingress.u_skid.skid_data[16]``)
+1.6 ps earlier.
+
+The rest of the difference lies in the two timers, which read two things of
+the same constraints differently:
+
+- Output delay against a reference pin. The layout tool takes the reference
+  register's clock as a capture clock, early for setup and late for hold,
+  and credits the part of its clock path that the launching register
+  shares. OpenSTA takes the arrival on the data path's own side, late for
+  setup and early for hold, with no credit. The views therefore lose the
+  5% OCV spread of the reference clock path below the last buffer that it
+  shares with the launching register. On ``clk`` outputs that is 37.7 ps
+  at SS and 21.1 ps at FF, and on ``hclk`` outputs 6.3 ps and 2.5 ps.
+- Inputs of one gate on one net. The layout tool times such inputs as
+  switching together, and OpenSTA one at a time. On the worst AHB-Lite
+  input path the cell ``_38339_`` (AO32x1) has its A1 and B1 inputs on
+  one net and takes 60.9 ps in the layout tool and 54.9 ps in OpenSTA. On
+  the worst egress input path the cell ``_36566_`` (AO33x2) takes 88.7 ps
+  and 81.2 ps.
+
+The worst egress output path, from
+``u_egress_merge.g_lane[1].u_skid.out_valid`` to ``egr_valid[1]``, is set
+side by side below, term by term, for setup at SS (times in ps).
+
+=============================  ================================================  ================================================
+Term                           Views                                             Sign-off
+=============================  ================================================  ================================================
+reference register             ``g_ingress[0].u_ingress.head_slice[2]``          ``u_counters.high[0][20]``
+reference arrival used         526.5 (early)                                     603.5 (late)
+credit for shared clock path   +39.5                                             0
+clock source latency           0                                                 0
+launch clock latency (late)    602.6                                             602.5
+output delay                   450                                               450
+uncertainty                    30                                                30
+load, output slew              10 fF, 82.6                                       10 fF, 82.6
+data arrival                   864.5                                             864.4
+slack                          +221.5                                            +259.0
+=============================  ================================================  ================================================
+
+The worst AHB-Lite input path, from ``ahb_haddr[11]`` to
+``u_ahb_slave.state[0]``, is set side by side below in the same way.
+
+=============================  ================================================  ================================================
+Term                           Views                                             Sign-off
+=============================  ================================================  ================================================
+reference register             ``u_cdc_fabric.u_acknowledge_sync.sync_stage1``   ``u_cdc_fabric.u_acknowledge_sync.sync_stage1``
+reference arrival used         125.6 (late)                                      125.6 (late)
+clock source latency           0                                                 0
+capture clock latency (early)  107.6                                             107.6
+input delay                    900                                               900
+driver, input slew             BUFx4 (RVT), 15.3                                 BUFx4 (RVT), 15.3
+``_38339_`` (AO32x1)           60.9                                              54.9
+data arrival                   1,384.9                                           1,378.5
+setup time                     23.7                                              23.8
+slack                          +668.9                                            +675.3
+=============================  ================================================  ================================================
+
+Both sessions apply 5% derates, early and late, to cells and nets, time SS
+(0.63 V, 100 C) with the kit's NLDM Liberty and the slice's slow view, and
+read the same parasitics. The hand-off SPEF is the flow's final
+extraction, and sign-off's own extraction of the layout differs from it
+only in its date line. Sign-off's copies of the kit's sequential Liberty
+differ only in the ``when`` conditions of the ICG cells, which neither path
+passes.
+
+The timing check of ``make handoff`` prints +696.7 ps as sign-off's figure
+for AHB-Lite input setup. Its sign-off column keeps, for each endpoint,
+only that endpoint's worst path. At ``u_ahb_slave.state[0]`` this is the
+crossing from ``u_cdc_core.response_error`` (+366 ps), so the path from
+``ahb_haddr[11]`` is not seen there, and the figure belongs to the path
+from ``ahb_hsel`` to ``u_ahb_slave.write_q``. The same path as in the views
+has +675.3 ps at sign-off.
+
+A chip that times the block from these views in the layout tool reads the
+outputs, and the inputs through gates with joint inputs, with less slack
+than sign-off, and input hold at FF with up to 1.6 ps more, from the
+reference pin. Timed in OpenSTA, the same views give sign-off's figures
+within 1.6 ps.
 
 
 5  Test
