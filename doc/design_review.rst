@@ -224,3 +224,55 @@ G6    The cycle model's credit round trip     medium, queue       The model take
       and its kick chain did one eviction     different design    before the stash.                     (``model/cycle_model.py``)
       more.
 ====  ======================================  ==================  ====================================  ================================
+
+
+5  Release 1.2 findings
+=======================
+
+The findings H1 to H6 were made on release 1.1 (release run R3) and on its
+rebuild B1, which gave the same sign-off figures. Each is listed below with
+the run or test that shows its state.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+H1    ``u_counters.carry`` was a one-bit      medium, a check     The carry is a packed vector taken    ``make khe_top-equiv-synth``
+      unpacked array written through a        open on the block   from a named low sum, with the same   (new synthesized top equal to
+      concatenation with ``low``. Sign-off's  and a hazard for    registers, names, reset and           release 1.1's, registers paired),
+      RTL reader numbered its elements        downstream tools    function (commit ce86325). No other   sign-off's RTL check (passes),
+      8 − k and synthesis k, so the RTL                           such declaration is in the RTL of     the counters' unit bench, bench,
+      check reported 296 registers and the                        either level.                         coverage and mutants
+      top was not signed off.
+H2    The slice's hold repair after the tree  medium, a stage     The slice repairs setup again after   the stage margin record of
+      buffered ``cfg_pred_valid`` ahead of    margin not held     hold, as the top does.                trial X3 (tree stage ends at
+      its branch to the configuration clock                                                             +53.4 ps, margin 27 ps) and of
+      gate, whose enable is timed against                                                               the release run
+      the gate's early clock, and left setup
+      at +0.5 ps against the 27 ps margin.
+H3    The top's layer table was fitted on     medium,             Both tables are fitted to release     ``make measure-rc`` on trial X3
+      run F4, before the M7 straps were       requirement 6       1.1's extraction (run B1), and the    and the release run, whose
+      halved, and did worse on later                              margins that the new tables move are  layouts the fit has not seen;
+      layouts than the platform's values.                         derived again from trial X3. The      ``make stage-margins``
+      A clean ``make signoff`` also wrote                         fit's figures are committed beside
+      the layer RC record without its fit                         the tables, and the record always
+      section.                                                    carries them.
+H4    The hand-off views gave up to 38 ps     low, a budget       Definitions, stated in the            the views in the layout tool and
+      less slack than sign-off on the top's   reading             integration notes. The layout tool    the hand-off SDC in OpenSTA on
+      outputs and 28 ps less setup slack on                       credits the reference pin's shared    B1's layout, set beside
+      the bus inputs, cause not found.                            clock path and takes its early        sign-off term by term
+                                                                  arrival, OpenSTA does neither; the
+                                                                  layout tool times joint inputs of a
+                                                                  gate together; the check's sign-off
+                                                                  column keeps each endpoint's worst
+                                                                  path only.
+H5    The project kept no test inputs, so     medium, checks      ``tests/cases`` holds a good input    ``make tests`` in CI
+      nothing showed that its own checks      that could pass     and bad inputs for each check, and
+      could still fail.                       anything            the weaknesses that they found in
+                                                                  the checks were mended.
+H6    In release run R2 the hand-off target   low, a rebuild of   The digest covers each input's name   kit set-up run twice and from
+      wrote the kit's set-up again and        both levels         and content only, ``kit.mk`` is       another path, with ``make -n``
+      rebuilt both levels although no input                       dated again only when an output       and ``make --debug=b`` dry runs;
+      had changed. The digest held each                           changed, and the levels' settings     the release run's hand-off step
+      input's full path, and the set-up                           read the kit of the build folder in
+      touched ``kit.mk`` whenever it ran.                         use.
+====  ======================================  ==================  ====================================  ================================
