@@ -3,7 +3,9 @@
 # ===========================================================================
 
 # Each folder of tests/cases holds a case.mk that adds its name to
-# TEST_CASES and defines the target test-NAME. That target runs one check
+# TEST_CASES and defines the target test-NAME. The cases are read into the
+# same make as the build, so a name that a case defines must not be one of
+# the build's own; the target checks that first. That target runs one check
 # on the good input, which must pass, and on each bad input, which must fail
 # for the reason stated beside it.
 TEST_DIR    = $(BUILD)/tests
@@ -35,6 +37,14 @@ expect_miss = mkdir -p $(TEST_DIR)/logs; \
 .PHONY: tests
 tests:
 	@test -n "$(strip $(TEST_CASES))" || { echo "no test cases found"; exit 1; }
+	@clash=0; \
+	for name in $$(sed -n 's/^\(define  *\)\{0,1\}\([A-Za-z_][A-Za-z0-9_]*\) *[:?]\{0,1\}=.*/\2/p; s/^define  *\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' \
+	            $(ROOT)/tests/cases/*/case.mk | sort -u); do \
+	  if grep -Eq "^(export +|define +)?$$name *([:?]?=|$$)" $(ROOT)/Makefile $(ROOT)/mk/*.mk $(ROOT)/tools/*.mk; then \
+	    echo "FAIL  a case defines $$name, which the build's own makefiles define too"; clash=1; \
+	  fi; \
+	done; \
+	exit $$clash
 	@status=0; passed=0; failed=0; \
 	for name in $(TEST_CASES); do \
 	  echo "test-$$name"; \

@@ -17,9 +17,9 @@ FLAT_VIEW_LIBS_CASE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_22
 flat-view-database:
 	$(call layout_script,$(FLAT_VIEW_CASE)/write_database.tcl,$(FLAT_VIEW_OUT)/database.log)
 
-# $(call flat_view_session,NAME,BLOCK,DATABASE): the view session of make
+# $(call flat_view_case_session,NAME,BLOCK,DATABASE): the view session of make
 # measure-flat at the slow corner
-flat_view_session = rm -rf $(FLAT_VIEW_OUT)/$(1) && mkdir -p $(FLAT_VIEW_OUT)/$(1) && \
+flat_view_case_session = rm -rf $(FLAT_VIEW_OUT)/$(1) && mkdir -p $(FLAT_VIEW_OUT)/$(1) && \
   FLAT_CORNER=slow FLAT_OUT=$(FLAT_VIEW_OUT)/$(1) FLAT_VIEW_BLOCK=$(2) FLAT_VIEW_DB=$(3) \
   FLAT_VIEW_SPEF=$(FLAT_VIEW_INPUTS)/good.spef FLAT_VIEW_LIBS="$(FLAT_VIEW_LIBS_CASE)" \
   FLAT_SDC=$(FLAT_VIEW_INPUTS)/annotation_case.sdc \
@@ -33,10 +33,10 @@ test-flat-view:
 	  VIEW_CASE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
 	  VIEW_CASE_LIBS="$(FLAT_VIEW_LIBS_CASE)" VIEW_CASE_NETLIST=$(FLAT_VIEW_INPUTS)/annotation_case.v \
 	  VIEW_CASE_DB=$(FLAT_VIEW_DATABASE) $(MAKE) --no-print-directory flat-view-database NUM_CORES=1)
-	@$(call expect_pass,flat-view-good,$(call flat_view_session,good,DFFHQNx1_ASAP7_75t_R,$(FLAT_VIEW_DATABASE)) && \
+	@$(call expect_pass,flat-view-good,$(call flat_view_case_session,good,DFFHQNx1_ASAP7_75t_R,$(FLAT_VIEW_DATABASE)) && \
 	  grep -qx "blocks 1" $(FLAT_VIEW_OUT)/good/slow_view_summary.txt && \
 	  grep -q capture_register/D $(FLAT_VIEW_OUT)/good/slow_view_into_setup.json)
 # block master that the database does not hold
-	@$(call expect_fail,flat-view-no-block,$(call flat_view_session,no-block,khe_slice,$(FLAT_VIEW_DATABASE)),The top holds no instance of khe_slice)
+	@$(call expect_fail,flat-view-no-block,$(call flat_view_case_session,no-block,khe_slice,$(FLAT_VIEW_DATABASE)),The top holds no instance of khe_slice)
 # database that does not exist
-	@$(call expect_fail,flat-view-missing-database,$(call flat_view_session,missing-database,DFFHQNx1_ASAP7_75t_R,$(FLAT_VIEW_OUT)/missing.odb),FLAT_VIEW_DB names .*missing\.odb.$(comma) which does not exist)
+	@$(call expect_fail,flat-view-missing-database,$(call flat_view_case_session,missing-database,DFFHQNx1_ASAP7_75t_R,$(FLAT_VIEW_OUT)/missing.odb),FLAT_VIEW_DB names .*missing\.odb.$(comma) which does not exist)
