@@ -244,18 +244,18 @@ H1    ``u_counters.carry`` was a one-bit      medium, a check     The carry is a
       check reported 296 registers and the                        either level.                         coverage and mutants
       top was not signed off.
 H2    The slice's hold repair after the tree  medium, a stage     The slice repairs setup again after   the stage margin record of
-      buffered ``cfg_pred_valid`` ahead of    margin not held     hold, as the top does.                trial X3 (tree stage ends at
-      its branch to the configuration clock                                                             +53.4 ps, margin 27 ps) and of
-      gate, whose enable is timed against                                                               the release run
-      the gate's early clock, and left setup
-      at +0.5 ps against the 27 ps margin.
-H3    The top's layer table was fitted on     medium,             Both tables are fitted to release     ``make measure-rc`` on trial X3
-      run F4, before the M7 straps were       requirement 6       1.1's extraction (run B1), and the    and the release run, whose
-      halved, and did worse on later                              margins that the new tables move are  layouts the fit has not seen;
-      layouts than the platform's values.                         derived again from trial X3. The      ``make stage-margins``
-      A clean ``make signoff`` also wrote                         fit's figures are committed beside
-      the layer RC record without its fit                         the tables, and the record always
-      section.                                                    carries them.
+      buffered ``cfg_pred_valid`` ahead of    margin not held     hold, as the top does. The top        release run R4: the slice's
+      its branch to the configuration clock                       repairs hold last, since its setup    tree stage ends at +53.5 ps
+      gate, whose enable is timed against                         repair after hold left hold at        against 27 ps, and every step
+      the gate's early clock, and left setup                      +0.1 ps against 2 ps at global        passes at both levels
+      at +0.5 ps against the 27 ps margin.                        route in trial X3.
+H3    The top's layer table was fitted on     medium,             Both tables are fitted to release     ``make measure-rc`` on R4, a
+      run F4, before the M7 straps were       requirement 6       1.1's extraction (run B1), and the    layout the fit has not seen:
+      halved, and did worse on later                              margins that the new tables move are  56.1% and 48.6% of nets within
+      layouts than the platform's values.                         derived again from trial X3. The      10% (31.2% and 42.9% with the
+      A clean ``make signoff`` also wrote                         fit's figures are committed beside    platform's values). Still open:
+      the layer RC record without its fit                         the tables, and the record always     the share, and the top's
+      section.                                                    carries them.                         global-route gap (28.7 ps)
 H4    The hand-off views gave up to 38 ps     low, a budget       Definitions, stated in the            the views in the layout tool and
       less slack than sign-off on the top's   reading             integration notes. The layout tool    the hand-off SDC in OpenSTA on
       outputs and 28 ps less setup slack on                       credits the reference pin's shared    B1's layout, set beside
@@ -274,5 +274,6 @@ H6    In release run R2 the hand-off target   low, a rebuild of   The digest cov
       rebuilt both levels although no input                       dated again only when an output       and ``make --debug=b`` dry runs;
       had changed. The digest held each                           changed, and the levels' settings     the release run's hand-off step
       input's full path, and the set-up                           read the kit of the build folder in
-      touched ``kit.mk`` whenever it ran.                         use.
+      touched ``kit.mk`` whenever it ran.                         use. Which trigger fired in R2 was
+                                                                  not established.
 ====  ======================================  ==================  ====================================  ================================

@@ -44,6 +44,14 @@ R2      94bc12f   khe_slice  release         +24.24    0        +4.2  16        
 R2      94bc12f   khe_top    release         +49.83    0        +8.8  2,560     0    7,245       ``release_1_0.rst``
 R3      dc06562   khe_slice  release         +17.51    0        +4.9  31        0    7,227       ``release_1_1.rst``
 R3      dc06562   khe_top    release         +38.10    0        +5.5  4,030     0    7,416       ``release_1_1.rst``
+B1      dc06562   khe_slice  sign-off        +17.51    0        +4.9  31        0    7,227       ``release_1_2.rst``
+B1      dc06562   khe_top    sign-off        +38.10    0        +5.5  4,030     0    7,416       ``release_1_2.rst``
+X3      6e053da   khe_slice  slack only      +15.20    0        +2.6  n/a       0    n/a         ``release_1_2.rst``
+X3      6e053da   khe_top    slack only      +73.19    0        +9.8  n/a       0    n/a         ``release_1_2.rst``
+X4      6625b42   khe_slice  final           +18.1     0        +3.2  20        0    n/a         ``release_1_2.rst``
+X4      6625b42   khe_top    final           +36.0     0        +8.3  3,633     0    n/a         ``release_1_2.rst``
+R4      1cf4573   khe_slice  release         +18.40    0        +3.2  20        0    7,254       ``release_1_2.rst``
+R4      1cf4573   khe_top    release         +35.51    0        +8.2  3,633     0    7,483       ``release_1_2.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -99,3 +107,16 @@ R3 is the release run of release 1.1 (commit dc06562), recorded in
 places of the input port buffers, which stand next to their pins, and its
 top follows the slice's new views and the port hold margin derived from
 R2.
+
+B1 is release 1.1 (commit dc06562) built again from a clean build folder on
+a new machine, to give its layouts and sign-off extraction to the layer RC
+fit, and its hand-off views to the comparison with sign-off. Its sign-off
+figures equal those of R3. X3 and X4 were trial builds at 10 threads in
+the working build folder, each taken to its final stage. X3 had the layer
+tables fitted to B1 and the slice's second setup repair, and ran
+sign-off's slack check alone at each level. Its stage margins were derived
+again, and its stage logs were overwritten by X4, so its overflow is not
+given. X4 had the derived margins and the top's last hold repair and was
+not signed off. R4 is the release run of release 1.2 and reproduced X4's
+layouts, the same DEFs by SHA-256, from a clean checkout.
+
