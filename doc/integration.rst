@@ -308,7 +308,10 @@ The target reads its views back by timing the top's port paths from the
 hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
 the layout tool, and fails if they differ from the flow's database with the
 same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
-layout of release run R3, they agreed exactly.
+layout of release run R3, they agreed exactly. They agreed exactly in release run R4
+too, where the views gave up to 15.5 ps less slack than sign-off on the
+outputs and 6.4 ps less setup slack on the bus inputs (*Release 1.2*,
+section 6). The analysis below was made on B1.
 
 The worst slack of each interface is listed below, in ps, from three
 sessions on the same netlist and parasitics: the hand-off views in the

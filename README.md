@@ -11,35 +11,37 @@ predicate loads and counters. The design is specified in
 [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top (left, 312.3 x 806.4 um die) and one routed slice (right, 119.7 x 190.1 um die, enlarged), from release run R3](doc/images/khe_routed.png)
+![Routed top (left, 312.3 x 806.4 um die) and one routed slice (right, 119.7 x 190.1 um die, enlarged), from release run R4](doc/images/khe_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit dc06562. Its release run R3 built both levels from a
+Release 1.2 is commit 1cf4573. Its release run R4 built both levels from a
 clean checkout with an empty build folder, ran `make signoff` once end to
 end, then `signoff run --release` at each level and `make handoff`
-([runs/release_1_1.rst](runs/release_1_1.rst)). Every figure below comes
-from R3 unless it names another run. Against release 1.0 (commit 94bc12f,
-release run R2, [runs/release_1_0.rst](runs/release_1_0.rst)) it changes
-the flow only, not the RTL: the slice's input port buffers stand next to their pins,
-so that the slice's timing view and flat timing agree on every path into
-the slices, and the top's port hold margin is derived from R2.
+([runs/release_1_2.rst](runs/release_1_2.rst)). Every figure below comes
+from R4 unless it names another run. Against release 1.1 (commit dc06562,
+release run R3, [runs/release_1_1.rst](runs/release_1_1.rst)) it writes the
+counters' carry flags as a packed vector, which sign-off's RTL check reads
+as synthesis does, fits both levels' layer RC tables to release 1.1's
+extraction, repairs setup again after hold at the slice and hold last at
+the top, derives the stage margins again, and adds tests of the project's
+own checks to CI.
 
-- **khe_slice is signed off.** Its whole sign-off run in `make signoff`
-  gave SIGNOFF PASS, and so did its release run.
-- **khe_top is not signed off.** Its whole sign-off run gave SIGNOFF OPEN,
-  with 28 checks passed and the RTL check open on a fault of the check
-  itself (the `tool:` row in [signoff/pending](signoff/pending)). The
-  check pairs the counters' carry registers with the wrong array elements.
-  The project's equivalence proof of the routed top against the RTL
-  (`make khe_top-equiv`, EQUIVALENT in R3) stands in for it. The release
-  run, which allows nothing open, read SIGNOFF FAIL on that item alone
-  (29 checks passed).
-- `make signoff` ran every step and failed one of them, `measure`, on
-  requirement 6's share of nets alone. Stage margins (requirement 7) and
-  flat timing passed at both levels.
+- **Both levels are signed off.** The whole sign-off runs of `make
+  signoff` gave SIGNOFF PASS at the slice (28 checks passed) and at the top
+  (29 checks passed, the RTL check among them), and so did the release
+  runs, which allow nothing open (slice 29 and top 30 checks passed).
+- `make signoff` ran every step and failed one, `measure`. Its layer RC
+  step failed on requirement 6 (the share of nets at both levels and the
+  top's global-route gap), and its flat-timing step failed because a test
+  case had taken the name of one of its macros. With that name mended
+  (commit f1f8692), flat timing on R4's layouts passed (+18.0 ps setup,
+  +3.2 ps hold, every boundary path within 3.2 ps). Stage margins
+  (requirement 7) passed at both levels.
 
-The RTL is frozen at commit 620bcab.
+The RTL was frozen at commit 620bcab. The one change since, the counters'
+carry flags, is listed with its reason in the specification's freeze
+section.
 
 ## Targets and results
 
@@ -48,67 +50,67 @@ and 8 ps of uncertainty. Figures on paths through the SRAMs are estimates,
 because the kit's SRAM views have typical timing only (sign-off derates
 them by 10%). The slice's worst setup path is an SRAM read, and at the
 325 ps that the specification budgets for an SRAM read at SS it would miss
-by about 68 ps. Measured figures come from the project's scripts in the
+by about 68 ps (estimated on R3). Measured figures come from the project's scripts in the
 same run ([runs/rc_and_slack_shift.rst](runs/rc_and_slack_shift.rst),
 [runs/stage_margins.rst](runs/stage_margins.rst)).
 
-| Target | Specification | Measured in R3 | Source |
+| Target | Specification | Measured in R4 | Source |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +17.5 ps (estimate, SRAM read path) | sign-off |
-| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +38.1 ps (`ing_valid[1]` to its skid register) | sign-off |
-| Hold, slice and top | slack >= 0 at every corner | slice +4.9 ps, top +5.5 ps (FF) | sign-off |
+| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +18.4 ps (estimate, SRAM read path) | sign-off |
+| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +35.5 ps (`ing_valid[2]` to its skid register) | sign-off |
+| Hold, slice and top | slack >= 0 at every corner | slice +3.2 ps, top +8.2 ps (FF) | sign-off |
 | Sustained throughput | 4.0 edges per cycle | 4.000, no ingress stall | bench `+test=workload` |
 | Idle latency | at most 20 cycles | 17 cycles | bench `+test=idle_latency` |
-| Slice utilization | 53% at the floorplan | 52.7% at the floorplan, 57.0% final | `make measure-area` |
+| Slice utilization | 53% at the floorplan | 52.7% at the floorplan, 57.1% final | `make measure-area` |
 | Slice aspect | near 1:1.6 | 1:1.61 (115.3 x 185.8 um core) | floorplan |
 | Top channels | at most 12 um | 8.1 um between slices, 10.9 um at most | floorplan check |
-| SLVT share | at most 25% of cells per level | slice 1.5%, top 11.1% | `make measure-area` |
-| Static IR drop | 3% per rail, 1.5% to each level | slice VDD 0.41%, VSS 0.20%; top VDD 1.10%, VSS 1.07% with the slices' 35.0 mW each | sign-off |
+| SLVT share | at most 25% of cells per level | slice 2.9%, top 12.9% | `make measure-area` |
+| Static IR drop | 3% per rail, 1.5% to each level | slice VDD 0.36%, VSS 0.24%; top VDD 1.11%, VSS 1.08% with the slices' 35.2 mW each | sign-off |
 | Cells, slice | 24,000 estimated | 29,438 at synthesis | sign-off |
-| Cells, top's own | 14,000 estimated | 23,909 at synthesis | sign-off |
+| Cells, top's own | 14,000 estimated | 24,008 at synthesis | sign-off |
 | SRAMs | 48 | 48 (8 slices of 6) | |
-| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 56.6%, top 41.5% (not met) | `make measure-rc` |
-| Requirement 6, global route | WNS within 25 ps of sign-off | slice 2.6 ps, top 19.0 ps (met) | `make measure-rc` |
-| Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every step passes at both levels (met) | `make stage-margins` |
-| Flat timing | both levels timed together agree with each level's own timing | +16.5 ps setup, +4.9 ps hold; every path across the boundary within 4.3 ps of the top's own timing (met) | `make measure-flat` |
+| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 56.1%, top 48.6% (not met; 31.2% and 42.9% with the platform's values) | `make measure-rc` |
+| Requirement 6, global route | WNS within 25 ps of sign-off | slice 4.5 ps (met), top 28.7 ps (not met) | `make measure-rc` |
+| Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every step passes at both levels, and every margin covers the shift measured in R4 (met) | `make stage-margins` |
+| Flat timing | both levels timed together agree with each level's own timing | +18.0 ps setup, +3.2 ps hold; every path across the boundary within 3.2 ps of the top's own timing (met, measured again on R4's layouts after commit f1f8692) | `make measure-flat` |
 | Coverage | 90% of lines and branches | 100% at both levels | sign-off |
 | Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference and
-cycle models; the RTL of both levels, frozen; the self-checking testbench
-(12 runs) and the counters' unit bench; constraints for every level and
-mode; the generated kit set-up; layer RC tables fitted to each level's
-extraction; stage margins derived from measured shifts, with every step
-passing at both levels (requirement 7); floorplan, power grid, scan, clock
-trees, routing, the ECO stage on OpenRCX parasitics, and GDS of both levels
-at 1.0 GHz; the slice's abstract with its reserved M6 tracks open to the
-top's router (about 862 of 990 usable); the hand-off views (`make
-handoff`); the scan shift, capture and four-state reset simulations of the
-routed netlists; the equivalence proof of the routed top; the slice's
-sign-off; the global-route WNS against sign-off at both levels; flat timing
-of both levels (+16.5 ps setup, +4.9 ps hold), with every path across the
-boundary within 4.3 ps of the top's own timing.
+cycle models; the RTL of both levels, frozen but for the counters' carry
+flags; the self-checking testbench (12 runs) and the counters' unit bench;
+constraints for every level and mode; the generated kit set-up, whose
+digest now follows the content of its inputs only; layer RC tables fitted
+to release 1.1's extraction; stage margins derived from measured shifts,
+with every step passing at both levels (requirement 7); floorplan, power
+grid, scan, clock trees, routing, the ECO stage on OpenRCX parasitics, and
+GDS of both levels at 1.0 GHz; the slice's abstract with its reserved M6
+tracks open to the top's router (about 862 of 990 usable); the hand-off
+views (`make handoff`), with their difference to sign-off explained in the
+integration notes (section 4); the scan shift, capture and four-state
+reset simulations of the routed netlists; the equivalence proofs of the
+routed top against the RTL and of the synthesized top against release
+1.1's; the sign-off of both levels; the global-route WNS against sign-off
+at the slice; flat timing of both levels; tests of the project's own
+checks on good and bad inputs (`make tests`, in CI; one bad input is a
+listed miss, [tests/README.rst](tests/README.rst)).
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
 | Item | Best figure | Cause |
 |---|---|---|
-| The top's RTL check | 296 counter registers reported as differing | a fault of the check, which pairs `u_counters.carry[k]` with element 8 - k; the equivalence proof stands in |
-| Requirement 6, share of nets within 10% | slice 56.6%, top 41.5% in R3 (57.6% and 42.0% on the fit's own data) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries (three fitted models tried); the top's table, fitted on run F4, did worse on R2's layout than the platform's stock values (38.6% against 42.8%) |
+| Requirement 6, share of nets within 10% | slice 56.1%, top 48.6% in R4 (56.9% and 49.2% on the fit's own data) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries (three fitted models tried) |
+| Requirement 6, the top's global-route WNS against sign-off | 28.7 ps in R4 (19.0 ps in R3), against 25 ps | the estimate reads the `ing_valid[2]` fan-out 28 ps below its extraction, and the top's last hold repair at global route leaves setup at +6.8 ps, under the 13 ps margin |
 
-Also open: the 325 ps SRAM read budget; SRAM outputs that capture unknown
-values in scan (372 registers a slice, traced on R3 by `make
-measure-xcapture`), which test patterns must mask; the hand-off views
-give up to 38 ps less slack than sign-off on the top's outputs and 28 ps
-less setup slack on its bus inputs (integration notes, section 4), cause
-not found; in R2, `make handoff` wrote the kit's set-up again and rebuilt
-both levels, which R3 did not repeat (cause not found); the slice's hold repair
-after the tree left setup at +0.5 ps, below that stage's 27 ps margin, and
-only the positive shift to the first global route (+7.5 ps) kept
-requirement 7 met there, since the slice repairs setup once at that stage
-([runs/release_1_1.rst](runs/release_1_1.rst), section 3).
+Also open: the slice's SRAM read path against the 325 ps SRAM read budget
+(about 68 ps short on R3); the top's spine width; SRAM outputs that
+capture unknown values in scan (372 registers a slice, traced on R4 by
+`make measure-xcapture`), which test patterns must mask; the cause of R2's
+kit rewrite, whose trigger was not found, although the defect that turned
+it into a rebuild of both levels was mended
+([runs/release_1_2.rst](runs/release_1_2.rst), section 6).
 
 ## Building
 
@@ -121,13 +123,15 @@ equivalence tools and the steps each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the counters' unit bench, the slice to its final views with its equivalence check and scan simulation, the top's synthesis and reset simulation, early sign-off of both levels, the floorplan and SLVT checks |
+| `make ci` | the test command: lock, the check tests, design, bench, coverage and mutants at both levels, the counters' unit bench, the slice to its final views with its equivalence check and scan simulation, the top's synthesis and reset simulation, early sign-off of both levels, the floorplan and SLVT checks |
 | `make signoff` | both levels to GDS with their whole sign-off runs, slice first, then the scan, reset and counters simulations, the top's equivalence proof, the flat-timing, area, IR and RC measurements and the stage margin record |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
 | `make stage-margins`, `make rc-fit` | the stage margin record, and the layer RC tables fitted again to the levels' sign-off extraction |
 | `make khe_slice-final`, `make khe_top-final` | a level through placement, clock tree, routing, the ECO stage and its final views |
 | `make khe_slice-scan-sim`, `make khe_top-scan-sim`, `make khe_top-reset-sim` | the netlist simulations |
 | `make khe_counters-sim`, `make khe_top-equiv` | the counters' unit bench, and the equivalence proof of the routed top |
+| `make khe_top-equiv-synth EQUIV_GOLDEN_NETLIST=...` | the equivalence proof of the synthesized top against an earlier netlist |
+| `make tests` | the project's own checks on good and bad inputs |
 | `make measure` | the project's own measurements of both levels |
 | `make measure-xcapture` | the slice's registers that capture unknown SRAM data in scan |
 | `make readme-picture` | the picture above |
