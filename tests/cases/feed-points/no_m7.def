@@ -1,0 +1,27 @@
+# ===========================================================================
+# no_m7.def : supply straps that stop at M6
+# ===========================================================================
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN khe_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 36000 100000 ) ;
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) ( * VDD ) + USE POWER
+      + ROUTED M6 576 + SHAPE STRIPE ( 2151 30240 ) ( 33849 30240 )
+      NEW M6 576 + SHAPE STRIPE ( 2151 70560 ) ( 33849 70560 )
+      NEW M6 0 + SHAPE STRIPE ( 6288 30240 ) via6_7_464_288_3_2_340_80
+      NEW M6 0 + SHAPE STRIPE ( 17296 70560 ) via6_7_464_288_3_2_340_80
+      NEW M6 544 + SHAPE STRIPE ( 6288 2151 ) ( 6288 97849 )
+      NEW M6 544 + SHAPE STRIPE ( 17296 2151 ) ( 17296 97849 )
+      NEW M6 544 + SHAPE STRIPE ( 28304 2151 ) ( 28304 97849 ) ;
+    - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
+      + ROUTED M6 576 + SHAPE STRIPE ( 2151 50400 ) ( 33849 50400 )
+      NEW M6 0 + SHAPE STRIPE ( 11792 50400 ) via6_7_464_288_3_2_340_80
+      NEW M6 544 + SHAPE STRIPE ( 11792 2151 ) ( 11792 97849 )
+      NEW M6 544 + SHAPE STRIPE ( 22800 2151 ) ( * 97849 )
+      NEW M6 544 + SHAPE STRIPE ( 33808 2151 ) ( 33808 97849 ) ;
+END SPECIALNETS
+END DESIGN
