@@ -24,13 +24,17 @@ stage-margins:
 	exit $$status
 
 # New margins from the present runs, written over the levels' settings.
-# MARGIN_RUN_<level> names the run, as the settings file will say, and
-# MARGIN_ARGS_<level> may hold a margin set to the worst shift of several
-# runs (--worst SETTING=PS:RUNS).
+# MARGIN_RUN_<level> names the run, as the settings file will say.
+# MARGIN_ARGS_<level> gives the run's short name (--run-id X3) and may add
+# the shifts of earlier runs that a margin must also cover
+# (--worst SETTING=RUN:PS,RUN:PS). The script's status is that of the
+# margins in effect, which the new ones replace, so only a missing settings
+# file stops the step.
 stage-margins-derive:
 	mkdir -p $(MARGIN_DIR)
 	$(foreach level,$(MEASURE_LEVELS),\
 	  test -n "$(MARGIN_RUN_$(level))" || { echo "MARGIN_RUN_$(level) is not set"; exit 1; }; \
+	  rm -f flow/$(level)/stage_margins.mk.new; \
 	  $(PYTHON) scripts/stage_margins.py $(call margin_args,$(level)) --run "$(MARGIN_RUN_$(level))" \
 	    $(MARGIN_ARGS_$(level)) --derive flow/$(level)/stage_margins.mk.new; \
-	  mv flow/$(level)/stage_margins.mk.new flow/$(level)/stage_margins.mk;)
+	  mv flow/$(level)/stage_margins.mk.new flow/$(level)/stage_margins.mk || exit 1;)
