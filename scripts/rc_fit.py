@@ -130,6 +130,16 @@ def pin_counts(path):
     return counts
 
 
+def drawn_vias(path):
+    """Cut count of each net's detailed route, from the length report."""
+    counts = {}
+    for line in need(path, "net length report").open():
+        words = line.split()
+        if words and words[0] == "drt:":
+            counts[plain(words[1])] = int(words[4])
+    return counts
+
+
 def probes(folder, extracted):
     """Estimated length by layer and cut count by via layer of each net, from the probe SPEFs."""
     folder = Path(folder)
@@ -146,8 +156,13 @@ def probes(folder, extracted):
     clocks = {plain(line.strip()) for line in need(folder / "clock_nets.txt", "clock net list").open() if line.strip()}
     if not clocks:
         raise InputError(f"{folder}/clock_nets.txt lists no clock net")
-    drawn, _ = net_lengths(folder / "lengths.txt")
+    drawn, drawn_layers = net_lengths(folder / "lengths.txt")
+    missing = [layer for layer in layers if layer not in drawn_layers]
+    if missing:
+        raise InputError(f"{folder}/lengths.txt gives no drawn length on {', '.join(missing)}")
+    columns = [drawn_layers.index(layer) for layer in layers]
     pins = pin_counts(folder / "lengths.txt")
+    vias = drawn_vias(folder / "lengths.txt")
     long_nets = [name for name, kinds in drawn.items() if "drt" in kinds and kinds["drt"][0] > LONG_NET_UM]
     fitted = [name for name in long_nets if name in lengths and name in placed and extracted.get(name, (0,))[0] > 0]
     if len(fitted) < 0.99 * len(long_nets) or not fitted:
@@ -156,6 +171,8 @@ def probes(folder, extracted):
     return {"layers": layers, "nets": fitted,
             "length": numpy.array([lengths[name] for name in fitted]),
             "cuts": numpy.array([cuts[name] for name in fitted]),
+            "drawn": numpy.array([[drawn[name]["drt"][1][column] for column in columns] for name in fitted]),
+            "drawn_vias": numpy.array([vias[name] for name in fitted]),
             "placed": numpy.array([placed[name] for name in fitted]),
             "clock": numpy.array([name in clocks for name in fitted]),
             "pins": numpy.array([pins[name] for name in fitted]),
@@ -197,12 +214,23 @@ def fit_level(data, stock, cuts):
     for index in kept:
         cap[index] = stock[layers[index]][1]
 
-    # Resistance per um, after sign-off's cut resistance is taken off
+    # Resistance per um of drawn wire
+    # The global router picks each net's layers by their resistance, and the
+    # detailed router lifts long runs that the global routes leave on M3 to
+    # M5 and M7. Fitted per um of global route, M3 took half its own
+    # resistance and M6 half as much again, which drew critical nets onto
+    # the wrong layers. Each layer's value is therefore fitted to the drawn
+    # wire, with one value per cut taken along.
     via_ohms = numpy.array([cuts.get(f"V{layer[1:]}", 0.0) for layer in layers])
-    wire_res = data["res"] - data["cuts"] @ via_ohms
-    fixed_res = length[:, kept] @ numpy.array([1000.0 * stock[layers[index]][0] for index in kept])
-    res = fit_columns(length, wire_res - fixed_res, free) / 1000.0
-    for index in kept:
+    drawn = numpy.column_stack([data["drawn"], data["drawn_vias"]])
+    drawn_share = data["drawn"].sum(axis=0) / data["drawn"].sum()
+    drawn_free = [index for index, value in enumerate(drawn_share) if value >= LAYER_SHARE_MIN]
+    drawn_kept = [index for index in range(len(layers)) if index not in drawn_free]
+    fixed_res = data["drawn"][:, drawn_kept] @ numpy.array([1000.0 * stock[layers[index]][0] for index in drawn_kept])
+    values = fit_columns(drawn, data["res"] - fixed_res, drawn_free + [len(layers)])
+    res = values[:len(layers)] / 1000.0
+    drawn_via_ohms = float(values[len(layers)])
+    for index in drawn_kept:
         res[index] = stock[layers[index]][0]
 
     # Placement estimates, per kind of net
@@ -247,6 +275,8 @@ def fit_level(data, stock, cuts):
                         "fitted": spread(length @ cap, data["cap"])},
         "resistance": {"stock": spread(length @ stock_res + data["cuts"] @ stock_via, data["res"]),
                        "fitted": spread(1000.0 * length @ res + data["cuts"] @ via_ohms, data["res"])},
+        "drawn_via_ohms": drawn_via_ohms,
+        "drawn_share": {layer: float(drawn_share[index]) for index, layer in enumerate(layers)},
         "cap_vector": cap,
         "alternatives": alternatives,
         "coupling": coupling,
@@ -299,11 +329,15 @@ def write_table(path, level, source, inputs, result, stock_layers, stock_vias, c
               f"# Nets over {LONG_NET_UM:g} um of detailed route, estimated on their global routes against",
               f"# the extraction ({result['capacitance']['fitted']['nets']:,} nets). Layers under "
               f"{100 * LAYER_SHARE_MIN:g}% of the length keep",
-              "# the platform's values.", "#",
-              f"#   {'layer':<6} {'length':>7} {'fF/um':>7} {'platform':>8} {'kohm/um':>9} {'platform':>9}"]
+              "# the platform's values. Capacitance is fitted per um of global route,",
+              "# resistance per um of detailed route with one value per cut taken along",
+              f"# ({result['drawn_via_ohms']:.1f} ohm), so that the global router weighs each layer by its own",
+              "# resistance.", "#",
+              f"#   {'layer':<6} {'global':>7} {'drawn':>7} {'fF/um':>7} {'platform':>8} {'kohm/um':>9} {'platform':>9}"]
     for row in result["layers"]:
-        lines.append(f"#   {row['layer']:<6} {percent(row['share']):>7} {row['capacitance']:>7.4f} "
-                     f"{row['stock_capacitance']:>8.4f} {row['resistance']:>9.5f} {row['stock_resistance']:>9.5f}")
+        lines.append(f"#   {row['layer']:<6} {percent(row['share']):>7} {percent(result['drawn_share'][row['layer']]):>7} "
+                     f"{row['capacitance']:>7.4f} {row['stock_capacitance']:>8.4f} {row['resistance']:>9.5f} "
+                     f"{row['stock_resistance']:>9.5f}")
     lines += ["#", f"#   {'':<22} {'within 10%':>10} {'median':>8} {'10th pct.':>9} {'90th pct.':>9}"]
     for quantity in ("capacitance", "resistance"):
         for name, figures in (("platform", result[quantity]["stock"]), ("fitted", result[quantity]["fitted"])):
