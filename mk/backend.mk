@@ -3,7 +3,7 @@
 # ===========================================================================
 
 CTS_SCRIPTS   = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_report.tcl route_repair.tcl vt_cap.tcl)
-ROUTE_SCRIPTS = $(addprefix flow/scripts/,route_grt_post.tcl route_drt_pre.tcl route_eco.tcl route_repair.tcl stage_report.tcl \
+ROUTE_SCRIPTS = $(addprefix flow/scripts/,route_grt_pre.tcl route_grt_post.tcl route_drt_pre.tcl route_eco.tcl route_repair.tcl stage_report.tcl \
                   final_extract.tcl flow_utils.tcl \
                   vt_cap.tcl route_check_reserved.py)
 FINAL_SCRIPTS = $(addprefix flow/scripts/,final_post.tcl final_extract.tcl final_abstract.tcl stage_report.tcl \

@@ -166,7 +166,10 @@ export PORT_HOLD_GROUPS         = clk:rst_n clk:in_* clk:out_credit clk:cfg_* cl
 # Repair on global routes runs in POST_GLOBAL_ROUTE_TCL, with the hold
 # buffers alone for hold
 export SKIP_INCREMENTAL_REPAIR  = 1
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_grt_pre.tcl
+export GRT_LAYER_ADJUSTMENT     = 0.10
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
+export GRT_REPAIR_ROUNDS        = 2
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
 
 # Repair on the extracted routed layout, where it misses either margin

@@ -204,7 +204,10 @@ export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hreset
 # ---------------------------------------------------------------------------
 
 export SKIP_INCREMENTAL_REPAIR  = 1
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_grt_pre.tcl
+export GRT_LAYER_ADJUSTMENT     = 0.10
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
+export GRT_REPAIR_ROUNDS        = 2
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
 
 # The gate reads the written global routes in a session of its own, which

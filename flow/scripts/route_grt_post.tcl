@@ -23,6 +23,27 @@ detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+# Repair on the rerouted nets
+# Closing the incremental session reroutes nets round the congestion that
+# the repair leaves, and those detours took up to 60 ps of setup from the
+# paths just repaired. The stage repairs again on the new routes while
+# either margin is missed, for at most GRT_REPAIR_ROUNDS more rounds.
+estimate_parasitics -global_routing
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  set setup_slack [worst_slack -max]
+  set hold_slack  [worst_slack -min]
+  utl::info FLW 931 [format "Global routes, round %d: setup WNS %.1f ps, hold WNS %.1f ps." \
+    $round $setup_slack $hold_slack]
+  if {$setup_slack >= $::env(GRT_SETUP_MARGIN) && $hold_slack >= $::env(GRT_HOLD_MARGIN)} {
+    break
+  }
+  global_route -start_incremental
+  repair_stage_timing $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 set ::flow_stage grt
 source $::env(FLOW_SCRIPTS)/vt_cap.tcl
 estimate_parasitics -global_routing
