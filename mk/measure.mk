@@ -178,6 +178,43 @@ measure-rc-session:
 	$(call layout_script,$(ROOT)/scripts/rc_estimate.tcl,$(RC_LOG))
 
 # ---------------------------------------------------------------------------
+# Worst paths across stages
+# ---------------------------------------------------------------------------
+
+# The ten worst setup paths of each level's repaired global route, and any
+# that PATHS_ENDS_<level> adds (one start and end point a line), timed on
+# the global routes, on the extracted route before the ECO and on sign-off's
+# extraction, stage by stage side by side. Not part of make measure.
+PATHS_DIR = $(MEASURE_DIR)/paths
+paths_libs = $(KIT_SLOW_LIB_FILES) $(foreach block,$($(1)_BLOCKS),$(call block_view,$(block),_slow.lib))
+paths_lefs = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(foreach block,$($(1)_BLOCKS),$(call block_view,$(block),.lef))
+
+# $(call paths_session,LEVEL,STAGE,ENDS,SETTINGS): one session of stage_paths.tcl
+paths_session = PATHS_LIBS="$(call paths_libs,$(1))" PATHS_SDC=$($(1)_RESULTS)/1_2_yosys.sdc \
+  PATHS_OUT=$(PATHS_DIR)/$(1)/$(2) PATHS_ENDS=$(3) PATHS_LOG=$(PATHS_DIR)/$(1)/$(2).log $(4) \
+  $(MAKE) --no-print-directory measure-paths-session
+
+.PHONY: measure-paths measure-paths-session
+measure-paths:
+	$(foreach level,$(MEASURE_LEVELS),\
+	  rm -rf $(PATHS_DIR)/$(level) && mkdir -p $(PATHS_DIR)/$(level) && \
+	  $(call paths_session,$(level),worst,,PATHS_DB=$($(level)_RESULTS)/5_1_grt.odb PATHS_RC=$(call rc_settings,$(level))) && \
+	  cat $(PATHS_DIR)/$(level)/worst/ends.txt $(PATHS_ENDS_$(level)) > $(PATHS_DIR)/$(level)/ends.txt && \
+	  $(call paths_session,$(level),grt,$(PATHS_DIR)/$(level)/ends.txt,\
+	    PATHS_DB=$($(level)_RESULTS)/5_1_grt.odb PATHS_RC=$(call rc_settings,$(level))) && \
+	  $(call paths_session,$(level),route,$(PATHS_DIR)/$(level)/ends.txt,PATHS_LEFS="$(call paths_lefs,$(level))" \
+	    PATHS_DEF=$($(level)_RESULTS)/5_route_extracted.def PATHS_SPEF=$($(level)_RESULTS)/5_route_extracted.spef) && \
+	  $(call paths_session,$(level),signoff,$(PATHS_DIR)/$(level)/ends.txt,PATHS_LEFS="$(call paths_lefs,$(level))" \
+	    PATHS_DEF=$($(level)_RESULTS)/6_final.def PATHS_SPEF=$($(level)_SIGNOFF_RUN)/parasitics/SS.spef) && \
+	  $(PYTHON) scripts/stage_paths.py --out $(PATHS_DIR)/$(level).txt \
+	    --stage grt=$(PATHS_DIR)/$(level)/grt:$(PATHS_DIR)/$(level)/grt/estimate.spef \
+	    --stage route=$(PATHS_DIR)/$(level)/route:$($(level)_RESULTS)/5_route_extracted.spef \
+	    --stage signoff=$(PATHS_DIR)/$(level)/signoff:$($(level)_SIGNOFF_RUN)/parasitics/SS.spef &&) true
+
+measure-paths-session:
+	$(call layout_script,$(ROOT)/scripts/stage_paths.tcl,$(PATHS_LOG))
+
+# ---------------------------------------------------------------------------
 # Layer RC fit
 # ---------------------------------------------------------------------------
 
