@@ -277,3 +277,40 @@ H6    In release run R2 the hand-off target   low, a rebuild of   The digest cov
       touched ``kit.mk`` whenever it ran.                         use. Which trigger fired in R2 was
                                                                   not established.
 ====  ======================================  ==================  ====================================  ================================
+
+
+6  Release 1.2 closure findings
+===============================
+
+The findings J1 to J5 were made on release 1.2 (release run R4) and on its
+rebuild B2, which gave the same sign-off figures. Each is listed below with
+the run or test that shows its state. The trials are recorded in
+``runs/global_route_gap.rst``.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+J1    The top's repaired global route ended   medium,             The global router keeps 90% of each   ``make measure-rc`` and ``make
+      28.7 ps below sign-off and under its    requirement 6 and   layer's tracks, the layer table's     stage-margins`` on trial X6 and
+      13 ps margin. Its routes detoured two   a stage margin      resistance is fitted per um of        release run R5 (gap and Reached
+      to seven times a net's length round                         drawn wire, and the stage repairs     column), ``make measure-paths``
+      the spine (181 ps on one path), and                         again after the reroute that closes   on B2 and X6
+      the reroute after the repair took                           its session, while a margin is
+      setup from +50.1 to +6.8 ps.                                missed (commits 17fc528, 643fc11).
+J2    The share of nets within 10% stays      medium,             Route model changed (J1), estimate    ``make measure-rc`` on X6 and R5:
+      far from 90% at both levels.            requirement 6       from the extraction rules tried and   open, row ``rc_share_*`` in
+                                                                  not kept; no layer value follows      ``signoff/pending``
+                                                                  each net's coupling.
+J3    The top's supply feed points in its     low, a stale        ``make khe_top-feed-points`` writes   ``tests/cases/feed-points`` (3
+      sign-off configuration were written     input to the IR     them from the routed top and fails    good, 14 bad inputs); the step
+      by hand and not checked.                check               when the committed list differs; it   in R5's ``make signoff``
+                                                                  runs in ``make signoff`` before the
+                                                                  top's sign-off (commit e684efe).
+J4    The stage margin steps accepted a       medium,             A margin must cover the loss of the   ``tests/cases/stage-margins``
+      margin below the shift that they        requirement 7       present run and of every run          (3 good, 18 bad inputs; the
+      measure (a listed miss).                                    recorded above it in its settings     listed miss is now caught)
+                                                                  file (commit 29182c7).
+J5    The kit set-up's rules on don't-use     low, untested       A typed-in platform fragment on       ``tests/cases/kit-setup`` (2
+      patterns, barred buffers and scan       checks              which each rule fails for its reason  good, 10 bad inputs)
+      twins had no bad input.                                     (commit fd1ddeb).
+====  ======================================  ==================  ====================================  ================================

@@ -1,0 +1,236 @@
+.. ===========================================================================
+.. global_route_gap.rst : the top's global-route gap and the layer model
+.. ===========================================================================
+
+Global-route gap and layer model
+================================
+
+Release 1.2 missed requirement 6 at the top: its repaired global route
+ended at +6.8 ps setup and sign-off at +35.5 ps, 28.7 ps apart against a
+limit of 25 ps (release run R4), and that stage ended below its 13 ps
+setup margin. This record traces the ten worst global-route paths of that
+layout through the stages, names the terms that carry the difference, and
+gives the fixes and the trials that decided them (findings J1 and J2).
+
+1  Runs
+-------
+
+The runs below decided something. Times are at SS in the functional mode.
+Trials on one stage started from a saved clock-tree or placed database of
+the run named and went no further than the detailed route.
+
+=======  ========  ==========================================================  ===================================
+Run      Commit    What ran                                                    Decided
+=======  ========  ==========================================================  ===================================
+B2       bce1699   release 1.2 rebuilt into a build folder, both levels to     same sign-off slack as R4 to the
+                   GDS, sign-off's slack check at each level                   fs: slice +18.40/+3.23 ps, top
+                                                                               +35.51/+8.25 ps; the base of the
+                                                                               path study and of the new fit
+G1       (tree)    B2's top tree, global route with the hold repair left out   setup after the last repair is
+                   after the second setup repair (``-hold_missed_only``)       lost to the reroute, not to hold
+G2       (tree)    B2's top tree, global-route capacity cut to 60% on M3 and   not kept: 12,118 gcell edges over
+                   45% on M2 to steer the global routes onto M5 and M7         capacity, setup -81.7 ps
+G3       (tree)    B2's top tree, detailed route without timing                the detailed router lifts M3 runs
+                                                                               without timing too
+X5       17fc528   new layer tables (resistance per um of drawn wire), both   X5a top on the old slice views:
+                   levels to the final stage                                   global route +29.8 ps, final
+                                                                               +45.9 ps; X5b after the slice:
+                                                                               +5.6 and +22.3 ps
+G4       (tree)    X5b's top tree, global route repaired once more after its  +14.3 ps at global route, +25.3 ps
+                   reroute                                                     extracted
+G5       (tree)    X5b's top tree, G4 with 10% and with no layer adjustment   10%: first route +27.2 ps (-70.9
+                   for the global router                                       at 25%), repaired +48.5 ps,
+                                                                               extracted +59.0 ps
+X6       643fc11   both fixes, both levels to the final stage, sign-off's     top +78.86/+9.07 ps, slice
+                   slack check at each level                                   +27.16/+5.14 ps; gap 0.7 and
+                                                                               5.6 ps
+G6       (tree)    X6's placed top, last hold repair without padding           not kept: tree +34.5 ps, global
+                                                                               route +21.0, extracted +32.0 ps
+R5       b44abc5   release run of release 1.3                                  ``release_1_3.rst``
+=======  ========  ==========================================================  ===================================
+
+2  The ten worst paths of B2
+----------------------------
+
+``make measure-paths`` times the ten worst setup paths of the repaired
+global route, and the named internal paths, in three sessions: on the
+global-route estimate, on the extracted route before the ECO and on
+sign-off's SS extraction. Each session loads the slow corner alone, so the
+global-route figures lie a few ps from the stage report, which loads both
+corners (+6.8 ps there, -6.8 ps here on the first path). On B2 the ECO made
+no change, and the extracted route equals sign-off on every path.
+
+==  =====================================================================  ======  =======  ========
+#   Path                                                                   Global  Routed   Sign-off
+==  =====================================================================  ======  =======  ========
+1   ``ing_valid[2]`` to ``g_ingress[2].u_ingress.u_skid.skid_data[19]``    -6.8    +43.9    +43.9
+2   ``ing_valid[2]`` to ``skid_data[98]``                                  -5.9    +41.9    +41.9
+3   ``ing_valid[2]`` to ``skid_data[108]``                                 -5.4    +39.5    +39.5
+4   ``ing_valid[2]`` to ``skid_data[68]``                                  -4.6    +43.8    +43.8
+5   ``ing_valid[2]`` to ``skid_data[0]``                                   -4.2    +42.8    +42.8
+6   to 10, ``ing_valid[2]`` to five more ``skid_data`` bits                -4.0    +43.7    +43.7
+                                                                           to      to       to
+                                                                           -2.7    +44.6    +44.6
+11  ingress skid ``out_data[0]`` to ``g_ingress[1].u_ingress.head_slice``  +58.6   +239.9   +239.9
+12  egress ``g_buffer[6].count[0]`` to lane 0's skid ``out_data[56]``      +52.8   +119.3   +119.3
+13  ``u_broadcast_mid.out_valid[29]`` to slice 7's ``in_valid[1]``         +70.2   +208.5   +208.5
+14  core reset to ``g_slice[7].u_overflow_id_mid.q[56]``                   +138.6  +254.7   +254.7
+==  =====================================================================  ======  =======  ========
+
+No cell changed size between the stages on these paths, and no buffer was
+added or removed, so the difference lies in the wires and in the clock.
+The terms of path 1 and path 11 are given below, global route against
+sign-off.
+
+=========================  ==========================  =========================  ========================
+Term                       Path 1, global route        Path 1, sign-off           Path 11 (the net of the
+                                                                                  slew buffer after the
+                                                                                  skid register)
+=========================  ==========================  =========================  ========================
+input buffer to NAND2x2,   163 um in the guides (M6    C 19.0 fF, R 2.18 kohm,    203 um in the guides
+52 um apart                100, M7 54), C 20.3 fF,     wire 23 ps                 (M7 97, M3 51, M6 31),
+                           R 2.85 kohm, wire 30 ps                                C 31.6 fF, R 3.54 kohm,
+                                                                                  wire 56 ps; sign-off
+                                                                                  C 4.6 fF, R 1.16 kohm,
+                                                                                  wire 3.5 ps
+NAND2x2 output, four       180 um in the guides,       C 22.4 fF, R 2.53 kohm,    driving buffer 113.5 ps
+loads within 40 um         C 27.6 fF, R 3.42 kohm,     wire 26 ps, cell 71 ps     against 50.8 ps, next
+                           wire 42 ps, cell 82 ps                                 slew 305 ps against 37
+launch less capture clock  83.4 ps                     72.7 ps                    84.1 ps against 84.4 ps
+=========================  ==========================  =========================  ========================
+
+The term that carries the difference is the global routes' detours. Nets
+whose pins lie a few tens of um apart in the spine ran two to seven times
+that length in the guides, out over the slices on M6 and M7 and back,
+while the detailed router drew them close to straight. The platform takes
+25% of every layer's tracks from the global router, and 4,662 gcell edges
+of the top stood over that capacity; the detailed router found the tracks
+free. The clock adds about 10 ps on port paths, because the estimate puts
+the tree's latency about 50 ps higher than the extraction (661 against
+602 ps at most in B2), and a port's launch follows the reference register
+while the capture follows the endpoint's own branch.
+
+Ruled out: the layer table's capacitance (on path 1 the estimate's
+capacitance lies within 7% of the extraction on both nets, although the
+guides are longer, so the difference is in the detours' resistance and in
+the slew they give), cell sizes and buffers (unchanged), the ECO (no edits
+in B2), and the slew or load limits (the same cells meet them at every
+stage).
+
+3  Layers in the global and detailed routes
+-------------------------------------------
+
+The global router chooses each net's layers with their resistance in
+view. The table fitted per um of global route had given M3 half the
+resistance of its drawn wire and M6 70% more, because the detailed router
+lifts long vertical runs from the guides' M3 to M5 and M7. That drew
+critical nets onto the wrong layers. The lengths of the nets over 20 um,
+summed by layer, are given below for the top.
+
+=====  ==================  ==================  ==================  ==================
+Layer  B2 global (mm)      B2 drawn (mm)       X6 global (mm)      X6 drawn (mm)
+=====  ==================  ==================  ==================  ==================
+M2     75.6                52.9                66.1                47.8
+M3     545.6               224.7               521.9               363.0
+M4     125.2               96.1                117.4               96.5
+M5     350.0               575.2               357.9               466.2
+M6     86.3                97.1                92.0                93.3
+M7     237.9               276.7               259.3               255.3
+=====  ==================  ==================  ==================  ==================
+
+G3 routed B2's tree again without timing in the detailed router and still
+found M3 at 2.5 times the drawn length in the guides, so the detailed
+router lifts these runs by a rule of its own, not by slack. Single nets
+show it whole: ``net33440`` runs 117 um on M3 in the guides and 105 um on
+M7 and 12 um on M5 when drawn.
+
+4  Fixes
+--------
+
+The layer table's resistance is now fitted per um of drawn wire, with one
+value per cut (commit 17fc528). Both levels give the same values within
+7%, close to the platform's, and the global router again weighs each layer
+by its own resistance. The global router now keeps 90% of each layer's
+tracks (``GRT_LAYER_ADJUSTMENT``, commit 643fc11), so that it sees the
+capacity that the detailed router uses. Closing the repair's incremental
+session reroutes nets round the congestion left, and in B2 that took the
+repaired paths from +50.1 ps to +6.8 ps (G1 shows that this loss comes
+with the reroute: with no hold padding after the second setup repair the
+stage ended at -14.2 ps). The stage now repairs again on the new routes
+while either margin is missed, at most twice (``GRT_REPAIR_ROUNDS``).
+
+=============================  ===========  ===========  ===========
+Top, setup (ps)                B2           X5b          X6
+=============================  ===========  ===========  ===========
+first global route             +53.4        -70.9        +5.6
+repaired global route          +6.8         +5.6         +78.2
+extracted route                +34.8        +23.0        +75.8
+sign-off                       +35.51       n/a          +78.86
+gap to sign-off                28.7         n/a          0.7
+=============================  ===========  ===========  ===========
+
+The slice's gap is 5.6 ps in X6 (global route +21.6 ps, sign-off
++27.16 ps), against 4.5 ps in R4.
+
+5  Hold at the top's global route
+---------------------------------
+
+The hold misses that the global-route repair mends are of two kinds, both
+on ``clk``. The ingress data inputs (``ing_data``) have a minimum delay of
+0 ps from the reference register, and the tree clocks the ingress skid
+registers up to 50 ps after that register at FF (X5a: 338.8 ps at
+``u_egress_merge.g_lane[1].u_skid.skid_data[18]``, 388.0 ps at
+``g_ingress[2].u_ingress.u_skid.skid_data[55]``). With 8 ps of uncertainty
+and 8 ps of hold time each bit needs about 65 ps, and the repair puts
+three hold buffers after the skid's input mux, which ``ing_valid`` also
+selects, so they lie on the worst setup paths. The other kind is the scan
+shift paths between the return stages' registers (``SI`` pins of
+``g_slice[*].u_return_south``), whose launch and capture sit on different
+leaves. In B2 the last hold repair found no miss (``No hold violations
+found``) and only padded 227 endpoints that met hold narrowly; the stage's
+loss of setup came with the reroute that follows (section 4). In X6 the
+stage ends at +78.2 ps setup and +9.5 ps hold, against margins of 13 and
+2 ps, after one round.
+
+G6 left the padding out of the last hold repair at every stage. The top's
+tree then ended at +34.5 ps instead of +21.9 ps, but the global route at
++21.0 ps and the extracted route at +32.0 ps, far below X6, so the padding
+stays. In X6 the top's tree stage ends at +21.9 ps against its 36 ps
+margin (Reached: no in the stage margin record); the step passes, since
+the first global route loses 16.3 ps.
+
+6  Share of nets within 10%
+---------------------------
+
+Three attempts before this one changed the layer values (platform values,
+the table fitted on F4, the tables fitted on B1). This one changed what
+the global router and the estimate see of the routes. The share of nets
+over 20 um whose estimated capacitance lies within 10% of sign-off's is
+given below.
+
+==================================================  =========  =========  ===========================
+Model and layout                                    khe_slice  khe_top    Note
+==================================================  =========  =========  ===========================
+tables fitted on B1, on R4 (release 1.2)            56.1%      48.6%      best top figure
+estimate from the extraction rules, on B2           n/a        41.0%      the estimator takes the
+                                                                          rules file in place of the
+                                                                          layer values; not kept
+tables fitted on B2, 10% adjustment, on X6          56.8%      41.3%      kept for the gap; X6 is
+                                                                          unseen by the fit
+tables fitted again on X6, on X6 (fit data)         56.5%      42.1%      not kept, no gain
+==================================================  =========  =========  ===========================
+
+The share did not reach 90% at either level. The spread follows each
+net's coupling to its neighbours, as before, and the detailed router
+still lifts M3 runs to M5 and M7 by its own rule (section 3), which no
+estimate on the guides' layers follows net by net. On X6's layouts the
+estimate reads 8% high at the median on the top with the tables of B2,
+and a fit on X6 itself does not do better than 42%.
+
+7  Not checked
+--------------
+
+Hold was compared at FF only, and the test modes were not traced. The
+trials on one stage ran with the slice's views of their own run, and G4
+and G5 with X5b's slice views while the slice was being rebuilt; their
+figures are not sign-off figures.
