@@ -87,9 +87,10 @@ def level_section(number, figures):
     run = figures["run"] or "the build that this record was written from"
     text = (f"The margins below were in effect in {run}, which also measured the shifts. "
             "A setup or hold step passes when the next stage starts with non-negative slack after "
-            "its shift. Reached tells whether the stage's repair ended at or above its margin. The "
-            "port hold step passes when its margin covers what the input paths lose beyond other "
-            "paths.")
+            "its shift and the margin covers the loss of this run and of every run recorded for it in "
+            "the level's settings file. Reached tells whether the stage's repair ended at or above its "
+            "margin. The port hold step passes when its margin covers what the input paths lose beyond "
+            "other paths, here and in the recorded runs.")
     lines = [title, "-" * len(title), ""] + textwrap.wrap(text, 76, break_on_hyphens=False) + [""]
     return lines + table(rows, widths) + [""]
 

@@ -74,8 +74,9 @@ def fit_section(fit):
     out = [heading("5  Layer table fit", "-")]
     out.append(paragraph(
         "Each level's table was written by ``scripts/rc_fit.py`` (``make rc-fit``). It fits every routing "
-        "layer's capacitance and resistance by least squares to the SS extraction of the level's sign-off run, "
-        "against each net's length on each layer as the global-route estimate takes it. Cuts keep the "
+        "layer's capacitance by least squares to the SS extraction of the level's sign-off run, against each "
+        "net's length on each layer as the global-route estimate takes it, and each layer's resistance against "
+        "the net's drawn length on the layer, since the global router chooses layers by it. Cuts keep the "
         "resistance that sign-off sets. The tables and their sources are listed below."))
     out.append(table(["Level", "Table", "Fitted to"],
                      [[level, f"``{result['table']}``", result["source"]] for level, result in fit.items()]) + "\n")
