@@ -52,6 +52,12 @@ X4      6625b42   khe_slice  final           +18.1     0        +3.2  20        
 X4      6625b42   khe_top    final           +36.0     0        +8.3  3,633     0    n/a         ``release_1_2.rst``
 R4      1cf4573   khe_slice  release         +18.40    0        +3.2  20        0    7,254       ``release_1_2.rst``
 R4      1cf4573   khe_top    release         +35.51    0        +8.2  3,633     0    7,483       ``release_1_2.rst``
+B2      bce1699   khe_slice  slack only      +18.40    0        +3.2  n/a       0    n/a         ``global_route_gap.rst``
+B2      bce1699   khe_top    slack only      +35.51    0        +8.2  n/a       0    n/a         ``global_route_gap.rst``
+X6      643fc11   khe_slice  slack only      +27.16    0        +5.1  n/a       0    n/a         ``global_route_gap.rst``
+X6      643fc11   khe_top    slack only      +78.86    0        +9.1  n/a       0    n/a         ``global_route_gap.rst``
+R5      b44abc5   khe_slice  release         +27.16    0        +5.1  n/a       0    7,254       ``release_1_3.rst``
+R5      b44abc5   khe_top    release         +78.86    0        +9.1  n/a       0    8,028       ``release_1_3.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -119,4 +125,12 @@ again, and its stage logs were overwritten by X4, so its overflow is not
 given. X4 had the derived margins and the top's last hold repair and was
 not signed off. R4 is the release run of release 1.2 and reproduced X4's
 layouts, the same DEFs by SHA-256, from a clean checkout.
+
+B2 is release 1.2 built again in the working build folder, with sign-off's
+slack check alone at each level; its figures equal R4's. X5 and X6 were
+trial builds at 10 threads, and the trials on a single stage (G1 to G6) are
+listed in *Global-route gap and layer model*, with X5's figures. R5 is the
+release run of release 1.3 and reproduced X6's stage figures. The overflow
+of B2, X6 and R5 is not given, because the global router now reports
+edges over the adjusted capacity only.
 
