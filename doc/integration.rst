@@ -17,12 +17,12 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R3
-is the release run of release 1.1 (commit dc06562). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R5
+is the release run of release 1.3 (commit b44abc5). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
-simulations and measurements, and is recorded in *Release 1.1*. Figures
-from earlier layouts name their run, R2 being the release run of release
-1.0.
+simulations and measurements, and is recorded in *Release 1.3*. Figures
+from earlier layouts name their run. R2, R3 and R4 are the release runs of
+releases 1.0, 1.1 and 1.2, and B1 is release 1.1 built again.
 
 
 2  Placement and connection
@@ -32,7 +32,7 @@ from earlier layouts name their run, R2 being the release run of release
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R3, is listed below.
+south. Its outline, from the routed DEF of run R5, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -57,37 +57,38 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R3. Spans are pin centres, x from the west edge and y from the south edge.
+R5. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.168 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  299 on M5,  x 129.2 to 182.6
-                   ``ing_data``                                221 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  83 on M5,   x 145.9 to 171.9
-                   ``egr_data``                                65 on M7
-core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 140.8 to 155.9
+ingress            ``ing_valid``, ``ing_ready``,  520   south  314 on M5,  x 129.2 to 182.7
+                   ``ing_data``                                206 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  80 on M5,   x 141.3 to 166.2
+                   ``egr_data``                                68 on M7
+core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 155.7 to 155.9
                    ``scan_en``, ``scan_mode``                  1 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  58 on M5,   x 126.2 to 186.1
-                   35 outputs                                  36 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  M5          x 142.7 to 155.3
-fabric scan chain  ``scan_in[16]``,               2     north  M7          x 132.2 to 178.4
-                   ``scan_out[16]``
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  59 on M5,   x 126.2 to 186.1
+                   35 outputs                                  35 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  1 on M5,    x 142.4 to 155.1
+                                                               1 on M7
+fabric scan chain  ``scan_in[16]``,               2     north  1 on M5,    x 132.2 to 178.0
+                   ``scan_out[16]``                            1 on M7
 core scan chains   ``scan_in[c]``,                16    west   13 on M4,   y 21.0 to 731.7
                    ``scan_out[c]``, c < 8                      3 on M6
-core scan chains   ``scan_in[c]``,                16    east   13 on M4,   y 21.0 to 738.0
-                   ``scan_out[c]``, 8 ≤ c < 16                 3 on M6
+core scan chains   ``scan_in[c]``,                16    east   12 on M4,   y 21.0 to 736.3
+                   ``scan_out[c]``, 8 ≤ c < 16                 4 on M6
 =================  =============================  ====  =====  ==========  ================
 
-The pin placement script holds the south pins within 60 um of the centre line and the
-north pins within 30 um of it. ``clk`` is at x = 154.8 um on the south edge,
-on M7, and ``hclk`` at x = 155.3 um on the north edge, on M5. The pins are
-placed by the layout tool within those ranges, so their exact positions can
-move between builds. The two pins of
-each core scan chain lie on the edge behind the slice that the chain passes,
-within that slice's height. Slices 0 to 3 form the west column and slices 4
-to 7 the east column, each numbered from south to north.
+The pin placement script holds the south pins within 60 um of the centre
+line and the north pins within 30 um of it. In R5 ``clk`` is at x = 155.7 um
+on the south edge, on M5, and ``hclk`` at x = 155.1 um on the north edge, on
+M7. The pins are placed by the layout tool within those ranges, so their
+exact positions can move between builds. The two pins of each core scan
+chain lie on the edge behind the slice that the chain passes, within that
+slice's height. Slices 0 to 3 form the west column and slices 4 to 7 the
+east column, each numbered from south to north.
 
 Every port is registered inside the block, and no combinational path runs
 from an input to an output. ``ahb_irq`` is an active-high level in the
@@ -98,7 +99,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R3, are listed below.
+grid script and the routed DEF of run R5, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -143,14 +144,14 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.89 mV (0.41%)         1.41 mV (0.20%)         R3
-top               1.5%   7.70 mV (1.10%)         7.51 mV (1.07%)         R3
+slice             1.5%   2.63 mV (0.38%)         1.46 mV (0.21%)         R5
+top               1.5%   7.73 mV (1.10%)         7.54 mV (1.08%)         R5
 ================  =====  ======================  ======================  ====================
 
-Run R3 counted each slice at the 35.01 mW of the slice's own sign-off in
-the same run, so the top's grid carried 317 mW at TT, of which the top's
-own cells draw 37 mW. The worst drops of the two levels add to at most
-1.51% on ``VDD`` (0.41% and 1.10%) and 1.27% on ``VSS``, within the 3% of
+Run R5 counted each slice at the 35.17 mW of the slice's own sign-off in
+the same run, so the top's grid carried 320 mW at TT, of which the top's
+own cells draw 39 mW. The worst drops of the two levels add to at most
+1.48% on ``VDD`` (0.38% and 1.10%) and 1.29% on ``VSS``, within the 3% of
 each rail.
 
 2.5  Routing over the block
@@ -171,13 +172,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R3.
+clock at the top's own registers, from the sign-off report of run R5.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      565 ps, 434 ps, 360 ps
-``hclk``  500 MHz     100 MHz      116 ps, 84 ps, 66 ps
+``clk``   1.0 GHz     100 MHz      535 ps, 412 ps, 341 ps
+``hclk``  500 MHz     100 MHz      121 ps, 87 ps, 68 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -196,10 +197,11 @@ at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
-The slices' registers are not counted in that mean. They are clocked 5 to
-20 ps before the top's at SS (flat timing of run R3), so a chip that times
-the block flat, with every register counted, starts the port budgets up to
-16 ps earlier at SS and 5 ps earlier at FF (run R3). Every minimum delay is 0.
+The slices' registers are not counted in that mean. They are clocked from
+31 ps before to 5 ps after the top's at SS (flat timing of run R5), so a
+chip that times the block flat, with every register counted, starts the
+port budgets up to 16 ps earlier at SS and 6 ps earlier at FF (run R5).
+Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
 Interface                  Ports                  Clock     Input delay  Output delay
@@ -225,9 +227,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R3 is an
-ingress input, ``ing_valid[1]`` to its skid register, with +38.1 ps at SS.
-The worst hold slack is +5.5 ps at FF.
+with no hold check. The worst setup path of the top in run R5 is an
+ingress input, ``ing_valid[1]`` to its skid register, with +78.9 ps at SS.
+The worst hold slack is +9.1 ps at FF.
 
 3.3  Resets
 -----------
@@ -308,10 +310,10 @@ The target reads its views back by timing the top's port paths from the
 hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
 the layout tool, and fails if they differ from the flow's database with the
 same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
-layout of release run R3, they agreed exactly. They agreed exactly in release run R4
-too, where the views gave up to 15.5 ps less slack than sign-off on the
-outputs and 6.4 ps less setup slack on the bus inputs (*Release 1.2*,
-section 6). The analysis below was made on B1.
+layout of release run R3, they agreed exactly. They agreed exactly in
+release runs R4 and R5 too. In R5 the views gave up to 29.9 ps less slack
+than sign-off on the outputs, 5.3 ps less on the lane inputs and 0.5 ps
+less setup slack on the bus inputs. The analysis below was made on B1.
 
 The worst slack of each interface is listed below, in ps, from three
 sessions on the same netlist and parasitics: the hand-off views in the
@@ -409,8 +411,8 @@ only in its date line. Sign-off's copies of the kit's sequential Liberty
 differ only in the ``when`` conditions of the ICG cells, which neither path
 passes.
 
-The timing check of ``make handoff`` prints +696.7 ps as sign-off's figure
-for AHB-Lite input setup. Its sign-off column keeps, for each endpoint,
+In B1 the timing check of ``make handoff`` printed +696.7 ps as sign-off's
+figure for AHB-Lite input setup. Its sign-off column keeps, for each endpoint,
 only that endpoint's worst path. At ``u_ahb_slave.state[0]`` this is the
 crossing from ``u_cdc_core.response_error`` (+366 ps), so the path from
 ``ahb_haddr[11]`` is not seen there, and the figure belongs to the path
@@ -452,7 +454,7 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R3 and shifted through them in simulation, are
+the routed netlists of run R5 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
@@ -482,14 +484,14 @@ The SRAMs have no bypass in test, and no test pattern writes them, so their
 read data is unknown in capture. Every register in the combinational
 fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
-bit of the six SRAMs through the routed slice netlist of run R3 to the
+bit of the six SRAMs through the routed slice netlist of run R5 to the
 first register's data input (``make measure-xcapture``), which writes the
 full list. The trace sets no constant, so it errs on the large side. No
-clock-gate enable and no other sequential pin is reached. The netlist of
-run R2 gives the same registers. The SRAMs are ``u_frontier_fifo.u_sram``,
-``u_pred_filter.u_sram`` and the four banks ``u_visited_set.g_bank[b].u_sram``.
-The registers are listed below for one slice, by their instance names inside
-``khe_slice``.
+clock-gate enable and no other sequential pin is reached. The netlists of
+runs R2, R3 and R4 give the same registers. The SRAMs are
+``u_frontier_fifo.u_sram``, ``u_pred_filter.u_sram`` and the four banks
+``u_visited_set.g_bank[b].u_sram``. The registers are listed below for one
+slice, by their instance names inside ``khe_slice``.
 
 ======================  ==================================================  =====
 Source                  Registers                                           Flops
@@ -530,12 +532,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R3).
+                  vias to the cells' pins and extracted no device (R5).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  48 of 240 at the slice and 519 of 2,592 at the top (R3).
+                  48 of 240 at the slice and 519 of 2,592 at the top (R5).
                   Markers in rules that stock blocks break too are not
-                  judged (25,461 in 11 rules and 230,529 in 15 rules).
+                  judged (26,337 in 11 rules and 229,369 in 16 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -545,24 +547,24 @@ power             Activity comes from a simulation without cell delays, so
 ================  ===========================================================
 
 The slice's worst setup path at sign-off is a read path. It runs from the
-read data of visited-set bank 2 to the kick engine's address choice, with
-+17.5 ps at SS (R3), and is an estimate. *Foix-KHE Specification*, section
+read data of visited-set bank 2 to the kick engine's ID choice, with
++27.2 ps at SS (R5), and is an estimate. *Foix-KHE Specification*, section
 9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
-derated view gives, and at that figure this path would be about 68 ps
-short. Flat timing of both levels together (``make measure-flat`` in R3)
-gave +16.5 ps of setup at SS and +4.9 ps of hold at FF, the hold inside
+derated view gives, and at that figure this path would be about 58 ps
+short. Flat timing of both levels together (``make measure-flat`` in R5)
+gave +27.0 ps of setup at SS and +5.1 ps of hold at FF, the hold inside
 the slices as in the slice's own sign-off.
 
 Timed with the slices' Liberty views, the top's slack on every path across
-the slice boundary lies within 4.3 ps of flat timing's, once the port
-paths are counted from the same reference register (R3). The slice's
+the slice boundary lies within 3.8 ps of flat timing's, once the port
+paths are counted from the same reference register (R5). The slice's
 input port buffers stand next to their pins, so each loaded input pin of
 the view carries 0.7 to 1.4 fF. In R2, where the buffers stood
 near their loads, the predicate data pins carried up to 17.7 fF of wire
 inside the slice, and 24 paths into them differed from flat timing by
 10.1 to 14.8 ps.
 
-The slice is signed off (R3, SIGNOFF PASS). The top is not. Its whole run in
-R3 read SIGNOFF OPEN on the RTL check alone, which pairs the counters'
-carry registers with the wrong array elements, and the equivalence proof of
-the routed top against the RTL stands in for it.
+Both levels are signed off. In R5 the whole sign-off runs of ``make
+signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
+(29 checks passed, the RTL check among them), and so did the release runs
+(29 and 30 checks passed).

@@ -590,7 +590,7 @@ router counts about 862 of them as usable. The 622 crossing signals take
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of release run R3, read from
+These figures are those of the routed slice of release run R5, read from
 its DEF and its LEF abstract.
 
 8.2  Top
@@ -598,7 +598,7 @@ its DEF and its LEF abstract.
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built, from the routed top of release run R3, is
+the spine. The outline as built, from the routed top of release run R5, is
 listed below.
 
 =========================  ======================================
@@ -660,7 +660,7 @@ The slice outline follows from its cell and SRAM area at 53% utilization,
 counted as cell and macro area over core area. The floorplan step sizes the
 core from the synthesized netlist, and counts every flop that the scan step
 will swap at the area of its scan twin, because the outline is fixed before
-the swap. Counted so, the synthesized netlist of the final build gives
+the swap. Counted so, the synthesized netlist of release run R5 gives
 6,310 um2 of cells, 11,728 flops among them, and the six SRAMs take
 4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
 need a core of 21,180 um2, which at 1:1.6 is 115.05 × 184.1 um. The step
@@ -689,8 +689,8 @@ and west edges, 312.336 um in all. The height is 4 × 190.080 um of slices,
 806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
 is within the 12 um limit. The core lies 2.16 um inside the die on each
 side and measures 308.016 × 801.900 um. Counted as for the slice, the top's
-floorplan holds 5,005 um2 of its own cells and 181,966 um2 of slices in a
-core of 246,998 um2, which is 75.7%. The requirements set no utilization
+floorplan in R5 holds 4,948 um2 of its own cells and 181,966 um2 of slices
+in a core of 246,998 um2, which is 75.7%. The requirements set no utilization
 for the top.
 
 9.2  Queue depth
@@ -780,10 +780,10 @@ insert, and the slot choice. Banks 0 to 3 stand in the two columns nearest
 the S4 logic to keep their output wires short.
 
 At sign-off the slice's worst setup path is an S4 read path, from the read
-data of bank 2 to the kick engine's address choice, with +17.5 ps at SS in
-release run R3. Sign-off times it with the derated 240 ps, so this slack is
+data of bank 2 to the kick engine's ID choice, with +27.2 ps at SS in
+release run R5. Sign-off times it with the derated 240 ps, so this slack is
 an estimate. With the 325 ps budgeted above in place of 240 ps, the same
-path would be about 68 ps short.
+path would be about 58 ps short.
 
 9.4  Ports
 ----------
@@ -858,7 +858,7 @@ Stage  Level     Register
 
 The lane FIFO and the frontier FIFO pass an edge or vertex through in the
 cycle it arrives when they are empty, so neither adds a stage. The budget
-and the figure measured by the bench are compared below.
+and the figure measured by the bench in release run R5 are compared below.
 
 =========================================================  ==================
 Figure                                                     Cycles
@@ -886,18 +886,19 @@ needs 38 entries a lane for 4.0 edges per cycle without a stall. The block
 is therefore built with eight slices.
 
 The cell counts of synthesis and the totals they give are listed below. The
-first synthesis had 12-entry lane FIFOs and the rotating slot choice; the
-present one has 16-entry FIFOs and the balanced slot choice. Both counts
-come from the synthesis reports of the flow at 1000 ps.
+first synthesis (runs P1 and P2) had 12-entry lane FIFOs and the rotating
+slot choice; the present one (release run R5) has 16-entry FIFOs and the
+balanced slot choice. Both counts come from the synthesis reports of the
+flow at 1000 ps.
 
 ===========================  ==============  =====  ========  ==============  ========
 Item                         First           SRAMs  Distance  Present         Distance
 ===========================  ==============  =====  ========  ==============  ========
 slice, synthesis             24,757          6                29,444
-top's own cells, synthesis   23,937          0                23,941
-total at 6 slices            172,479         36     0.413     200,605         0.276
-total at 7 slices            197,236         42     0.168     230,049         0.242
-total at 8 slices            221,993         48     0.078     259,493         0.260
+top's own cells, synthesis   23,937          0                23,976
+total at 6 slices            172,479         36     0.413     200,640         0.276
+total at 7 slices            197,236         42     0.168     230,084         0.242
+total at 8 slices            221,993         48     0.078     259,528         0.260
 ===========================  ==============  =====  ========  ==============  ========
 
 The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs and
