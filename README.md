@@ -46,7 +46,7 @@ and 8 ps of uncertainty. Figures on paths through the SRAMs are estimates,
 because the kit's SRAM views have typical timing only (sign-off derates
 them by 10%). The slice's worst setup path is an SRAM read, and at the
 325 ps that the specification budgets for an SRAM read at SS it would miss
-by about 68 ps (estimated on R3). Measured figures come from the project's scripts in the
+by about 58 ps (estimated on R5). Measured figures come from the project's scripts in the
 same run ([runs/rc_and_slack_shift.rst](runs/rc_and_slack_shift.rst),
 [runs/stage_margins.rst](runs/stage_margins.rst)).
 
@@ -101,7 +101,7 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Requirement 6, share of nets within 10% | slice 56.8%, top 41.3% in R5 (top 48.6% in R4) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries, and the detailed router lifts long M3 runs of the global routes to M5 and M7 by a rule of its own; four attempts recorded in runs/global_route_gap.rst and the layer RC record |
 
 Also open: the slice's SRAM read path against the 325 ps SRAM read budget
-(about 68 ps short on R3); the top's spine width; SRAM outputs that
+(about 58 ps short, estimated on R5); the top's spine width; SRAM outputs that
 capture unknown values in scan (372 registers a slice, traced on R4 by
 `make measure-xcapture`), which test patterns must mask; the cause of R2's
 kit rewrite, whose trigger was not found, although the defect that turned
