@@ -51,13 +51,18 @@ load_ff = 10
 # Memories
 # ---------------------------------------------------------------------------
 
+# The kit characterises its SRAMs at typical only. The slow and fast views
+# are scaled from it by the kit set-up, with the ratios of its own flops'
+# clock-to-output arcs between corners.
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { slow = "build/kit/fakeram_256x64_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "build/kit/fakeram_256x64_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib   = { slow = "build/kit/fakeram_256x128_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Structure

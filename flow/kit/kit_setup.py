@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kit_views  # noqa: E402
+import sram_views  # noqa: E402
 
 
 PLATFORM_NAMES = [
@@ -196,10 +197,22 @@ def main():
             fail(f"layer {top} of level {name} leaves no clock layers")
         level_tops[name] = top
 
+    # SRAM views by corner
+    # The kit characterises its SRAMs at typical only, so their slow and fast
+    # views are scaled from it by the kit's own corner ratios
+    macro_views = {"slow": [], "fast": []}
+    if macro_libs:
+        try:
+            macro_views = sram_views.write_views(
+                macro_libs, platform["TC_NLDM_LIB_FILES"],
+                {"slow": slow_libs, "fast": platform["BC_NLDM_LIB_FILES"]}, arguments.vt, out)
+        except sram_views.ViewError as error:
+            fail(f"SRAM views: {error}")
+
     # Corners
     corners = {
-        "slow": slow_libs + macro_libs,
-        "fast": platform["BC_NLDM_LIB_FILES"] + macro_libs,
+        "slow": slow_libs + macro_views["slow"],
+        "fast": platform["BC_NLDM_LIB_FILES"] + macro_views["fast"],
         "typ": platform["TC_NLDM_LIB_FILES"] + macro_libs,
     }
     for corner, files in corners.items():
@@ -238,6 +251,8 @@ def main():
     make.append(assign("KIT_CELL_LEFS", platform["SC_LEF"] + platform["ADDITIONAL_LEFS"]))
     make.append(assign("KIT_MACRO_LEFS", macro_lefs))
     make.append(assign("KIT_MACRO_LIBS", macro_libs))
+    make.append(assign("KIT_SLOW_MACRO_LIBS", macro_views["slow"]))
+    make.append(assign("KIT_FAST_MACRO_LIBS", macro_views["fast"]))
     for corner, files in corners.items():
         make.append(assign(f"KIT_{corner.upper()}_LIB_FILES", files))
     make.append(assign("KIT_DONT_USE_CELLS", dont_use))
@@ -259,6 +274,7 @@ def main():
         f"platform            {platform_dir}",
         f"threshold voltages  {' '.join(arguments.vt)}",
         f"slow corner         {len(corners['slow'])} Liberty files",
+        f"SRAM views          {' '.join(Path(path).name for corner in macro_views.values() for path in corner) or 'none'}",
         f"kit cells           {len(cells)}",
         f"barred cells        {len(barred_cells)}",
         f"scan twins          {len(scan_map)}",
