@@ -12,7 +12,7 @@ proc read_layout_constraints {} {
 
 # Hold repair at both corners, with the inputs' hold requirement lowered by
 # the port hold margin; the constraints are read again afterwards
-proc repair_stage_hold {hold_margin} {
+proc repair_stage_hold {hold_margin setup_margin} {
   # Input hold margin
   # Input budgets count from the register nearest the mean clock arrival,
   # which moves by a few ps once the tree is routed and extracted. Hold at
@@ -40,7 +40,11 @@ proc repair_stage_hold {hold_margin} {
   foreach name $::env(HOLD_BUFFERS) {
     unset_dont_use [get_lib_cells */$name]
   }
-  repair_timing -hold -verbose -hold_margin $hold_margin \
+  # Hold padding keeps the stage's setup margin. Given none, it padded the
+  # nets after the ingress skid multiplexers, which the ing_valid paths
+  # share with the ing_data paths, and took the top's tree stage from
+  # +50.3 ps to +0.8 ps; no setup repair can take hold buffers out again.
+  repair_timing -hold -verbose -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
   unset_dont_use $buffers
   apply_dont_use
@@ -51,7 +55,7 @@ proc repair_stage_hold {hold_margin} {
 proc repair_stage_timing {setup_margin hold_margin} {
   apply_dont_use
   repair_timing -setup -verbose -setup_margin $setup_margin
-  repair_stage_hold $hold_margin
+  repair_stage_hold $hold_margin $setup_margin
 
   # Setup once more
   # Hold buffers also lengthen paths that setup needs. At the top's tree
@@ -66,6 +70,6 @@ proc repair_stage_timing {setup_margin hold_margin} {
   # global route it left hold at +0.1 ps against a 2 ps margin (trial X3),
   # so a level that sets REPAIR_HOLD_AFTER_SETUP repairs hold last.
   if {$::env(REPAIR_HOLD_AFTER_SETUP)} {
-    repair_stage_hold $hold_margin
+    repair_stage_hold $hold_margin $setup_margin
   }
 }
