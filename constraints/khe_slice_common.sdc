@@ -4,13 +4,6 @@
 
 source [file join [file dirname [info script]] khe_common.sdc]
 
-# SRAM variation
-# The SRAM views are characterized at the typical corner alone, so their
-# own delays carry a 10% derate in place of the 5% of the cells.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
-
 # ---------------------------------------------------------------------------
 # Core clock interfaces
 # ---------------------------------------------------------------------------

@@ -126,14 +126,6 @@ if {[llength $missing] > 0 || [llength $partial] > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# The SRAMs have typical views only and sit inside the blocks, where the
-# top's constraints do not reach them, so they get the blocks' 10% derate.
-set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
-if {[llength $sram_cells] > 0} {
-  set_timing_derate -early 0.90 -cell_delay $sram_cells
-  set_timing_derate -late  1.10 -cell_delay $sram_cells
-}
-
 # ---------------------------------------------------------------------------
 # Whole design
 # ---------------------------------------------------------------------------
