@@ -159,8 +159,9 @@ proc ancestor_nets {leaf_buffer levels} {
 
 # Each SRAM gets a buffer of its own, placed on the logic side of its clock
 # pin. The inner columns' pins face a channel without rows, so that buffer
-# can stand up to 45 um from the pin. Its tree net and size are chosen to
-# bring the SRAM's clock arrival nearest to the registers' mean.
+# can stand up to 45 um from the pin. Its tree net, above one of the leaf
+# buffers nearest the pin, and its size are chosen to bring the SRAM's
+# clock arrival nearest to the registers' mean.
 estimate_parasitics -placement
 set sram_clock ""
 foreach clock [all_clocks] {
@@ -170,6 +171,7 @@ foreach clock [all_clocks] {
     }
   }
 }
+set ::sram_clock_leaves 4
 set target [mean [register_arrivals [lmap entry $::sram_clock_pins {lindex $entry 0}] $sram_clock]]
 set db [ord::get_db]
 foreach entry $::sram_clock_pins {
@@ -179,20 +181,18 @@ foreach entry $::sram_clock_pins {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set nearest "NULL"
-  set nearest_distance 1e30
+  # Leaf nets by the distance of their drivers from the pin
+  set by_distance {}
   foreach net $leaves {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest [$driver getInst]
-      set nearest_distance $distance
-    }
+    lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$driver getInst]]
   }
+  set nearby [lmap entry [lrange [lsort -real -index 0 $by_distance] 0 [expr {$::sram_clock_leaves - 1}]] {lindex $entry 1}]
+  set nearest [lindex $nearby 0]
 
   set name [string map {/ _ . _ \\ {} [ _ ] _} "clkbuf_sram_${inst_name}"]
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
@@ -206,8 +206,19 @@ foreach entry $::sram_clock_pins {
   global_connect
   detailed_placement
 
+  # The nets above each of the nearest leaf buffers are tried, because the
+  # nearest driver alone can be an upper branch of the tree whose arrival
+  # lies far before the registers' mean (64 ps in one placement)
+  set parents {}
+  foreach leaf_buffer $nearby {
+    foreach parent [ancestor_nets $leaf_buffer 3] {
+      if {[lsearch -exact $parents $parent] < 0} {
+        lappend parents $parent
+      }
+    }
+  }
   set best {}
-  foreach parent [ancestor_nets $nearest 3] {
+  foreach parent $parents {
     [cell_input $buffer] disconnect
     [cell_input $buffer] connect $parent
     foreach master_name $::env(CTS_BUF_LIST) {
