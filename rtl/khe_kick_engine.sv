@@ -15,11 +15,10 @@ module khe_kick_engine #(
   input  logic        start_table,
   input  logic [63:0] candidate_id [2],
 
-  output logic        other_table,
-  output logic [7:0]  other_address [2],
-  input  logic [1:0]  other_full,
+  output logic        check_table,
+  output logic [7:0]  check_address [2],
+  input  logic [1:0]  check_valid [2],
 
-  input  logic [3:0]  slot_valid,
   input  logic        write_room,
   input  logic        stash_full,
 
@@ -65,11 +64,12 @@ module khe_kick_engine #(
 
   // Candidate 0 is the first victim when a chain starts, and the occupant of
   // the low bank in a write cycle. Candidate 1 is the occupant of the high
-  // bank. Their bucket addresses are kept in registers, so the read cycle
-  // starts from flops, as a lookup does.
+  // bank. Only the hash follows the SRAM read data in this cycle. The victim
+  // is chosen in the next read cycle, from the registered addresses.
   logic       next_table;
   logic [7:0] candidate_h1 [2];
   logic [7:0] candidate_h2 [2];
+  logic [7:0] other_address [2];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -82,20 +82,85 @@ module khe_kick_engine #(
   end
 
   assign next_table = (state == KICK_IDLE) ? start_table : alt_table;
-  assign other_table = ~next_table;
 
   assign alt_table = ~kick_table;
+
+  logic        load;
+  logic [63:0] held_id      [2];
+  logic [7:0]  held_address [2];
+
+  assign load = ((state == KICK_IDLE) && capture) || evict;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_id <= candidate_id;
+      held_address <= other_address;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Victim choice in the read cycle
+  // ---------------------------------------------------------------------------
+
+  // The held addresses lie in the table that this cycle reads, and no valid
+  // bit of that table is set between the write cycle and this one. The
+  // choice therefore sees the same buckets as in the write cycle.
+  logic [1:0] check_full;
+  logic       victim_side;
+  logic       choice;
+  logic       held_choice;
+
+  assign check_table = alt_table;
+  assign check_address = held_address;
+
+  assign check_full[0] = &check_valid[0];
+  assign check_full[1] = &check_valid[1];
+
+  // The occupant on the alternating side is evicted, unless its other bucket
+  // is full and the other occupant's is not
+  assign victim_side = (check_full[side] && !check_full[~side]) ? ~side : side;
+
+  // Only the read after an eviction chooses. The first read of a chain takes
+  // the rotating bank's occupant, and a repeated read keeps its choice.
+  assign choice = write_valid ? victim_side : held_choice;
+
+  assign alt_address = choice ? held_address[1] : held_address[0];
+
+  always_ff @(posedge clk) begin
+    if ((state == KICK_IDLE) && capture) begin
+      held_choice <= 1'b0;
+    end else if (reading) begin
+      held_choice <= choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      side <= 1'b0;
+    end else if (reading && write_valid) begin
+      side <= ~side;
+    end
+  end
+
+  assign kick_id = held_choice ? held_id[1] : held_id[0];
 
   // ---------------------------------------------------------------------------
   // Decision in the write cycle
   // ---------------------------------------------------------------------------
 
-  logic free_low;
-  logic free_high;
-  logic last_kick;
+  logic [1:0] bucket_valid;
+  logic       free_low;
+  logic       free_high;
+  logic       last_kick;
 
-  assign free_low = ~slot_valid[{alt_table, 1'b0}];
-  assign free_high = ~slot_valid[{alt_table, 1'b1}];
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      bucket_valid <= check_valid[choice];
+    end
+  end
+
+  assign free_low = ~bucket_valid[0];
+  assign free_high = ~bucket_valid[1];
   assign last_kick = (kick_count == 2'(MAX_KICKS - 1));
 
   assign place_bank = {alt_table, ~free_low};
@@ -104,14 +169,6 @@ module khe_kick_engine #(
   assign to_stash = writing && !free_low && !free_high && last_kick && !stash_full;
   assign drop = writing && !free_low && !free_high && last_kick && stash_full;
   assign done = place || to_stash || drop;
-
-  // The occupant on the alternating side is evicted, unless its other bucket
-  // is full and the other occupant's is not.
-  logic victim_side;
-  logic chosen;
-
-  assign victim_side = (other_full[side] && !other_full[~side]) ? ~side : side;
-  assign chosen = writing && victim_side;
 
   // ---------------------------------------------------------------------------
   // State
@@ -152,45 +209,13 @@ module khe_kick_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      side <= 1'b0;
-    end else if (evict) begin
-      side <= ~side;
-    end
-  end
-
-  // Both candidates are held and the choice is registered beside them. This
-  // keeps the 72-bit select out of the path from the SRAM read data. A second
-  // copy of the choice selects the address alone, because the address starts
-  // the next read cycle and must not wait for the select's buffer tree.
-  logic        load;
-  logic [63:0] held_id      [2];
-  logic [7:0]  held_address [2];
-  logic        held_choice;
-  logic        held_address_choice;
-
-  assign load = ((state == KICK_IDLE) && capture) || evict;
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      held_id <= candidate_id;
-      held_address <= other_address;
-      held_choice <= chosen;
-      held_address_choice <= chosen;
-    end
-  end
-
-  assign kick_id = held_choice ? held_id[1] : held_id[0];
-  assign alt_address = held_address_choice ? held_address[1] : held_address[0];
-
   // ---------------------------------------------------------------------------
   // Eviction write
   // ---------------------------------------------------------------------------
 
-  // The victim is known late in the write cycle, so its slot is written in
-  // the next cycle. That cycle reads the other table, and this table's
-  // banks are free.
+  // The slot is written in the next read cycle, which reads the other table.
+  // Its bank follows the choice made in that cycle, and the table is the one
+  // that the evicted ID left.
   logic write_clk;
 
   always_ff @(posedge clk) begin
@@ -209,10 +234,11 @@ module khe_kick_engine #(
   );
 
   always_ff @(posedge write_clk) begin
-    write_bank <= {alt_table, victim_side};
-    write_address <= alt_address;
+    write_address <= held_choice ? held_address[1] : held_address[0];
     write_id <= kick_id;
   end
+
+  assign write_bank = {kick_table, choice};
 
   // ---------------------------------------------------------------------------
   // Overflow
@@ -271,6 +297,14 @@ module khe_kick_engine #(
     clear |-> (state == KICK_IDLE));
 
   a_write_in_read_cycle : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
-    write_valid |-> (reading && (write_bank[1] != alt_table)));
+    write_valid |-> reading);
+
+  a_choice_rule : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    (reading && write_valid) |=> (held_choice
+                                  ? (!$past(check_full[1]) || $past(check_full[0]))
+                                  : (!$past(check_full[0]) || $past(check_full[1]))));
+
+  a_choice_alternates : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    (reading && write_valid && (check_full[0] == check_full[1])) |=> (held_choice == $past(side)));
 
 endmodule

@@ -17,7 +17,7 @@ module khe_valid_table (
 
   input  logic       check_table,
   input  logic [7:0] check_address [2],
-  output logic [1:0] check_full
+  output logic [1:0] check_valid [2]
 );
 
   logic [255:0] slot_valid [4];
@@ -53,16 +53,22 @@ module khe_valid_table (
   assign read_valid[3] = slot_valid[3][read_address_b];
 
   // ---------------------------------------------------------------------------
-  // Full buckets
+  // Kick buckets
   // ---------------------------------------------------------------------------
 
-  // The addresses are hashed from SRAM read data and arrive late, so the
-  // table select and the AND of its two banks are made ahead of the mux.
-  logic [255:0] bucket_full;
+  // Both slots of the two candidate buckets are read in one table. The
+  // table select is made ahead of the address mux.
+  logic [255:0] table_low;
+  logic [255:0] table_high;
 
-  assign bucket_full = check_table ? (slot_valid[2] & slot_valid[3]) : (slot_valid[0] & slot_valid[1]);
+  assign table_low = check_table ? slot_valid[2] : slot_valid[0];
+  assign table_high = check_table ? slot_valid[3] : slot_valid[1];
 
-  assign check_full[0] = bucket_full[check_address[0]];
-  assign check_full[1] = bucket_full[check_address[1]];
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      check_valid[slot][0] = table_low[check_address[slot]];
+      check_valid[slot][1] = table_high[check_address[slot]];
+    end
+  end
 
 endmodule

@@ -98,9 +98,9 @@ module khe_visited_set #(
   logic        kick_drop;
   logic        kick_done;
   logic        kick_idle;
-  logic        kick_other_table;
-  logic [7:0]  kick_other_address [2];
-  logic [1:0]  kick_other_full;
+  logic        kick_check_table;
+  logic [7:0]  kick_check_address [2];
+  logic [1:0]  kick_check_valid [2];
   logic        kick_write_valid;
   logic [1:0]  kick_write_bank;
   logic [7:0]  kick_write_address;
@@ -192,12 +192,15 @@ module khe_visited_set #(
   logic [7:0]  probe_address_a;
   logic [7:0]  probe_address_b;
   logic [7:0]  probe_slot_address [4];
-  logic [3:0]  probe_valid_flop;
-  logic [3:0]  probe_pending;
-  logic [3:0]  probe_slot_valid;
-  logic [3:0]  probe_forward;
+  logic [7:0]  lookup_slot_address [4];
+  logic [3:0]  lookup_valid_flop;
+  logic [3:0]  lookup_pending;
+  logic [3:0]  lookup_slot_valid;
+  logic [3:0]  lookup_forward;
   logic [3:0]  probe_bank_enable;
   logic [1:0]  probe_victim_bank [2];
+  logic [7:0]  probe_victim_address [2];
+  logic [1:0]  probe_victim_pending;
   logic [1:0]  probe_victim_forward;
   logic [63:0] probe_victim_data [2];
   logic        probe_id_hit;
@@ -213,6 +216,14 @@ module khe_visited_set #(
   assign probe_slot_address[2] = probe_address_b;
   assign probe_slot_address[3] = probe_address_b;
 
+  assign lookup_slot_address[0] = s3_h1;
+  assign lookup_slot_address[1] = s3_h1;
+  assign lookup_slot_address[2] = s3_h2;
+  assign lookup_slot_address[3] = s3_h2;
+
+  // The lookup's valid bits and forwarding use the S3 hashes alone. The
+  // kick's address is chosen late in its read cycle, and only the SRAM
+  // address, the victim forwarding and registers follow it.
   khe_valid_table u_valid_table (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -220,23 +231,23 @@ module khe_visited_set #(
     .set_valid      (insert_valid),
     .set_bank       (insert_bank),
     .set_address    (insert_address),
-    .read_address_a (probe_address_a),
-    .read_address_b (probe_address_b),
-    .read_valid     (probe_valid_flop),
-    .check_table    (kick_other_table),
-    .check_address  (kick_other_address),
-    .check_full     (kick_other_full)
+    .read_address_a (s3_h1),
+    .read_address_b (s3_h2),
+    .read_valid     (lookup_valid_flop),
+    .check_table    (kick_check_table),
+    .check_address  (kick_check_address),
+    .check_valid    (kick_check_valid)
   );
 
   // The insert register sets its valid bit at the end of this cycle and
   // counts as the newest copy of its slot already
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      probe_pending[bank] = insert_valid
-                         && (insert_bank == 2'(bank))
-                         && (insert_address == probe_slot_address[bank]);
-      probe_slot_valid[bank] = probe_valid_flop[bank] || probe_pending[bank];
-      probe_forward[bank] = probe_pending[bank] || wb_slot_forward[bank];
+      lookup_pending[bank] = insert_valid
+                          && (insert_bank == 2'(bank))
+                          && (insert_address == lookup_slot_address[bank]);
+      lookup_slot_valid[bank] = lookup_valid_flop[bank] || lookup_pending[bank];
+      lookup_forward[bank] = lookup_pending[bank] || wb_slot_forward[bank];
       if (kick_reading) begin
         probe_bank_enable[bank] = (bank >= 2) == kick_alt_table;
       end else begin
@@ -246,9 +257,8 @@ module khe_visited_set #(
   end
 
   // A lookup reads a bank only for a valid slot whose newest copy is not
-  // queued. A kick reads both banks of its bucket without that test, to keep
-  // the hash and the valid-bit read out of the SRAM address path.
-  assign bank_read = kick_reading ? probe_bank_enable : (probe_bank_enable & probe_slot_valid & ~probe_forward);
+  // queued. A kick reads both banks of its bucket without that test.
+  assign bank_read = kick_reading ? probe_bank_enable : (probe_bank_enable & lookup_slot_valid & ~lookup_forward);
 
   // A kick reads both slots of its bucket as victims. A lookup takes the
   // rotating bank and the next one, because an insert in S4 may advance the
@@ -258,8 +268,17 @@ module khe_visited_set #(
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      probe_victim_forward[slot] = probe_pending[probe_victim_bank[slot]] || wb_victim_forward[slot];
-      probe_victim_data[slot] = probe_pending[probe_victim_bank[slot]] ? insert_id : wb_victim_data[slot];
+      probe_victim_address[slot] = probe_victim_bank[slot][1] ? probe_address_b : probe_address_a;
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      probe_victim_pending[slot] = insert_valid
+                                && (insert_bank == probe_victim_bank[slot])
+                                && (insert_address == probe_victim_address[slot]);
+      probe_victim_forward[slot] = probe_victim_pending[slot] || wb_victim_forward[slot];
+      probe_victim_data[slot] = probe_victim_pending[slot] ? insert_id : wb_victim_data[slot];
     end
   end
 
@@ -284,7 +303,7 @@ module khe_visited_set #(
     res_id <= s3_id;
     res_address_a <= probe_address_a;
     res_address_b <= probe_address_b;
-    res_slot_valid <= probe_slot_valid;
+    res_slot_valid <= lookup_slot_valid;
     res_read <= bank_read;
     res_id_hit <= probe_id_hit;
     res_stash_hit <= stash_hit;
@@ -434,10 +453,9 @@ module khe_visited_set #(
     .start         (kick_start),
     .start_table   (insert_pointer[1]),
     .candidate_id  (candidate_victim),
-    .other_table   (kick_other_table),
-    .other_address (kick_other_address),
-    .other_full    (kick_other_full),
-    .slot_valid    (res_slot_valid),
+    .check_table   (kick_check_table),
+    .check_address (kick_check_address),
+    .check_valid   (kick_check_valid),
     .write_room    ((32'(wb_count) + 32'(insert_valid)) < WB_DEPTH),
     .stash_full    (stash_full),
     .reading       (kick_reading),
@@ -481,10 +499,15 @@ module khe_visited_set #(
   // Write buffer
   // ---------------------------------------------------------------------------
 
+  // The eviction write's bank is known late in its cycle, and its table
+  // early. Both banks of that table take its address and data and neither
+  // drains, so the late choice reaches only the enable and write pins.
   logic [3:0] kick_write;
+  logic [3:0] kick_write_table;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      kick_write_table[bank] = kick_write_valid && (kick_write_bank[1] == (bank >= 2));
       kick_write[bank] = kick_write_valid && (kick_write_bank == 2'(bank));
     end
   end
@@ -492,29 +515,30 @@ module khe_visited_set #(
   khe_write_buffer #(
     .DEPTH (WB_DEPTH)
   ) u_write_buffer (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .insert_valid      (insert_valid),
-    .insert_bank       (insert_bank),
-    .insert_address    (insert_address),
-    .insert_id         (insert_id),
-    .evict_valid       (kick_write_valid),
-    .evict_bank        (kick_write_bank),
-    .evict_address     (kick_write_address),
-    .probe_address_a   (probe_address_a),
-    .probe_address_b   (probe_address_b),
-    .probe_id          (s3_id),
-    .probe_victim_bank (probe_victim_bank),
-    .slot_forward      (wb_slot_forward),
-    .id_hit            (wb_id_hit),
-    .victim_forward    (wb_victim_forward),
-    .victim_data       (wb_victim_data),
-    .bank_busy         (kick_write | bank_read),
-    .drain_valid       (wb_drain_valid),
-    .drain_address     (wb_drain_address),
-    .drain_data        (wb_drain_data),
-    .count             (wb_count)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .insert_valid         (insert_valid),
+    .insert_bank          (insert_bank),
+    .insert_address       (insert_address),
+    .insert_id            (insert_id),
+    .evict_valid          (kick_write_valid),
+    .evict_bank           (kick_write_bank),
+    .evict_address        (kick_write_address),
+    .probe_address_a      (s3_h1),
+    .probe_address_b      (s3_h2),
+    .probe_id             (s3_id),
+    .probe_victim_bank    (probe_victim_bank),
+    .probe_victim_address (probe_victim_address),
+    .slot_forward         (wb_slot_forward),
+    .id_hit               (wb_id_hit),
+    .victim_forward       (wb_victim_forward),
+    .victim_data          (wb_victim_data),
+    .bank_busy            (kick_write_table | bank_read),
+    .drain_valid          (wb_drain_valid),
+    .drain_address        (wb_drain_address),
+    .drain_data           (wb_drain_data),
+    .count                (wb_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -523,7 +547,7 @@ module khe_visited_set #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     always_comb begin
-      if (kick_write[bank]) begin
+      if (kick_write_table[bank]) begin
         bank_address[bank] = kick_write_address;
       end else if (bank_read[bank]) begin
         bank_address[bank] = probe_slot_address[bank];
@@ -534,7 +558,7 @@ module khe_visited_set #(
 
     assign bank_enable[bank] = kick_write[bank] || bank_read[bank] || wb_drain_valid[bank];
     assign bank_write[bank] = kick_write[bank] || wb_drain_valid[bank];
-    assign bank_write_data[bank] = kick_write[bank] ? kick_write_id : wb_drain_data[bank];
+    assign bank_write_data[bank] = kick_write_table[bank] ? kick_write_id : wb_drain_data[bank];
 
     khe_sram_256x64 u_sram (
       .clk        (clk),
@@ -645,6 +669,9 @@ module khe_visited_set #(
 
   a_no_insert_during_kick_write : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     kick_writing |-> !insert_valid);
+
+  a_no_insert_in_kick_bucket : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    kick_reading |-> !(insert_valid && (insert_bank[1] == kick_alt_table)));
 
   a_read_data_was_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (s4_valid || kick_writing) |-> (($past(bank_enable & ~bank_write) & res_read) == res_read));

@@ -22,6 +22,7 @@ module khe_write_buffer #(
   input  logic [7:0]  probe_address_b,
   input  logic [63:0] probe_id,
   input  logic [1:0]  probe_victim_bank [2],
+  input  logic [7:0]  probe_victim_address [2],
   output logic [3:0]  slot_forward,
   output logic        id_hit,
   output logic [1:0]  victim_forward,
@@ -193,15 +194,22 @@ module khe_write_buffer #(
     end
   end
 
+  // A kick reads its bucket at its own address, so the victim slots are
+  // matched apart from the lookup's slots
+  logic [DEPTH-1:0] victim_match [2];
+
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      victim_forward[slot] = slot_forward[probe_victim_bank[slot]];
       victim_data[slot] = '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (slot_match[probe_victim_bank[slot]][entry]) begin
+        victim_match[slot][entry] = entry_valid[entry]
+                                 && (entry_bank[entry] == probe_victim_bank[slot])
+                                 && (entry_address[entry] == probe_victim_address[slot]);
+        if (victim_match[slot][entry]) begin
           victim_data[slot] = victim_data[slot] | entry_id[entry];
         end
       end
+      victim_forward[slot] = |victim_match[slot];
     end
   end
 
