@@ -86,6 +86,8 @@ module khe_visited_set #(
 
   // Kick engine
   logic        kick_start;
+  logic        kick_possible;
+  logic        sram_hit;
   logic        kick_reading;
   logic        kick_writing;
   logic        kick_alt_table;
@@ -151,7 +153,14 @@ module khe_visited_set #(
 
   assign lookup_ready = !skid_valid && (!s3_valid || s3_advance);
 
-  assign s3_load = !s3_valid || (s3_advance && !kick_start);
+  // The SRAM hit selects between two enables made from registers, so that
+  // the wide S3 register waits for the compare alone
+  logic s3_load_on_hit;
+  logic s3_load_on_miss;
+
+  assign s3_load_on_hit = !s3_valid || s3_advance;
+  assign s3_load_on_miss = !s3_valid || (s3_advance && !kick_possible);
+  assign s3_load = sram_hit ? s3_load_on_hit : s3_load_on_miss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,9 +371,11 @@ module khe_visited_set #(
     end
   end
 
-  assign hit = early_hit || (|sram_equal);
+  assign sram_hit = |sram_equal;
+  assign hit = early_hit || sram_hit;
   assign miss = s4_valid && !hit;
-  assign kick_start = miss && all_occupied;
+  assign kick_possible = s4_valid && !early_hit && all_occupied;
+  assign kick_start = kick_possible && !sram_hit;
 
   // Free slot from the bucket with more free slots, table A on a tie. The
   // low bit of the rotating pointer picks the bank inside the table.
@@ -582,13 +593,20 @@ module khe_visited_set #(
     end
   end
 
+  // The count is made for both outcomes ahead of the late miss
+  logic [1:0] push_count_on_hit;
+  logic [1:0] push_count_on_miss;
+
+  assign push_count_on_hit = push_count - 2'(push_valid);
+  assign push_count_on_miss = push_count_on_hit + 2'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_count <= '0;
       push_read_pointer <= 1'b0;
       push_write_pointer <= 1'b0;
     end else begin
-      push_count <= push_count + 2'(miss) - 2'(push_valid);
+      push_count <= miss ? push_count_on_miss : push_count_on_hit;
       if (miss) begin
         push_write_pointer <= ~push_write_pointer;
       end
