@@ -194,7 +194,13 @@ class SliceModel:
                             read_banks = (bank & 2, (bank & 2) | 1)
                         else:
                             read_banks = (bank,)
-                        write = ((), None) if to_stash and number == kicks - 1 else ((bank,), slot)
+                        if to_stash and number == kicks - 1:
+                            write = ((), None)
+                        elif self.settings.policy == "balanced" and number < kicks - 1:
+                            # an eviction write holds both banks of its table
+                            write = ((bank & 2, (bank & 2) | 1), slot)
+                        else:
+                            write = ((bank,), slot)
                         self.chain_operations[cycle + 1 + KICK_CYCLES * number] = (read_banks, None)
                         self.chain_operations[cycle + 2 + KICK_CYCLES * number] = write
                     self.chain_end = cycle + KICK_CYCLES * kicks
