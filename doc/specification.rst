@@ -161,6 +161,8 @@ stage that may hold an edge for longer keeps its read data in flops.
 All six SRAMs are single-port. Each bank of the visited set serves, in each
 cycle, the kick engine first, then the lookup of S3, then a queued write. A
 queued write goes to its bank in the first cycle that nothing else uses it.
+An eviction write of the kick engine takes both banks of its table for its
+cycle, so neither of them drains in that cycle (section 3.4).
 A write to a slot that already has a queued write replaces that entry, so
 the buffer never holds two writes to one slot. S3 stalls while the write
 buffer is full. Because S3 reads only the banks whose candidate slot is
@@ -183,11 +185,33 @@ A kick moves one ID to its other bucket. It costs the slice two cycles. In
 the read cycle the engine reads both slots of the displaced ID's other
 bucket, which takes both banks of that table, with data taken from the
 write buffer where that holds the slot. In the write cycle it places the ID
-in a free slot of that bucket. With both slots valid it evicts the occupant
-whose own other bucket has a free slot, and otherwise alternates between the
-two banks. The displaced ID is held in the kick register while it is out of
-the table, and S4 compares the kick register like any slot, so a lookup
-never misses an ID that is between two places.
+in a free slot of that bucket. With both slots valid it evicts one of the
+two occupants, and the evicted occupant becomes the displaced ID of the next
+kick. The occupant on the alternating side is evicted, unless its own other
+bucket is full and the other occupant's is not. The alternating side starts
+at the low bank after a query start and changes with each eviction. The
+displaced ID is held in the kick register while it is out of the table, and
+S4 compares the kick register like any slot, so a lookup never misses an ID
+that is between two places.
+
+The victim is chosen in the read cycle that follows the write cycle, so
+that only the hash follows the SRAM read data. The write cycle hashes both
+occupants and registers both IDs with the addresses of their other buckets.
+The next read cycle looks both of those buckets up in the valid bits, from
+the registers, chooses the victim and reads the victim's other bucket. No
+valid bit of that table is set between the two cycles, because no insert
+is made during a chain, so the choice is the same as if it were made in the
+write cycle. The first read of a chain takes the occupant of the rotating
+bank, which S4 has already overwritten. When the write cycle finds a free
+slot but the write buffer full, the engine reads the bucket again, and that
+read keeps its choice.
+
+The ID that evicts is written over the victim's slot in the same read
+cycle, in the table that the read leaves free. That write removes any
+queued write to the slot. The write's table, address and data come from
+registers, and only its bank follows the choice. Both banks of the table
+therefore take its address and data, and only their enable and write pins
+follow the choice. The other bank of that table stays idle for the cycle.
 
 When S4 starts a chain, the edge in S3 is held in S3 in that same cycle, and
 its valid-bit, stash and SRAM reads are repeated after the chain ends. No
@@ -737,7 +761,8 @@ The rotating choice was not kept. It needs 24 entries a lane (11,520 flops a
 slice), and its stash overflows in 175 of 200 runs at 70% fill, so IDs
 would be emitted again in most queries. The balanced choice overflowed in
 one of those runs and in three of all 400. It costs the kick's read cycle
-both banks of the target table, which the model charges for.
+both banks of the target table, and each eviction write both banks of its
+own table, which the model charges for.
 
 The model's credit round trip is 8 cycles, the same as in the RTL. A
 credit spent by a dispatch is usable again 8 cycles later when the slice
@@ -774,16 +799,34 @@ OCV of 5% on the remaining logic        −30
 compare, choice and forwarding          590 (estimate)
 ======================================  ==========
 
-The 590 ps hold the compare of four 64-bit slots, the stash and the kick
-register, the forwarding from the write buffer and from the previous
-insert, and the slot choice. Banks 0 to 3 stand in the two columns nearest
-the S4 logic to keep their output wires short.
+The stash and kick register compares, the forwarding from the write buffer
+and from the previous insert, and the valid bits are resolved in S3 and
+registered, so S4 takes them from flops. The logic that follows the read
+data of the visited-set SRAMs is listed below.
+
+===============================  ==============================================  ==========================
+Path                             Logic after the SRAM output                     Ends at
+===============================  ==============================================  ==========================
+lookup                           64-bit compare of each slot, hit OR, select     S3 register, insert and
+                                 between enables made from registers             push registers, kick state
+kick occupants, S4 and write     forwarding mux of each occupant, hash           kick engine's held IDs and
+cycle                                                                            other-bucket addresses
+===============================  ==============================================  ==========================
+
+The victim choice of a kick, the valid-bit lookup of the occupants' other
+buckets and the slot choice of an insert start from flops. The victim
+choice feeds the address and enable pins of the visited-set SRAMs in the
+next read cycle (section 3.4), and that path starts from the held
+addresses. Banks 0 to 3 stand in the two columns nearest the S4 logic to
+keep their output wires short.
 
 At sign-off the slice's worst setup path is an S4 read path, from the read
 data of bank 2 to the kick engine's ID choice, with +27.2 ps at SS in
 release run R5. Sign-off times it with the derated 240 ps, so this slack is
 an estimate. With the 325 ps budgeted above in place of 240 ps, the same
-path would be about 58 ps short.
+path would be about 58 ps short. It ran through the hash of the
+occupants, the valid-bit lookup of their other buckets and the victim
+choice. The lookup and the choice now lie in the next read cycle.
 
 9.4  Ports
 ----------
@@ -938,4 +981,17 @@ ce86325  The counters' carry flags are a packed vector   Sign-off's RTL check re
          array written through a concatenation. The      reported 296 counter registers as differing in
          registers, their names, reset and function are  release run R3 (review finding H1). No other
          unchanged.                                      such declaration is in the RTL.
+db80867  The kick engine registers both occupants and    Review finding R10 and the placed timing with
+         their other-bucket addresses after the hash,    the slow SRAM views. The worst path of release
+         and chooses the victim in the next read cycle   run R5 ran from the SRAM output through the
+         from those registers (section 3.4). The         hash, the valid-bit lookup and the victim
+         eviction write takes its bank from that         choice to the kick register.
+         choice, and both banks of its table take its
+         address and data. A lookup's valid bits and
+         forwarding use the S3 hashes alone. Chains
+         and victims are unchanged.
+b45af9b  The S3 register enable and the push count are   Review finding R10 and the placed timing with
+         made for both outcomes of the SRAM compare,     the slow SRAM views.
+         and the hit selects between them. Function
+         is unchanged.
 =======  ==============================================  ==============================================
