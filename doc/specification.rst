@@ -981,7 +981,7 @@ ce86325  The counters' carry flags are a packed vector   Sign-off's RTL check re
          array written through a concatenation. The      reported 296 counter registers as differing in
          registers, their names, reset and function are  release run R3 (review finding H1). No other
          unchanged.                                      such declaration is in the RTL.
-db80867  The kick engine registers both occupants and    Review finding R10 and the placed timing with
+db5287f  The kick engine registers both occupants and    Review finding R10 and the placed timing with
          their other-bucket addresses after the hash,    the slow SRAM views. The worst path of release
          and chooses the victim in the next read cycle   run R5 ran from the SRAM output through the
          from those registers (section 3.4). The         hash, the valid-bit lookup and the victim
@@ -990,7 +990,7 @@ db80867  The kick engine registers both occupants and    Review finding R10 and 
          address and data. A lookup's valid bits and
          forwarding use the S3 hashes alone. Chains
          and victims are unchanged.
-b45af9b  The S3 register enable and the push count are   Review finding R10 and the placed timing with
+b0b267a  The S3 register enable and the push count are   Review finding R10 and the placed timing with
          made for both outcomes of the SRAM compare,     the slow SRAM views.
          and the hit selects between them. Function
          is unchanged.
