@@ -53,7 +53,13 @@ module khe_ingress #(
   );
 
   // Tag check and slice index
-  khe_slice_hash u_slice_hash (
+  // With a power-of-two slice count the index reads only the top SLICE_BITS
+  // rows of the hash, so the others are not built.
+  localparam int HASH_LOW_ROW = (NUM_SLICES == (1 << SLICE_BITS)) ? 12 - SLICE_BITS : 0;
+
+  khe_slice_hash #(
+    .LOW_ROW (HASH_LOW_ROW)
+  ) u_slice_hash (
     .id         (edge_data[63:0]),
     .slice_hash (slice_hash)
   );
