@@ -71,12 +71,16 @@ module khe_kick_engine #(
   logic [7:0] candidate_h2 [2];
   logic [7:0] other_address [2];
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_candidate_hash
+    khe_hash u_hash (
+      .id (candidate_id[slot]),
+      .h1 (candidate_h1[slot]),
+      .h2 (candidate_h2[slot])
+    );
+  end
+
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      for (int row = 0; row < 8; row++) begin
-        candidate_h1[slot][row] = ^(candidate_id[slot] & khe_hash_pkg::H1_ROWS[row]);
-        candidate_h2[slot][row] = ^(candidate_id[slot] & khe_hash_pkg::H2_ROWS[row]);
-      end
       other_address[slot] = next_table ? candidate_h1[slot] : candidate_h2[slot];
     end
   end
