@@ -781,22 +781,29 @@ with 16 entries would stall the ingress.
 --------------
 
 S4 starts at the SRAM's clock-to-output and ends at the insert registers.
-The kit's SRAM model is typical-only and gives 218 ps, or 240 ps with the
-10% derate that sign-off applies to it. Neither is an SS figure, so both
-are estimates. The kit's cells are 1.48 times slower at SS than at TT, so
-the design budgets 325 ps for the SRAM read, which is an estimate too.
-Every figure on a path through an SRAM rests on the typical-only model and
-is an estimate. The stage is budgeted below.
+The kit characterises its SRAMs at the typical corner alone (218 ps clock
+to output). The kit set-up scales a slow and a fast view from that view by
+the ratios of the kit's own flops between corners, because an SRAM read is
+a clocked output. The median ratio of the clock-to-output delays of seven
+flop types in the three threshold voltages, over every table entry, is
+1.431 at SS and 0.740 at FF (5th to 95th percentile 1.335 to 1.535 and
+0.692 to 0.792). Output transitions scale by 1.505 and 0.736. Setup, hold
+and minimum period scale by the delay ratio but never fall below the
+typical figures, and power is kept. The slow view gives 312 ps, or 328 ps
+with the 5% derate of every cell, against the 325 ps budgeted from the
+cells' ratio of 1.48 in the plan. Both views remain scaled estimates of a
+memory that the kit characterises at typical only, so every figure on a
+path through an SRAM is an estimate. The stage is budgeted below.
 
 ======================================  ==========
 Item                                    ps
 ======================================  ==========
 clock period                            1,000
 setup uncertainty                       −30
-SRAM clock to output (estimate)         −325
+SRAM clock to output (slow view, 5%)    −328
 capture flop setup (SDFHx1, SS)         −25
 OCV of 5% on the remaining logic        −30
-compare, choice and forwarding          590 (estimate)
+compare, hash and forwarding            587
 ======================================  ==========
 
 The stash and kick register compares, the forwarding from the write buffer
@@ -820,13 +827,35 @@ next read cycle (section 3.4), and that path starts from the held
 addresses. Banks 0 to 3 stand in the two columns nearest the S4 logic to
 keep their output wires short.
 
-At sign-off the slice's worst setup path is an S4 read path, from the read
-data of bank 2 to the kick engine's ID choice, with +27.2 ps at SS in
-release run R5. Sign-off times it with the derated 240 ps, so this slack is
-an estimate. With the 325 ps budgeted above in place of 240 ps, the same
-path would be about 58 ps short. It ran through the hash of the
-occupants, the valid-bit lookup of their other buckets and the victim
-choice. The lookup and the choice now lie in the next read cycle.
+Until release 1.3 the kick engine hashed the occupants, looked their other
+buckets up in the valid bits and chose the victim in the cycle after the
+read, and the slice's worst path ran from bank 2's read data to the
+kick engine's ID choice (+27.2 ps at sign-off in release run R5, on the
+typical view with a 10% derate). The options below were weighed on the
+slice placed and routed with the slow views, in the runs named in the
+table of runs. Placement figures are before and after the placement's
+setup repair, with ideal clocks.
+
+======================================  ==============  ==========  ========  ========================================
+Option                                  Placed (ps)     Final (ps)  SLVT      Worst final path
+======================================  ==============  ==========  ========  ========================================
+RTL of release 1.3, 10% SRAM derate     +7.8, +30.9     +25.3       4.6%      bank 0 to the kick's ID choice
+(B3)
+RTL of release 1.3, 5% derate (B4)      +1.9, +34.5     +24.3       5.0%      bank 1 to the kick's address choice
+victim choice in the read cycle (B5)    −310.9, +71.0   +35.7       1.6%      bank 2 to a held other-bucket address
+B5 with the hit selecting the S3        −19.7, +44.5    +21.8       1.2%      bank 0 to a held other-bucket address
+enable and push count (B6)
+======================================  ==============  ==========  ========  ========================================
+
+Release 1.3's RTL met the slow views only by faster cells and missed the
+placement's 41 ps setup margin, with every path through the choice
+ending within 40 ps of the clock. With the choice in the read cycle the
+choice paths leave the SRAM's cycle, and the paths into the SRAM address
+and enable pins, which now carry the choice, kept +90 ps at placement
+(+72 ps before). B5 and B6 differ mostly in how far the global route's
+hold repair spent setup slack down to the stage margin. Both RTL changes
+were kept. The next paths are the hash after the read data and the
+predicate SRAM's read into its window compares, both left as they are.
 
 9.4  Ports
 ----------
@@ -994,4 +1023,13 @@ b0b267a  The S3 register enable and the push count are   Review finding R10 and 
          made for both outcomes of the SRAM compare,     the slow SRAM views.
          and the hit selects between them. Function
          is unchanged.
+671f660  Each hash bit is the parity of four kept        Sign-off's RTL check left 35 compare points of
+         parities, one for each 16-bit quarter of the    the slice and 12 of the top to random cycles
+         ID, in the hash module and the slice hash. The  in release run R5, all of them flat parities of
+         slice hash builds only the rows that the slice  some 32 ID bits, which synthesis reorders
+         choice reads when the slice count is a power    beyond the check's proof budget (finding K3).
+         of two. Function is unchanged.
+8fff9f9  The kick engine hashes its occupants with two   As for 671f660: the kick engine's own flat
+         instances of the hash module in place of its    copy of the hash left 19 compare points of the
+         own flat parities. Function is unchanged.       slice to random cycles.
 =======  ==============================================  ==============================================
