@@ -86,10 +86,11 @@ R9    The kit's don't-use list holds its      medium, flow rule   The list keeps
       scan flops and clock gates, which the                       DFFHQx4. Scan flops come only from    the floorplan and scan check
       generated set-up may not free, and the                      the scan swap and clock gates only    that every flop of the placed
       design needs both.                                          from the wrapper's instance.          design is a scan flop
-R10   The SRAM's typical 218 ps read with a   medium, budget      The design budgets 325 ps, marked as  placed slice timing at SS, with
-      10% derate understates SS by about 80   overstated          an estimate, and banks 0 to 3 stand   the S4 paths read against the
-      ps (TT-to-SS ratio 1.48), so the                            in the two columns nearest the S4     325 ps budget
-      margin of S4 is overstated.                                 logic.
+R10   The SRAM's typical 218 ps read with a   medium, budget      The design budgets 325 ps, marked as  closed in release run R7: the
+      10% derate understates SS by about 80   overstated          an estimate, and banks 0 to 3 stand   slice's read paths timed on the
+      ps (TT-to-SS ratio 1.48), so the                            in the two columns nearest the S4     slow SRAM view (327.6 ps with
+      margin of S4 is overstated.                                 logic. Slow and fast SRAM views and   its derate), worst +47.5 ps at
+                                                                  the read cycle of finding K4.         SS
 ====  ======================================  ==================  ====================================  ================================
 
 
@@ -313,4 +314,39 @@ J4    The stage margin steps accepted a       medium,             A margin must 
 J5    The kit set-up's rules on don't-use     low, untested       A typed-in platform fragment on       ``tests/cases/kit-setup`` (2
       patterns, barred buffers and scan       checks              which each rule fails for its reason  good, 10 bad inputs)
       twins had no bad input.                                     (commit fd1ddeb).
+====  ======================================  ==================  ====================================  ================================
+
+
+
+7  Release 1.3 findings
+=======================
+
+The findings K1 to K4 were made on release 1.3 (release run R5). Each is
+listed below with the run or test that shows its state. The trials are
+recorded in ``runs/sram_read_cycle.rst`` and the release run in
+``runs/release_2_0.rst``.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+K1    The top's tree stage ended at +21.9 ps  medium,             Hold repair keeps the stage's setup   trial K1b (+52.6 ps at the
+      against its 36 ps setup margin. Hold    requirement 7       margin, so the padding goes where     tree); release run R7, tree
+      padding after the ingress skid                              that margin allows (commit dd849f4).  stage +40.9 ps, Reached in
+      multiplexers, shared with the                                                                     ``runs/stage_margins.rst``
+      ``ing_valid`` enable paths, took setup
+      from +52.8 to +0.8 ps.
+K2    The spine's width and the top's         medium, area        None in release 2.0.                  open, README
+      repair area.
+K3    Sign-off's RTL check left 35 compare    medium, a proof     Each hash bit is the parity of four   release run R7: every register
+      points of the slice and 12 of the top   claimed beyond      kept parities of the ID's quarters,   proved at both levels (11,728
+      to random cycles, all of them hash      what was proved     which both netlists share (commits    and 9,244), none left to random
+      bits that synthesis rebuilds in                             671f660, 8fff9f9).                    cycles
+      another order.
+K4    Every path through an SRAM was timed    high, a block not   The kit set-up scales slow and fast   ``tests/cases/sram-views`` (1
+      on the typical view, and the slice's    signed off at its   SRAM views from the typical one by    good, 7 bad inputs); release run
+      read cycle was not shown to meet the    corners             the kit's flop ratios, for every      R7: slice setup +46.99 ps at SS
+      325 ps read at SS.                                          stage and for sign-off (commit        with a 327.6 ps read
+                                                                  ba3993d); the victim choice moved to
+                                                                  the kick's read cycle (commits
+                                                                  db5287f, b0b267a).
 ====  ======================================  ==================  ====================================  ================================

@@ -484,11 +484,13 @@ The SRAMs have no bypass in test, and no test pattern writes them, so their
 read data is unknown in capture. Every register in the combinational
 fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
-bit of the six SRAMs through the routed slice netlist of run R5 to the
+bit of the six SRAMs through the routed slice netlist of run R6 to the
 first register's data input (``make measure-xcapture``), which writes the
 full list. The trace sets no constant, so it errs on the large side. No
 clock-gate enable and no other sequential pin is reached. The netlists of
-runs R2, R3 and R4 give the same registers. The SRAMs are
+runs R2 to R5 gave 372 registers, three more, because the kick engine's
+victim choice then followed the read data (*Foix-KHE Specification*,
+section 10). The SRAMs are
 ``u_frontier_fifo.u_sram``, ``u_pred_filter.u_sram`` and the four banks
 ``u_visited_set.g_bank[b].u_sram``. The registers are listed below for one
 slice, by their instance names inside ``khe_slice``.
@@ -504,16 +506,46 @@ visited set, data       ``u_visited_set.u_kick_engine.held_id``, which      128
 visited set, logic      ``u_visited_set.s3_id``, ``s3_h1``, ``s3_h2`` and   96
                         ``u_kick_engine.held_address``, through the kick
                         and lookup logic
-visited set, control    16 control flops of ``u_visited_set``, S3 and S4    16
-                        valid, insert and push pointers, event bits, kick
-                        state and choices
+visited set, control    13 control flops of ``u_visited_set``, S3 and S4    13
+                        valid, insert and push pointers, event bits and
+                        kick state
 predicate SRAM          ``u_pred_filter.s1_pass_held``, ``skid_valid``,     4
                         ``out_valid`` and the filtered event bit, through
                         the window compare
 ======================  ==================================================  =====
 
-The four banks reach the same 240 registers. Each slice thus has 372
-registers that can capture an unknown value, and the block has 2,976.
+The four banks reach the same 237 registers. Each slice thus has 369
+registers that can capture an unknown value, and the block has 2,952.
+
+
+5.4  Equivalence
+----------------
+
+Three equivalence checks run on each release, with the scan enable held
+inactive and the scan outputs left out. The table below gives what each
+proved in release run R6 and what it left to simulation.
+
+=========================  ===========================================  ===========================================
+Check                      Proved                                       Left to simulation
+=========================  ===========================================  ===========================================
+sign-off, RTL against the  every output, clock, reset and SRAM input,   nothing (11,728 registers of the slice and
+synthesized netlist        and the next state of every register         9,244 of the top proved)
+sign-off, synthesized      the same items, for the netlist of the       nothing
+against the routed         routed layout
+netlist
+``make khe_slice-equiv``,  the placed slice, and the routed top with    nothing; the top's proof holds each slice
+``make khe_top-equiv``     each slice a cell of its timing view,        as one cell, and neither judges glitches
+                           equal to their RTL                           or crossings between ``clk`` and ``hclk``,
+                                                                        which the crossing checks cover
+=========================  ===========================================  ===========================================
+
+Sign-off's RTL check proves each register's next state within a budget
+and compares what remains with the RTL over 64 random runs of 20,000
+cycles. In release run R5 it left 35 compare points of the slice and 12 of
+the top to those runs, every one a hash bit built as the parity of some 32
+ID bits, which synthesis rebuilds in another order. Each hash bit is now
+the parity of four kept parities of the ID's quarters, which both netlists
+share, and the check proves them.
 
 
 6  What the views leave out
@@ -524,10 +556,11 @@ The kit and the checks leave the items below unmeasured or estimated.
 ================  ===========================================================
 Item              Limit
 ================  ===========================================================
-SRAM timing       The kit's SRAM views have typical timing only. Sign-off
-                  derates them by 10%, from 218 ps to 240 ps of clock to
-                  output, so every figure on a path through an SRAM is an
-                  estimate.
+SRAM timing       The kit characterises its SRAMs at typical only. The slow
+                  and fast views are scaled from that view by the kit's
+                  flop ratios between corners (312 ps and 161 ps of clock
+                  to output, against 218 ps), so every figure on a path
+                  through an SRAM is an estimate.
 SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
