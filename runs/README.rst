@@ -58,6 +58,14 @@ X6      643fc11   khe_slice  slack only      +27.16    0        +5.1  n/a       
 X6      643fc11   khe_top    slack only      +78.86    0        +9.1  n/a       0    n/a         ``global_route_gap.rst``
 R5      b44abc5   khe_slice  release         +27.16    0        +5.1  n/a       0    7,254       ``release_1_3.rst``
 R5      b44abc5   khe_top    release         +78.86    0        +9.1  n/a       0    8,028       ``release_1_3.rst``
+K1a     4265aef   khe_top    global route    +78.2     0        +9.5  n/a       n/a  n/a         ``sram_read_cycle.rst``
+K1b     (tree)    khe_top    global route    +16.0     0        +11.1 n/a       n/a  n/a         ``sram_read_cycle.rst``
+B3      dd849f4   khe_slice  final           +25.3     0        +3.0  n/a       n/a  n/a         ``sram_read_cycle.rst``
+B4      8b88685   khe_slice  slack only      +24.21    0        +4.2  n/a       n/a  n/a         ``sram_read_cycle.rst``
+X7      8b88685   khe_top    final           +37.9     0        +9.8  n/a       n/a  n/a         ``sram_read_cycle.rst``
+B5      (tree)    khe_slice  final           +35.7     0        +3.6  n/a       n/a  n/a         ``sram_read_cycle.rst``
+B6      (tree)    khe_slice  final           +21.8     0        +4.1  n/a       n/a  n/a         ``sram_read_cycle.rst``
+B7      9bc1d10   khe_slice  final           +44.3     0        +5.3  n/a       n/a  n/a         ``sram_read_cycle.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -134,3 +142,13 @@ release run of release 1.3 and reproduced X6's stage figures. The overflow
 of B2, X6 and R5 is not given, because the global router now reports
 edges over the adjusted capacity only.
 
+
+K1a and K1b ran the top's tree and global-route stages on R5's placed top
+at 4 threads, and stopped there. B3 to B7 built the slice from an empty
+build folder to its final stage, with the slow and fast SRAM views; X7
+built the top on B4's views. Runs marked (tree) had RTL or flow changes
+applied that later commits hold, as *SRAM views, read cycle and tree
+stage* lists. Their hold column is the flow's FF figure, except B4's, which
+is sign-off's. R6 was the first release run of release 2.0 and was stopped
+during the top's sign-off, after ``make signoff`` had failed the top's
+feed point check (*Release 2.0*); R7 is the release run.
