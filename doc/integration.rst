@@ -17,12 +17,14 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R5
-is the release run of release 1.3 (commit b44abc5). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R7
+is the release run of release 2.0 (commit 353bc68). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
-simulations and measurements, and is recorded in *Release 1.3*. Figures
-from earlier layouts name their run. R2, R3 and R4 are the release runs of
-releases 1.0, 1.1 and 1.2, and B1 is release 1.1 built again.
+simulations and measurements, and is recorded in *Release 2.0*. Figures
+from earlier layouts name their run. R2 to R5 are the release runs of
+releases 1.0 to 1.3, and B1 is release 1.1 built again. R6 was the first
+release run of release 2.0 and stopped during the top's sign-off. Its
+slice has the layout of R7's.
 
 
 2  Placement and connection
@@ -32,14 +34,14 @@ releases 1.0, 1.1 and 1.2, and B1 is release 1.1 built again.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R5, is listed below.
+south. Its outline, from the routed DEF of run R7, is listed below.
 
 =============================  ================================================
 Item                           Value
 =============================  ================================================
-die                            312.336 × 806.400 um (251,868 um2)
-core rows                      308.016 × 801.900 um, 2.16 um inside the die
-slices                         two columns of four, 119.664 × 190.080 um each,
+die                            313.200 × 806.400 um (252,564 um2)
+core rows                      308.880 × 801.900 um, 2.16 um inside the die
+slices                         two columns of four, 120.096 × 190.080 um each,
                                the west column mirrored (MY)
 spine                          60.048 um wide, between the two columns
 channels                       8.064 um between slices, 6.480 um at the east
@@ -57,34 +59,34 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R5. Spans are pin centres, x from the west edge and y from the south edge.
-The die's centre line is at x = 156.168 um.
+R7. Spans are pin centres, x from the west edge and y from the south edge.
+The die's centre line is at x = 156.600 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  314 on M5,  x 129.2 to 182.7
-                   ``ing_data``                                206 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  80 on M5,   x 141.3 to 166.2
-                   ``egr_data``                                68 on M7
-core controls      ``clk``, ``rst_n``,            4     south  3 on M5,    x 155.7 to 155.9
-                   ``scan_en``, ``scan_mode``                  1 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  59 on M5,   x 126.2 to 186.1
-                   35 outputs                                  35 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  1 on M5,    x 142.4 to 155.1
+ingress            ``ing_valid``, ``ing_ready``,  520   south  307 on M5,  x 130.2 to 184.7
+                   ``ing_data``                                213 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  82 on M5,   x 146.7 to 168.7
+                   ``egr_data``                                66 on M7
+core controls      ``clk``, ``rst_n``,            4     south  2 on M5,    x 153.2 to 156.3
+                   ``scan_en``, ``scan_mode``                  2 on M7
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  58 on M5,   x 126.7 to 186.6
+                   35 outputs                                  36 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  1 on M5,    x 142.0 to 155.3
                                                                1 on M7
-fabric scan chain  ``scan_in[16]``,               2     north  1 on M5,    x 132.2 to 178.0
+fabric scan chain  ``scan_in[16]``,               2     north  1 on M5,    x 132.0 to 178.5
                    ``scan_out[16]``                            1 on M7
-core scan chains   ``scan_in[c]``,                16    west   13 on M4,   y 21.0 to 731.7
+core scan chains   ``scan_in[c]``,                16    west   13 on M4,   y 21.4 to 729.6
                    ``scan_out[c]``, c < 8                      3 on M6
-core scan chains   ``scan_in[c]``,                16    east   12 on M4,   y 21.0 to 736.3
-                   ``scan_out[c]``, 8 ≤ c < 16                 4 on M6
+core scan chains   ``scan_in[c]``,                16    east   13 on M4,   y 21.4 to 745.6
+                   ``scan_out[c]``, 8 ≤ c < 16                 3 on M6
 =================  =============================  ====  =====  ==========  ================
 
 The pin placement script holds the south pins within 60 um of the centre
-line and the north pins within 30 um of it. In R5 ``clk`` is at x = 155.7 um
-on the south edge, on M5, and ``hclk`` at x = 155.1 um on the north edge, on
-M7. The pins are placed by the layout tool within those ranges, so their
+line and the north pins within 30 um of it. In R7 ``clk`` is at x = 155.5 um
+on the south edge, on M7, and ``hclk`` at x = 155.3 um on the north edge, on
+M5. The pins are placed by the layout tool within those ranges, so their
 exact positions can move between builds. The two pins of each core scan
 chain lie on the edge behind the slice that the chain passes, within that
 slice's height. Slices 0 to 3 form the west column and slices 4 to 7 the
@@ -99,7 +101,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R5, are listed below.
+grid script and the routed DEF of run R7, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -144,14 +146,14 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.63 mV (0.38%)         1.46 mV (0.21%)         R5
-top               1.5%   7.73 mV (1.10%)         7.54 mV (1.08%)         R5
+slice             1.5%   1.79 mV (0.26%)         1.41 mV (0.20%)         R7
+top               1.5%   7.52 mV (1.07%)         7.53 mV (1.08%)         R7
 ================  =====  ======================  ======================  ====================
 
-Run R5 counted each slice at the 35.17 mW of the slice's own sign-off in
-the same run, so the top's grid carried 320 mW at TT, of which the top's
-own cells draw 39 mW. The worst drops of the two levels add to at most
-1.48% on ``VDD`` (0.38% and 1.10%) and 1.29% on ``VSS``, within the 3% of
+Run R7 counted each slice at the 34.97 mW of the slice's own sign-off in
+the same run, so the top's grid carried 318 mW at TT, of which the top's
+own cells draw 38 mW. The worst drops of the two levels add to at most
+1.33% on ``VDD`` (0.26% and 1.07%) and 1.28% on ``VSS``, within the 3% of
 each rail.
 
 2.5  Routing over the block
@@ -172,13 +174,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R5.
+clock at the top's own registers, from the sign-off report of run R7.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      535 ps, 412 ps, 341 ps
-``hclk``  500 MHz     100 MHz      121 ps, 87 ps, 68 ps
+``clk``   1.0 GHz     100 MHz      528 ps, 406 ps, 337 ps
+``hclk``  500 MHz     100 MHz      117 ps, 85 ps, 66 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -197,10 +199,10 @@ at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
-The slices' registers are not counted in that mean. They are clocked from
-31 ps before to 5 ps after the top's at SS (flat timing of run R5), so a
-chip that times the block flat, with every register counted, starts the
-port budgets up to 16 ps earlier at SS and 6 ps earlier at FF (run R5).
+The slices' registers are not counted in that mean. They are clocked 3 to
+19 ps before the top's at SS (flat timing of run R7), so a chip that times
+the block flat, with every register counted, starts the port budgets up to
+16 ps earlier at SS and 4 ps earlier at FF (run R7).
 Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
@@ -227,9 +229,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R5 is an
-ingress input, ``ing_valid[1]`` to its skid register, with +78.9 ps at SS.
-The worst hold slack is +9.1 ps at FF.
+with no hold check. The worst setup path of the top in run R7 is an
+ingress input, ``ing_valid[1]`` to its skid register, with +64.3 ps at SS.
+The worst hold slack is +7.6 ps at FF.
 
 3.3  Resets
 -----------
@@ -454,24 +456,29 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R5 and shifted through them in simulation, are
+the routed netlists of run R7 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
 Chains        Domain    Pins                    Path from input to output           Flops   Output
 ============  ========  ======================  ==================================  ======  ==========
-0, 3, 12      ``clk``   ``scan_in[c]`` and      chain c mod 2 of slice c div 2      6,424   as shifted
-                        ``scan_out[c]``, on     (5,864 flops), then a segment of
-                        the west edge for       560 of the top's ``clk`` flops
-                        c < 8 and the east
+0, 12         ``clk``   ``scan_in[c]`` and      chain c mod 2 of slice c div 2      6,423   inverted
+                        ``scan_out[c]``, on     (chain 0 of 5,863 flops), then a
+                        the west edge for       segment of 560 of the top's
+                        c < 8 and the east      ``clk`` flops
                         edge for the others
-other 13      ``clk``   the same                the same, with a segment of 561     6,425   inverted
+3             ``clk``   the same                the same, slice chain 1 of 5,864    6,424   as shifted
+                                                flops and a segment of 560
+other even    ``clk``   the same                the same, slice chain 0 and a       6,424   as shifted
+                                                segment of 561
+other odd     ``clk``   the same                the same, slice chain 1 and a       6,425   inverted
+                                                segment of 561
 16            ``hclk``  ``scan_in[16]`` and     the top's ``hclk`` flops            269     inverted
                         ``scan_out[16]``, on
                         the north edge
 ============  ========  ======================  ==================================  ======  ==========
 
-The chains hold 103,066 scan flops, 11,728 in each slice and 9,242 in the
+The chains hold 103,058 scan flops, 11,727 in each slice and 9,242 in the
 top, so a full load takes 6,425 shift cycles, or 64.25 us at 100 MHz. The
 kit's scan flops have an inverted output only. Each of the slice's chains
 also passes an even number of inverters (traced on R3), so a chain delivers
@@ -565,12 +572,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R5).
+                  vias to the cells' pins and extracted no device (R7).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  48 of 240 at the slice and 519 of 2,592 at the top (R5).
+                  52 of 260 at the slice and 519 of 2,592 at the top (R7).
                   Markers in rules that stock blocks break too are not
-                  judged (26,337 in 11 rules and 229,369 in 16 rules).
+                  judged (25,401 in 10 rules and 222,478 in 15 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -579,25 +586,28 @@ power             Activity comes from a simulation without cell delays, so
                   typical Liberty power, so power and drop are estimates.
 ================  ===========================================================
 
-The slice's worst setup path at sign-off is a read path. It runs from the
-read data of visited-set bank 2 to the kick engine's ID choice, with
-+27.2 ps at SS (R5), and is an estimate. *Foix-KHE Specification*, section
-9.3 (S4 timing) budgets 325 ps for an SRAM read at SS, 85 ps more than the
-derated view gives, and at that figure this path would be about 58 ps
-short. Flat timing of both levels together (``make measure-flat`` in R5)
-gave +27.0 ps of setup at SS and +5.1 ps of hold at FF, the hold inside
-the slices as in the slice's own sign-off.
+The slice's worst setup path at sign-off is a port path, from
+``in_valid[1]`` to the clock gate of its lane's input register, with
++46.99 ps at SS (R7). Its worst SRAM read path runs from the read data of
+visited-set bank 1 through the hash to the kick engine's held other-bucket
+address, with +47.5 ps at SS, and is an estimate. Sign-off times that read
+at 327.6 ps, the slow view's 312.0 ps with the 5% derate. *Foix-KHE
+Specification*, section 9.3 (S4 timing) budgets 325 ps for an SRAM read at
+SS, and at that figure the path would have 2.6 ps more. Flat timing of both
+levels together (``make measure-flat`` in R7) gave +46.9 ps of setup at SS
+and +5.3 ps of hold at FF. Both worst paths lie inside the slices, and the
+hold equals the slice's own sign-off.
 
 Timed with the slices' Liberty views, the top's slack on every path across
 the slice boundary lies within 3.8 ps of flat timing's, once the port
-paths are counted from the same reference register (R5). The slice's
+paths are counted from the same reference register (R7). The slice's
 input port buffers stand next to their pins, so each loaded input pin of
-the view carries 0.7 to 1.4 fF. In R2, where the buffers stood
+the view carries 0.7 to 1.6 fF. In R2, where the buffers stood
 near their loads, the predicate data pins carried up to 17.7 fF of wire
 inside the slice, and 24 paths into them differed from flat timing by
 10.1 to 14.8 ps.
 
-Both levels are signed off. In R5 the whole sign-off runs of ``make
+Both levels are signed off. In R7 the whole sign-off runs of ``make
 signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
-(29 checks passed, the RTL check among them), and so did the release runs
-(29 and 30 checks passed).
+(29 checks passed), and so did the slice's release run (29 checks
+passed).

@@ -573,11 +573,11 @@ which faces the spine. Its outline as built is listed below.
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-core                       115.344 × 185.760 um, 688 rows
-die                        119.664 × 190.080 um
-utilization at floorplan   52.7%, as defined in section 9.1
-signal pins                742 on the west edge, 527 on M4 and
-                           215 on M6
+core                       115.776 × 185.760 um, 688 rows
+die                        120.096 × 190.080 um
+utilization at floorplan   53.0%, as defined in section 9.1
+signal pins                742 on the west edge, 523 on M4 and
+                           219 on M6
 M6 tracks                  2,970 over the die height
 M6 tracks left to the top  851 after the supply straps (28.7%)
 =========================  ======================================
@@ -614,7 +614,7 @@ router counts about 862 of them as usable. The 622 crossing signals take
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of release run R5, read from
+These figures are those of the routed slice of release run R7, read from
 its DEF and its LEF abstract.
 
 8.2  Top
@@ -622,14 +622,14 @@ its DEF and its LEF abstract.
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built, from the routed top of release run R5, is
+the spine. The outline as built, from the routed top of release run R7, is
 listed below.
 
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-die                        312.336 × 806.400 um
-core                       308.016 × 801.900 um
+die                        313.200 × 806.400 um
+core                       308.880 × 801.900 um
 slice pitch                198.144 um
 spine width                60.048 um
 channel between slices     8.064 um
@@ -684,22 +684,22 @@ The slice outline follows from its cell and SRAM area at 53% utilization,
 counted as cell and macro area over core area. The floorplan step sizes the
 core from the synthesized netlist, and counts every flop that the scan step
 will swap at the area of its scan twin, because the outline is fixed before
-the swap. Counted so, the synthesized netlist of release run R5 gives
-6,310 um2 of cells, 11,728 flops among them, and the six SRAMs take
+the swap. Counted so, the synthesized netlist of release run R7 gives
+6,411 um2 of cells, 11,727 flops among them, and the six SRAMs take
 4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
-need a core of 21,180 um2, which at 1:1.6 is 115.05 × 184.1 um. The step
+need a core of 21,371 um2, which at 1:1.6 is 115.57 × 184.9 um. The step
 rounds the width up to whole steps of 0.432 um (eight sites) and the height
 to whole steps of 2.16 um (eight rows), which gives a core of
-115.344 × 185.760 um, at 1:1.61. A margin of 2.16 um on each side gives the
-die of 119.664 × 190.080 um. With the tap cells added, the floorplan holds
-6,379 um2 of cells and 4,916 um2 of SRAM in a core of 21,426 um2, which is
-52.7%. The three SRAM columns take 50.2 um of the width, and 59.1 um with
+115.776 × 185.760 um, at 1:1.60. A margin of 2.16 um on each side gives the
+die of 120.096 × 190.080 um. With the tap cells added, the floorplan holds
+6,480 um2 of cells and 4,916 um2 of SRAM in a core of 21,507 um2, which is
+53.0%. The three SRAM columns take 50.2 um of the width, and 59.1 um with
 the gaps of 4.45 um between them. The outer column of 126 um and its gap
 take 130.3 um of the 185.8 um core height.
 
 The flops of the slice are mostly the lane FIFOs (4 × 16 × 120 = 7,680),
 the valid bits (1,024), the stash (520) and the write buffer (about 300),
-with the pipeline and control registers, 11,728 in all.
+with the pipeline and control registers, 11,727 in all.
 
 The top's outline follows from the slice die, the spine and the channels of
 section 8.2. The slices stand on a grid of 0.432 um in x, a whole number of
@@ -707,14 +707,14 @@ sites, and 0.192 um in y, which keeps their M4 pins and reserved M6 tracks
 on the top's own tracks. The spine of 60 um, the channels of 6.48 um at the
 east and west edges and 10.8 um at the south and north edges and the gap
 of 8 um between slices are each rounded up to that grid. The width is
-2 × 119.664 um of slices, the 60.048 um spine and 2 × 6.480 um at the east
-and west edges, 312.336 um in all. The height is 4 × 190.080 um of slices,
+2 × 120.096 um of slices, the 60.048 um spine and 2 × 6.480 um at the east
+and west edges, 313.200 um in all. The height is 4 × 190.080 um of slices,
 3 × 8.064 um between them and 2 × 10.944 um at the south and north edges,
 806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
 is within the 12 um limit. The core lies 2.16 um inside the die on each
-side and measures 308.016 × 801.900 um. Counted as for the slice, the top's
-floorplan in R5 holds 4,948 um2 of its own cells and 181,966 um2 of slices
-in a core of 246,998 um2, which is 75.7%. The requirements set no utilization
+side and measures 308.880 × 801.900 um. Counted as for the slice, the top's
+floorplan in R7 holds 4,949 um2 of its own cells and 182,623 um2 of slices
+in a core of 247,691 um2, which is 75.7%. The requirements set no utilization
 for the top.
 
 9.2  Queue depth
@@ -930,7 +930,7 @@ Stage  Level     Register
 
 The lane FIFO and the frontier FIFO pass an edge or vertex through in the
 cycle it arrives when they are empty, so neither adds a stage. The budget
-and the figure measured by the bench in release run R5 are compared below.
+and the figure measured by the bench in release run R7 are compared below.
 
 =========================================================  ==================
 Figure                                                     Cycles
@@ -959,25 +959,26 @@ is therefore built with eight slices.
 
 The cell counts of synthesis and the totals they give are listed below. The
 first synthesis (runs P1 and P2) had 12-entry lane FIFOs and the rotating
-slot choice; the present one (release run R5) has 16-entry FIFOs and the
+slot choice; the present one (release run R7) has 16-entry FIFOs and the
 balanced slot choice. Both counts come from the synthesis reports of the
 flow at 1000 ps.
 
 ===========================  ==============  =====  ========  ==============  ========
 Item                         First           SRAMs  Distance  Present         Distance
 ===========================  ==============  =====  ========  ==============  ========
-slice, synthesis             24,757          6                29,444
-top's own cells, synthesis   23,937          0                23,976
-total at 6 slices            172,479         36     0.413     200,640         0.276
-total at 7 slices            197,236         42     0.168     230,084         0.242
-total at 8 slices            221,993         48     0.078     259,528         0.260
+slice, synthesis             24,757          6                30,234
+top's own cells, synthesis   23,937          0                23,906
+total at 6 slices            172,479         36     0.413     205,310         0.253
+total at 7 slices            197,236         42     0.168     235,544         0.268
+total at 8 slices            221,993         48     0.078     265,778         0.290
 ===========================  ==============  =====  ========  ==============  ========
 
-The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs and
-the balanced kick logic then added about 4,700 cells to each slice, and at
-the present counts seven slices would be nearer by 0.018. Seven slices would
-give 42 SRAMs and miss the throughput goal, so eight are kept, and the block
-stands 26% above the estimated 206,000 cells. The top's own logic is 71%
+The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs, the
+balanced kick logic and the changes of section 10 then added about 5,500
+cells to each slice, and at the present counts six slices would come
+nearest, 0.037 nearer than eight. Six or seven slices would miss the
+throughput goal, so eight are kept, and the block stands 29% above the
+estimated 206,000 cells. The top's own logic is 71%
 above its estimate of 14,000 cells, mostly in the spine's register stages
 and the inverters beside the kit's QN-only flops.
 
