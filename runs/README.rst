@@ -66,6 +66,11 @@ X7      8b88685   khe_top    final           +37.9     0        +9.8  n/a       
 B5      (tree)    khe_slice  final           +35.7     0        +3.6  n/a       n/a  n/a         ``sram_read_cycle.rst``
 B6      (tree)    khe_slice  final           +21.8     0        +4.1  n/a       n/a  n/a         ``sram_read_cycle.rst``
 B7      9bc1d10   khe_slice  final           +44.3     0        +5.3  n/a       n/a  n/a         ``sram_read_cycle.rst``
+R6      af93297   khe_slice  sign-off        +46.99    0        +5.3  n/a       0    7,322       ``release_2_0.rst``
+R6      af93297   khe_top    sign-off,       n/a       n/a      n/a   n/a       n/a  n/a         ``release_2_0.rst``
+                             stopped
+R7      353bc68   khe_slice  release         +46.99    0        +5.3  n/a       0    7,322       ``release_2_0.rst``
+R7      353bc68   khe_top    release         +64.31    0        +7.6  n/a       0    7,940       ``release_2_0.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
