@@ -313,9 +313,10 @@ hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
 the layout tool, and fails if they differ from the flow's database with the
 same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
 layout of release run R3, they agreed exactly. They agreed exactly in
-release runs R4 and R5 too. In R5 the views gave up to 29.9 ps less slack
-than sign-off on the outputs, 5.3 ps less on the lane inputs and 0.5 ps
-less setup slack on the bus inputs. The analysis below was made on B1.
+release runs R4, R5 and R7 too. In R7 the views gave up to 29.55 ps less
+slack than sign-off on the outputs and 6.31 ps less setup slack on the bus
+inputs. On the lane inputs they gave up to 0.58 ps more setup slack than
+sign-off. The analysis below was made on B1.
 
 The worst slack of each interface is listed below, in ps, from three
 sessions on the same netlist and parasitics: the hand-off views in the
@@ -609,5 +610,5 @@ inside the slice, and 24 paths into them differed from flat timing by
 
 Both levels are signed off. In R7 the whole sign-off runs of ``make
 signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
-(29 checks passed), and so did the slice's release run (29 checks
+(29 checks passed), and so did the release runs (29 and 30 checks
 passed).
