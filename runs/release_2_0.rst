@@ -69,8 +69,8 @@ equivalence of the routed top      EQUIVALENT, registers unpaired               
 ``stage-margins``                  failed on the top's ``GRT_HOLD_MARGIN`` (2 ps, 3.0    in the above
                                    ps lost); every other step passed at both levels
 khe_slice release run              SIGNOFF PASS, 29 checks passed                        14.8
-khe_top release run                @TOPREL@                                              @TOPMIN@
-``make handoff``                   @HANDOFF@                                             @HOMIN@
+khe_top release run                SIGNOFF PASS, 30 checks passed                        52.6
+``make handoff``                   passed, views read back within 1 ps                   1.9
 =================================  ====================================================  ==========
 
 3  Figures

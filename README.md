@@ -29,7 +29,7 @@ and the ID hashes are built so that sign-off's RTL check proves them
 - **Both levels are signed off.** The whole sign-off runs of `make
   signoff` gave SIGNOFF PASS at the slice (28 checks passed) and at the top
   (29), and so did the release runs, which allow nothing open
-  (slice 29, top @TOP_REL_PASSED@).
+  (slice 29, top 30).
 - `make signoff` ran every step and failed two. `measure` failed on
   requirement 6, the share of nets at both levels and the top's
   global-route gap (30.7 ps against 25 ps). `stage-margins` failed on the
