@@ -19,7 +19,8 @@ random cycles (K3).
 The runs below decided something. Times are at SS in the functional mode.
 K1a and K1b started from release run R5's placed top and ran the tree and
 global-route stages at 4 threads. The B runs built the slice from an
-empty build folder to its final stage at 8 threads (B7 at 12).
+empty build folder to its final stage at 8 threads (B7 at 12, which gave
+the same stage figures as the release run at 10).
 
 =======  ========  ==========================================================  ===================================
 Run      Commit    What ran                                                    Decided
@@ -41,8 +42,9 @@ B6       (tree)    B5 with the hit selecting the S3 enable and push count      t
                                                                                bound (86.3 ps, bank 0 clocked
                                                                                64 ps early); after commit
                                                                                9754b92 final +21.8 ps
-B7       9bc1d10   the release's RTL and flow                                  section 5
-R6       (below)   release run of release 2.0                                  ``release_2_0.rst``
+B7       9bc1d10   the release's RTL and flow                                  placed +88.1 ps, final +44.3 ps;
+                                                                               the same stage figures as R6 and R7
+R7       353bc68   release run of release 2.0                                  ``release_2_0.rst``
 =======  ========  ==========================================================  ===================================
 
 B5 and B6 ran on commit 8b88685 with the RTL commits db5287f and b0b267a
@@ -187,7 +189,9 @@ parities of the ID's quarters, which both sides share (commits 671f660 and
 8fff9f9). On the synthesized netlists the top was then proved in full
 (9,244 of 9,244 registers) and the slice left 19 points, all in the kick
 engine's own copy of the hash, which commit 8fff9f9 replaced by the
-shared module. The release run gives the figures on the layouts.
+shared module. In release run R7 the check proved every register of both levels on the
+routed layouts (11,728 of the slice and 9,244 of the top) and left nothing
+to random cycles.
 
 7  Not run
 ----------
