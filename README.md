@@ -122,10 +122,9 @@ Open, each with its row in [signoff/pending](signoff/pending):
 
 Also open: the top's spine width and repair area (review finding K2); on
 R7's routed top the floorplan check finds 2,884 row-end cells inside the
-2.16 um keep-out of the slices (none on R5's, where the slice was
+2.16 um keep-out of the slices (none on R5's, whose slice was 0.4 um
 narrower), which DRC and sign-off's placement check pass and whose cause
-was not traced; SRAM
-outputs that capture unknown values in scan (369 registers a slice,
+was not traced; SRAM outputs that capture unknown values in scan (369 registers a slice,
 traced on R6 by `make measure-xcapture`, 372 before the read-cycle
 change), which test patterns must mask; the cause of R2's kit rewrite,
 whose trigger was not found, although the defect that turned it into a
