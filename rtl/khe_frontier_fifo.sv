@@ -11,7 +11,8 @@ module khe_frontier_fifo (
   output logic        out_valid,
   output logic [63:0] out_data,
   input  logic        out_ready,
-  output logic        empty
+  output logic        empty,
+  input  logic        scan_mode
 );
 
   localparam int CAPACITY = 256;
@@ -140,8 +141,14 @@ module khe_frontier_fifo (
   end
 
   // Frontier SRAM
-  khe_sram_256x64 u_sram (
+  // Its write data comes straight from a register on the scan chains, and
+  // its read data goes only to registers, so in test the read data is
+  // held at zero, which saves the slice a row of select gates.
+  khe_sram_256x64 #(
+    .TEST_BYPASS (1'b0)
+  ) u_sram (
     .clk        (clk),
+    .scan_mode  (scan_mode),
     .enable     (stage_write || read_issue),
     .write      (stage_write),
     .address    (stage_write ? write_pointer : read_pointer),

@@ -11,6 +11,7 @@ module khe_pred_filter #(
   input  logic [7:0]               cfg_address,
   input  logic [96:0]              cfg_data,
   output logic                     init_done,
+  input  logic                     scan_mode,
   input  logic                     in_valid,
   output logic                     in_ready,
   input  logic [7:0]               in_type,
@@ -64,6 +65,7 @@ module khe_pred_filter #(
 
   khe_sram_256x128 u_sram (
     .clk        (clk),
+    .scan_mode  (scan_mode),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),

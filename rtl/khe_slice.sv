@@ -171,6 +171,7 @@ module khe_slice #(
     .cfg_address  (cfg_pred_addr_q),
     .cfg_data     (cfg_pred_data_q),
     .init_done    (init_done),
+    .scan_mode    (scan_mode),
     .in_valid     (s0_valid),
     .in_ready     (s0_ready),
     .in_type      (s0_edge[71:64]),
@@ -207,7 +208,8 @@ module khe_slice #(
     .idle            (visited_idle),
     .overflow        (stat_overflow),
     .overflow_id     (stat_overflow_id),
-    .scan_en         (scan_en)
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode)
   );
 
   // =========================================================================
@@ -223,7 +225,8 @@ module khe_slice #(
     .out_valid  (frontier_valid),
     .out_data   (frontier_data),
     .out_ready  (out_ready),
-    .empty      (frontier_empty)
+    .empty      (frontier_empty),
+    .scan_mode  (scan_mode)
   );
 
   // Merge buffer credits

@@ -31,7 +31,8 @@ module khe_visited_set #(
   output logic        overflow,
   output logic [63:0] overflow_id,
 
-  input  logic        scan_en
+  input  logic        scan_en,
+  input  logic        scan_mode
 );
 
   localparam int WB_COUNT_WIDTH = $clog2(WB_DEPTH + 1);
@@ -573,6 +574,7 @@ module khe_visited_set #(
 
     khe_sram_256x64 u_sram (
       .clk        (clk),
+      .scan_mode  (scan_mode),
       .enable     (bank_enable[bank]),
       .write      (bank_write[bank]),
       .address    (bank_address[bank]),
