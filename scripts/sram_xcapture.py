@@ -48,6 +48,9 @@ class Cell:
     kind: str = ""
     read_pins: set = field(default_factory=set)
     roles: dict = field(default_factory=dict)
+    output_functions: dict = field(default_factory=dict)
+    models: dict = field(default_factory=dict)
+    state: object = None
 
     @property
     def sequential(self):
@@ -161,6 +164,8 @@ def read_liberty(path, cells):
                     cell.flags[pin].add(name)
                 elif name == "signal_type":
                     cell.flags[pin].add(value)
+                elif name == "function":
+                    cell.output_functions[pin] = value
         elif kind in ("ff", "latch") and name in STATE_ATTRIBUTES:
             cells[current_cell(stack)].functions[name] += " " + value
 
@@ -215,6 +220,129 @@ def pin_role(cell, pin):
 
 
 # ===========================================================================
+# Cell functions
+# ===========================================================================
+
+FUNCTION_TOKEN = re.compile(r"\s*(?:(?P<name>[A-Za-z_][\w.\[\]]*)|(?P<constant>[01])|(?P<symbol>[!'()*&+|^]))")
+
+
+class Function:
+    """Truth table of a Liberty function, one bit a row, over the pins it names."""
+
+    def __init__(self, text, where):
+        self.text = text
+        self.where = where
+        self.tokens = []
+        position = 0
+        text = text.strip()
+        while position < len(text):
+            match = FUNCTION_TOKEN.match(text, position)
+            if not match or match.end() == position:
+                raise InputError(f"{where}: cannot read the function {self.text!r} at {text[position:]!r}")
+            self.tokens.append(match.group(match.lastgroup))
+            position = match.end()
+        self.pins = sorted({token for token in self.tokens if IDENTIFIER.fullmatch(token)})
+        if len(self.pins) > 16:
+            raise InputError(f"{where}: the function {self.text!r} names {len(self.pins)} pins, more than 16")
+        rows = 1 << len(self.pins)
+        self.all = (1 << rows) - 1
+        self.masks = {}
+        for bit, pin in enumerate(self.pins):
+            self.masks[pin] = sum(1 << row for row in range(rows) if row >> bit & 1)
+        self.position = 0
+        self.table = self.either()
+        if self.position != len(self.tokens):
+            raise InputError(f"{where}: cannot read the function {self.text!r} at {self.tokens[self.position]!r}")
+
+    # Precedence, lowest first: + |, then * & and a space, then ^, then ! and '
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else ""
+
+    def either(self):
+        value = self.both()
+        while self.peek() in ("+", "|"):
+            self.position += 1
+            value |= self.both()
+        return value
+
+    def both(self):
+        value = self.exclusive()
+        while True:
+            if self.peek() in ("*", "&"):
+                self.position += 1
+            elif not (self.peek() in ("!", "(", "0", "1") or IDENTIFIER.fullmatch(self.peek())):
+                return value
+            value &= self.exclusive()
+
+    def exclusive(self):
+        value = self.unary()
+        while self.peek() == "^":
+            self.position += 1
+            value ^= self.unary()
+        return value
+
+    def unary(self):
+        token = self.peek()
+        if not token:
+            raise InputError(f"{self.where}: the function {self.text!r} ends early")
+        self.position += 1
+        if token == "!":
+            value = self.all & ~self.unary()
+        elif token == "(":
+            value = self.either()
+            if self.peek() != ")":
+                raise InputError(f"{self.where}: the function {self.text!r} lacks a ')'")
+            self.position += 1
+        elif token in ("0", "1"):
+            value = self.all if token == "1" else 0
+        elif IDENTIFIER.fullmatch(token):
+            value = self.masks[token]
+        else:
+            raise InputError(f"{self.where}: unexpected {token!r} in the function {self.text!r}")
+        while self.peek() == "'":
+            self.position += 1
+            value = self.all & ~value
+        return value
+
+    def rows(self, known):
+        selected = self.all
+        for pin, value in known.items():
+            if pin in self.masks:
+                selected &= self.masks[pin] if value else self.all & ~self.masks[pin]
+        return selected
+
+    def value(self, known):
+        """0 or 1 where the known pins fix the function, else None."""
+        selected = self.rows(known)
+        if not self.table & selected:
+            return 0
+        if self.table & selected == selected:
+            return 1
+        return None
+
+    def carries(self, pin, known):
+        """Whether some value of the pins not known makes the function differ with pin at 0 and at 1."""
+        if pin not in self.masks:
+            return False
+        step = 1 << self.pins.index(pin)
+        difference = (self.table ^ (self.table >> step)) & self.all & ~self.masks[pin]
+        return bool(difference & self.rows({name: value for name, value in known.items() if name != pin}))
+
+
+def compile_functions(cell):
+    """Output functions of a combinational cell, and the next state of a flop or latch."""
+    if cell.models or cell.state is not None:
+        return
+    if not cell.sequential:
+        for pin, text in cell.output_functions.items():
+            cell.models[pin] = Function(text, f"{cell.name}/{pin}")
+        return
+    attribute = {"ff": "next_state", "latch": "data_in"}.get(cell.kind)
+    text = cell.functions.get(attribute, "").strip() if attribute else ""
+    cell.state = Function(text, f"{cell.name} {attribute}") if text else False
+
+
+# ===========================================================================
 # Netlist
 # ===========================================================================
 
@@ -241,6 +369,7 @@ class Instance:
 class Netlist:
     module: str = ""
     ranges: dict = field(default_factory=dict)
+    inputs: list = field(default_factory=list)
     outputs: list = field(default_factory=list)
     instances: list = field(default_factory=list)
     aliases: list = field(default_factory=list)
@@ -308,15 +437,35 @@ def whole_net(name, netlist):
     return [(name, None)]
 
 
-def constant_width(text):
+def literal_bits(text):
+    """Bits of a number, most significant first, as the nets '0, '1 and 'x."""
     if "'" not in text:
-        return 1
-    size = text.split("'")[0]
-    return int(size) if size else 1
+        return [("'" + str(int(text) & 1), None)]
+    size, value = text.split("'", 1)
+    value = value.lstrip("sS")
+    base = value[0].lower()
+    digits = value[1:].replace("_", "").lower()
+    width = int(size) if size else 1
+    if base == "d":
+        if any(digit in "xz?" for digit in digits):
+            bits = ["x"] * width
+        else:
+            bits = list(format(int(digits), "b"))
+    else:
+        step = {"b": 1, "o": 3, "h": 4}[base]
+        bits = []
+        for digit in digits:
+            if digit in "xz?":
+                bits += ["x"] * step
+            else:
+                bits += list(format(int(digit, 16), f"0{step}b"))
+    fill = "x" if bits[0] == "x" else "0"
+    bits = ([fill] * max(0, width - len(bits)) + bits)[-width:]
+    return [("'" + bit, None) for bit in bits]
 
 
 def expression(tokens, netlist):
-    """Bits of a connection, most significant first; None stands for a constant bit."""
+    """Bits of a connection, most significant first."""
     kind, value, _ = tokens.peek()
     if value == "{":
         tokens.take()
@@ -333,7 +482,7 @@ def expression(tokens, netlist):
         return bits
     if kind == "number":
         tokens.take()
-        return [None] * constant_width(value)
+        return literal_bits(value)
     name = tokens.name()
     if tokens.peek()[1] == "[":
         tokens.take()
@@ -362,6 +511,8 @@ def declaration(tokens, netlist, direction):
             netlist.ranges[name] = bounds
         if direction == "output":
             netlist.outputs.append(name)
+        elif direction == "input":
+            netlist.inputs.append(name)
         if tokens.peek()[1] != ",":
             break
         tokens.take()
@@ -461,11 +612,12 @@ class Graph:
         self.cells = cells
         self.parent = {}
         for target, source in netlist.aliases:
-            if target is not None and source is not None:
-                self.join(target, source)
+            self.join(target, source)
 
         self.loads = defaultdict(list)
         self.outputs = []
+        self.inputs = []
+        self.output_pins = []
         missing = Counter(item.cell for item in netlist.instances if item.cell not in cells)
         if missing:
             listed = ", ".join(f"{name} ({count})" for name, count in sorted(missing.items())[:10])
@@ -473,7 +625,10 @@ class Graph:
 
         for index, item in enumerate(netlist.instances):
             cell = cells[item.cell]
+            compile_functions(cell)
             outputs = []
+            inputs = []
+            output_pins = []
             for pin, bits in item.pins.items():
                 direction = cell.directions.get(pin)
                 if direction is None:
@@ -484,17 +639,16 @@ class Graph:
                     raise InputError(f"{path}, line {item.line}: pin {pin} of {item.name} has "
                                      f"{len(bits)} bits connected, and {item.cell} gives it {width}")
                 for bit in bits:
-                    if bit is None:
-                        continue
                     net = self.find(bit)
-                    if direction == "input":
+                    if direction in ("input", "inout"):
                         self.loads[net].append((index, pin))
-                    elif direction == "output":
+                        inputs.append((pin, net))
+                    if direction in ("output", "inout"):
                         outputs.append(net)
-                    else:
-                        self.loads[net].append((index, pin))
-                        outputs.append(net)
+                        output_pins.append((pin, net))
             self.outputs.append(outputs)
+            self.inputs.append(inputs)
+            self.output_pins.append(output_pins)
 
         self.port_nets = {}
         for port in netlist.outputs:
@@ -512,15 +666,44 @@ class Graph:
     def join(self, first, second):
         first, second = self.find(first), self.find(second)
         if first != second:
+            # A literal stays the root, so its value reaches every net joined to it
+            if first[0].startswith("'"):
+                first, second = second, first
             self.parent[first] = second
 
-    def trace(self, start_nets):
-        """Sequential pins in the combinational fan-out of start_nets, and the output ports reached."""
+    def known(self, index, values):
+        return {pin: values[net] for pin, net in self.inputs[index] if net in values}
+
+    def propagate(self, held):
+        """Nets that the literals, the tie cells and the held ports fix, with their values."""
+        values = {self.find(("'0", None)): 0, self.find(("'1", None)): 1}
+        values.update(held)
+        queue = deque(index for index, item in enumerate(self.netlist.instances)
+                      if self.cells[item.cell].models)
+        while queue:
+            index = queue.popleft()
+            models = self.cells[self.netlist.instances[index].cell].models
+            known = self.known(index, values)
+            for pin, net in self.output_pins[index]:
+                if net in values or pin not in models:
+                    continue
+                value = models[pin].value(known)
+                if value is None:
+                    continue
+                values[net] = value
+                queue.extend(load for load, _ in self.loads.get(net, ())
+                             if self.cells[self.netlist.instances[load].cell].models)
+        return values
+
+    def trace(self, start_nets, values):
+        """Sequential pins in the combinational fan-out of start_nets, the output ports reached, and
+        the cell pins where a value in values stopped the trace."""
         seen = set(start_nets)
         queue = deque(seen)
         expanded = set()
         stops = []
         ports = set()
+        blocked = set()
         while queue:
             net = queue.popleft()
             if net in self.port_nets:
@@ -531,14 +714,24 @@ class Graph:
                 if cell.sequential:
                     stops.append((index, pin))
                     continue
-                if index in expanded:
+                if (index, pin) in expanded:
                     continue
-                expanded.add(index)
-                for output in self.outputs[index]:
+                expanded.add((index, pin))
+                known = self.known(index, values)
+                carried = False
+                for output_pin, output in self.output_pins[index]:
+                    model = cell.models.get(output_pin)
+
+                    # An output without a function is taken to follow every input
+                    if model is not None and not model.carries(pin, known):
+                        continue
+                    carried = True
                     if output not in seen:
                         seen.add(output)
                         queue.append(output)
-        return stops, ports
+                if not carried and any(model.carries(pin, {}) for model in cell.models.values()):
+                    blocked.add((index, pin))
+        return stops, ports, blocked
 
 
 def format_bit(bit):
@@ -580,7 +773,7 @@ def short_name(name):
 # Report
 # ===========================================================================
 
-def write_report(path, header, sources, results, clock_gates, others, ports):
+def write_report(path, header, sources, results, clock_gates, others, ports, details, closing):
     registers = {}
     for label, _, _ in sources:
         for name in results[label]:
@@ -599,7 +792,7 @@ def write_report(path, header, sources, results, clock_gates, others, ports):
     for name in registers:
         groups[register_group(name)].append(name)
     lines.append("")
-    lines.append("Registers reached through their data input, by register (flops reached from each SRAM)")
+    lines.append("Registers reached through a pin of their next state, by register (flops reached from each SRAM)")
     lines.append(f"  {'register':56} {'flops':>5} " + " ".join(f"{label:>5}" for label in labels))
     for group in sorted(groups):
         members = groups[group]
@@ -611,7 +804,7 @@ def write_report(path, header, sources, results, clock_gates, others, ports):
     # Registers by block
     blocks = Counter(split_hierarchy(name)[0] or "(top level)" for name in registers)
     lines.append("")
-    lines.append("Registers reached through their data input, by block")
+    lines.append("Registers reached through a pin of their next state, by block")
     lines.append(f"  {'block':56} {'flops':>5}")
     for block in sorted(blocks):
         lines.append(f"  {short_name(block):56} {blocks[block]:5d}")
@@ -648,20 +841,96 @@ def write_report(path, header, sources, results, clock_gates, others, ports):
 
     lines.append("")
     lines.append("Slice outputs reached without a register: " + (", ".join(sorted(ports)) if ports else "none"))
+    lines.extend(details)
+
+    # Every register reached
+    lines.append("")
+    lines.append(f"Registers reached ({len(registers)})")
+    lines.extend(f"  {name}" for name in sorted(registers))
+    if not registers:
+        lines.append("  none")
+
     lines.append("")
     lines.append(f"Total registers that can capture unknown SRAM read data: {len(registers)}")
+    lines.extend(closing)
     Path(path).write_text("\n".join(lines) + "\n")
     return registers, groups
 
 
+CONSTANT = re.compile(r"(?P<port>[A-Za-z_][\w$]*)(?:\[(?P<bit>\d+)\])?=(?P<value>[01])")
+
+
+def held_ports(texts, netlist, graph):
+    """Nets of the ports named by --constant, with their values, by option."""
+    held = []
+    for text in texts:
+        match = CONSTANT.fullmatch(text.replace(" ", ""))
+        if not match:
+            raise InputError(f"--constant {text} is not PORT=0 or PORT=1")
+        port = match.group("port")
+        if port not in netlist.inputs:
+            kind = "an output port" if port in netlist.outputs else "not a port"
+            raise InputError(f"--constant names {port}, which is {kind} of {netlist.module}, "
+                             "and only an input port can be held")
+        bits = whole_net(port, netlist)
+        if match.group("bit") is not None:
+            bits = [bit for bit in bits if bit[1] == int(match.group("bit"))]
+            if not bits:
+                raise InputError(f"--constant names bit {match.group('bit')} of {port}, "
+                                 f"which {netlist.module} does not have")
+        held.append((text, {graph.find(bit): int(match.group("value")) for bit in bits}))
+    return held
+
+
+def capture(cell, pin, known):
+    """What an unknown value on an input pin of a sequential cell does."""
+    role = cell.roles.get(pin, "other")
+    if role == "clock gate enable" or not cell.state or pin not in cell.state.pins:
+        return "register" if role == "data" else role
+    if cell.state.carries(pin, known):
+        return "register"
+    return "blocked"
+
+
+def trace_all(graph, cells, sources, starts, values):
+    """Registers, clock-gate enables and other sequential pins reached from each SRAM."""
+    netlist = graph.netlist
+    results = {}
+    clock_gate_hits = defaultdict(set)
+    others = defaultdict(set)
+    ports = set()
+    blocked = set()
+    for label, _, _ in sources:
+        stops, reached_ports, stopped = graph.trace(starts[label], values)
+        ports |= reached_ports
+        blocked |= stopped
+        results[label] = set()
+        for index, pin in stops:
+            target = netlist.instances[index]
+            outcome = capture(cells[target.cell], pin, graph.known(index, values))
+            if outcome == "register":
+                results[label].add(target.name)
+            elif outcome == "blocked":
+                blocked.add((index, pin))
+            elif outcome == "clock gate enable":
+                clock_gate_hits[index].add(label)
+            else:
+                others[outcome].add((target.name, pin))
+    return results, clock_gate_hits, others, ports, blocked
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="List the registers whose data input lies in the combinational fan-out of SRAM read data.")
+        description="List the registers whose next state lies in the combinational fan-out of SRAM read data.")
     parser.add_argument("--netlist", required=True, help="flat routed Verilog netlist of the block")
     parser.add_argument("--liberty-list", action="append", default=[],
                         help="file naming one Liberty file per line (.lib or .lib.gz)")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty file, repeatable")
     parser.add_argument("--top", default="khe_slice", help="module that the netlist must hold")
+    parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE",
+                        help="input port held at 0 or 1 in capture, repeatable")
+    parser.add_argument("--max-registers", type=int, default=None,
+                        help="fail when more registers than this are reached")
     parser.add_argument("--report", required=True, help="report to write")
     parser.add_argument("--list", required=True, help="register list to write, one instance a line")
     args = parser.parse_args()
@@ -688,6 +957,7 @@ def main():
         if netlist.module != args.top:
             raise InputError(f"{args.netlist} holds module {netlist.module}, not {args.top}")
         graph = Graph(netlist, cells, args.netlist)
+        held = held_ports(args.constant, netlist, graph)
 
         # SRAMs and their read data
         sources = []
@@ -698,8 +968,7 @@ def main():
                 continue
             if not cell.read_pins:
                 raise InputError(f"the Liberty of {item.cell} marks no output as read data (memory_read)")
-            bits = [graph.find(bit) for pin in sorted(cell.read_pins) for bit in item.pins.get(pin, [])
-                    if bit is not None]
+            bits = [graph.find(bit) for pin in sorted(cell.read_pins) for bit in item.pins.get(pin, [])]
             if not bits:
                 raise InputError(f"SRAM {item.name} has no net on its read data pins "
                                  f"({', '.join(sorted(cell.read_pins))})")
@@ -712,51 +981,83 @@ def main():
         print(f"FAIL sram_xcapture: {error}")
         return 1
 
-    # Trace each SRAM on its own, so the report can say which SRAM reaches which register
-    results = {}
-    clock_gate_hits = defaultdict(set)
-    others = defaultdict(set)
-    ports = set()
-    for label, item, _ in sources:
-        stops, reached_ports = graph.trace(starts[label])
-        ports |= reached_ports
-        results[label] = set()
-        for index, pin in stops:
-            target = netlist.instances[index]
-            role = cells[target.cell].roles.get(pin, "other")
-            if role == "data":
-                results[label].add(target.name)
-            elif role == "clock gate enable":
-                clock_gate_hits[index].add(label)
-            else:
-                others[role].add((target.name, pin))
+    # Constant values, from tie cells and literals alone, from each held port alone, and together
+    baseline = graph.propagate({})
+    alone = [(text, len(graph.propagate(nets)) - len(baseline)) for text, nets in held]
+    values = graph.propagate({net: value for _, nets in held for net, value in nets.items()})
+    fixed = len(values) - len(baseline)
+    tied = sum(1 for net in baseline if not net[0].startswith("'"))
 
-    # Registers behind each clock gate that is reached
+    # Trace each SRAM on its own, so the report can say which SRAM reaches which register
+    results, clock_gate_hits, others, ports, blocked = trace_all(graph, cells, sources, starts, values)
+    if held:
+        unheld = trace_all(graph, cells, sources, starts, baseline)[0]
+        unheld_count = len(set().union(*unheld.values()))
+
+    # Registers behind each clock gate that is reached, traced without constants
     clock_gates = {}
     for index, share in clock_gate_hits.items():
-        stops, _ = graph.trace(graph.outputs[index])
+        stops, _, _ = graph.trace(graph.outputs[index], {})
         gated = {stop for stop, pin in stops
                  if cells[netlist.instances[stop].cell].roles.get(pin) == "clock"}
         clock_gates[netlist.instances[index].name] = (len(gated), share)
 
     header = [f"# Generated by scripts/sram_xcapture.py from {args.netlist}",
               f"# Liberty: {len(libraries)} files, {len(cells)} cells",
-              f"Registers of {netlist.module} that can capture unknown SRAM read data in capture "
-              "(scan_mode = 1, scan_en = 0)",
+              f"Registers of {netlist.module} that can capture unknown SRAM read data in capture",
               f"Netlist: {len(netlist.instances)} instances, {len(netlist.aliases)} assigned bits",
-              "The trace is structural: it propagates through every combinational cell and sets no constant."]
-    registers, groups = write_report(args.report, header, sources, results, clock_gates, others, ports)
-    if not registers:
-        print(f"FAIL sram_xcapture: no register is reached from the read data of {len(sources)} SRAMs, "
-              "so the netlist's connections were not read as expected")
-        return 1
+              "An input pin carries the unknown to a cell output, or to a register's next state, when some "
+              "value of the cell's inputs that no constant fixes makes the output differ with the pin at 0 "
+              "and at 1.",
+              f"Nets fixed by tie cells and literals: {tied}"]
+
+    # Held ports
+    header.append("")
+    header.append("Constants held")
+    if held:
+        header.append(f"  {'port':24} {'nets fixed':>10}")
+        for text, count in alone:
+            header.append(f"  {text:24} {count:10d}")
+        header.append(f"  {'together':24} {fixed:10d}")
+    else:
+        header.append("  none")
+
+    # Pins where a constant stopped the trace
+    details = ["", f"Pins where a held or tied constant stopped the trace: {len(blocked)}"]
+    if blocked:
+        by_cell = Counter(netlist.instances[index].cell for index, _ in blocked)
+        details.append(f"  {'cell':32} {'pins':>5}")
+        for name, count in sorted(by_cell.items()):
+            details.append(f"  {name:32} {count:5d}")
+        details.append(f"  {'instance/pin':60} constant inputs")
+        for index, pin in sorted(blocked, key=lambda entry: (netlist.instances[entry[0]].name, entry[1]))[:40]:
+            known = graph.known(index, values)
+            fixed_inputs = " ".join(f"{name}={value}" for name, value in sorted(known.items()))
+            details.append(f"  {short_name(netlist.instances[index].name + '/' + pin):60} {fixed_inputs}")
+        if len(blocked) > 40:
+            details.append(f"  ... and {len(blocked) - 40} more")
+
+    closing = [f"Registers reached without the held constants: {unheld_count}"] if held else []
+    registers, groups = write_report(args.report, header, sources, results, clock_gates, others, ports,
+                                     details, closing)
     Path(args.list).write_text(f"# Generated by scripts/sram_xcapture.py from {args.netlist}\n"
                                + "".join(f"{name}\n" for name in sorted(registers)))
+    if not registers and not blocked:
+        print(f"FAIL sram_xcapture: no register is reached from the read data of {len(sources)} SRAMs, "
+              "and no constant stopped the trace, so the netlist's connections were not read as expected")
+        return 1
 
-    print(f"sram_xcapture: {len(registers)} registers in {len(groups)} groups from {len(sources)} SRAMs, "
+    constants = " ".join(text for text, _ in held) or "no constant"
+    print(f"sram_xcapture: {len(registers)} registers in {len(groups)} groups from {len(sources)} SRAMs "
+          f"with {constants} held ({fixed} nets fixed, {len(blocked)} pins blocked), "
           f"{len(clock_gates)} clock-gate enables, "
-          f"{sum(len(pins) for pins in others.values())} other sequential pins")
+          f"{sum(len(pins) for pins in others.values())} other sequential pins"
+          + (f", {unheld_count} registers without the constants" if held else ""))
     print(f"sram_xcapture: report {args.report}, list {args.list}")
+    if args.max_registers is not None and len(registers) > args.max_registers:
+        print(f"FAIL sram_xcapture: registers that can capture unknown SRAM read data with {constants} held: "
+              f"{len(registers)}, limit {args.max_registers}")
+        return 1
     return 0
 
 

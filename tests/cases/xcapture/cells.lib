@@ -31,6 +31,59 @@ library (khe_xcapture_cells) {
     }
   }
 
+  cell (BUFx3_ASAP7_75t_R) {
+    area : 0.073 ;
+    pin (A) {
+      direction : input ;
+    }
+    pin (Y) {
+      direction : output ;
+      function : "A" ;
+    }
+  }
+
+  cell (NAND2xp5_ASAP7_75t_R) {
+    area : 0.058 ;
+    pin (A) {
+      direction : input ;
+    }
+    pin (B) {
+      direction : input ;
+    }
+    pin (Y) {
+      direction : output ;
+      function : "!(A B)" ;
+    }
+  }
+
+  cell (AO22x1_ASAP7_75t_R) {
+    area : 0.102 ;
+    pin (A1) {
+      direction : input ;
+    }
+    pin (A2) {
+      direction : input ;
+    }
+    pin (B1) {
+      direction : input ;
+    }
+    pin (B2) {
+      direction : input ;
+    }
+    pin (Y) {
+      direction : output ;
+      function : "A1 & A2 | B1 & B2" ;
+    }
+  }
+
+  cell (TIELOx1_ASAP7_75t_R) {
+    area : 0.044 ;
+    pin (L) {
+      direction : output ;
+      function : "0" ;
+    }
+  }
+
   cell (AND2x2_ASAP7_75t_R) {
     area : 0.087 ;
     pin (A) {
