@@ -494,8 +494,19 @@ fan-out of SRAM read data can therefore capture an unknown value, and test
 patterns must mask it. The registers were found by tracing every read data
 bit of the six SRAMs through the routed slice netlist of run R6 to the
 first register's data input (``make measure-xcapture``), which writes the
-full list. The trace sets no constant, so it errs on the large side. No
-clock-gate enable and no other sequential pin is reached. The netlists of
+full list. No clock-gate enable and no other sequential pin is reached.
+
+The trace holds the capture mode's constants (``scan_mode`` = 1,
+``scan_en`` = 0) and carries them through every cell by its Liberty
+function, tie cells and buffer trees included. An input pin passes the
+unknown value on only where the constants leave the cell's output, or the
+register's next state, free to follow that pin. A scan flop's ``SI`` is
+therefore blocked while ``scan_en`` is 0. On the routed slice of release
+run R7 the constants fix 731 nets (730 of them in the ``scan_en`` tree) and
+stop no path, because ``scan_mode`` drives no cell there, so the trace finds
+369 registers with the constants and 369 without. Every SRAM wrapper must
+give test data in scan mode, and ``make measure-xcapture`` fails while any
+register is reached. The netlists of
 runs R2 to R5 gave 372 registers, three more, because the kick engine's
 victim choice then followed the read data (*Foix-KHE Specification*,
 section 10). The SRAMs are

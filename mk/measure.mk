@@ -33,7 +33,7 @@ measure_spef = $(firstword $(if $(call signoff_current,$(1)),,$(wildcard \
 # Every measurement runs, and the target fails if any of them failed
 measure:
 	@status=0; \
-	for target in measure-flat measure-area measure-ir measure-rc; do \
+	for target in measure-flat measure-area measure-ir measure-rc measure-xcapture; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -248,13 +248,16 @@ rc-fit-session:
 # Unknown SRAM data in capture
 # ---------------------------------------------------------------------------
 
-# Registers of the routed slice that take SRAM read data through their data
-# input, which test patterns must mask; not part of make measure
-XCAPTURE_DIR = $(MEASURE_DIR)/xcapture
+# Registers of the routed slice whose next state follows SRAM read data with
+# the capture mode's constants held. Every SRAM wrapper must give test data
+# in scan mode, so the target fails on any register.
+XCAPTURE_DIR       = $(MEASURE_DIR)/xcapture
+XCAPTURE_CONSTANTS = scan_mode=1 scan_en=0
 
 .PHONY: measure-xcapture
 measure-xcapture:
 	mkdir -p $(XCAPTURE_DIR)
 	$(PYTHON) scripts/sram_xcapture.py --netlist $(khe_slice_RESULTS)/6_final.v \
 	  $(foreach lib,$(KIT_SLOW_LIB_FILES),--liberty $(lib)) \
+	  $(foreach constant,$(XCAPTURE_CONSTANTS),--constant $(constant)) --max-registers 0 \
 	  --report $(XCAPTURE_DIR)/khe_slice.rpt --list $(XCAPTURE_DIR)/khe_slice.list

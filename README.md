@@ -119,14 +119,13 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Requirement 6, share of nets within 10% | slice 59.8%, top 42.4% (top 48.6% in R4) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries, and the detailed router lifts long M3 runs of the global routes to M5 and M7 by a rule of its own; four attempts recorded in runs/global_route_gap.rst and the layer RC record; no new attempt in release 2.0 |
 | Requirement 6, global route against sign-off at the top | 30.7 ps apart (+33.6 against +64.3 ps), limit 25 ps | hold repair now keeps the stage's setup margin, so the global-route stage no longer repairs setup far past its margin, and the estimate's pessimism on the spine's detoured routes (finding J1) shows in full; `make measure-paths` was not run on R7 |
 | Requirement 7, the top's global-route hold margin | 2 ps against a loss of 3.0 ps (+10.6 to +7.6 ps); the next stage starts at +7.6 ps | the margin must rise to 3 ps; that change needs a rebuild of the top and is left to the next release |
+| Unknown SRAM read data in capture | 369 registers a slice on R7 with `scan_mode` = 1 and `scan_en` = 0 held, against 0 (369 without the constants; 372 before the read-cycle change) | the SRAM wrappers pass the SRAM's read data in scan mode, and `scan_mode` drives no cell of the slice; `make measure-xcapture` fails on it |
 
 Also open: the top's spine width and repair area (review finding K2); on
 R7's routed top the floorplan check finds 2,884 row-end cells inside the
 2.16 um keep-out of the slices (none on R5's, whose slice was 0.4 um
 narrower), which DRC and sign-off's placement check pass and whose cause
-was not traced; SRAM outputs that capture unknown values in scan (369 registers a slice,
-traced on R6 by `make measure-xcapture`, 372 before the read-cycle
-change), which test patterns must mask; the cause of R2's kit rewrite,
+was not traced; the cause of R2's kit rewrite,
 whose trigger was not found, although the defect that turned it into a
 rebuild of both levels was mended
 ([runs/release_1_2.rst](runs/release_1_2.rst), section 6). The SRAM views
@@ -145,7 +144,7 @@ equivalence tools and the steps each one runs are listed in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, the check tests, design, bench, coverage and mutants at both levels, the counters' unit bench, the slice to its final views with its equivalence check and scan simulation, the top's synthesis and reset simulation, early sign-off of both levels, the floorplan and SLVT checks |
-| `make signoff` | both levels to GDS with their whole sign-off runs, slice first, then the scan, reset and counters simulations, the top's equivalence proof, the flat-timing, area, IR and RC measurements and the stage margin record |
+| `make signoff` | both levels to GDS with their whole sign-off runs, slice first, then the scan, reset and counters simulations, the top's equivalence proof, the flat-timing, area, IR, RC and unknown-capture measurements and the stage margin record |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
 | `make stage-margins`, `make rc-fit` | the stage margin record, and the layer RC tables fitted again to the levels' sign-off extraction |
 | `make khe_top-feed-points`, `make khe_top-feed-points-write` | the top's supply feed points checked against, or written from, its routed grid |
@@ -156,7 +155,7 @@ equivalence tools and the steps each one runs are listed in
 | `make khe_top-equiv-synth EQUIV_GOLDEN_NETLIST=...` | the equivalence proof of the synthesized top against an earlier netlist |
 | `make tests` | the project's own checks on good and bad inputs |
 | `make measure` | the project's own measurements of both levels |
-| `make measure-xcapture` | the slice's registers that capture unknown SRAM data in scan |
+| `make measure-xcapture` | the slice's registers that capture unknown SRAM data in capture, with the mode's constants held; fails on any |
 | `make readme-picture` | the picture above |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`. The
