@@ -91,7 +91,7 @@ def layer_number(layer):
 # Checks
 # ---------------------------------------------------------------------------
 
-def check_utilization(design, masters, target, findings):
+def utilization_of(design, masters):
     core = design.core_box()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
@@ -108,6 +108,16 @@ def check_utilization(design, masters, target, findings):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     text = (f"{utilization:.1f}% of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core "
             f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+    return utilization, text
+
+
+def check_utilization(design, masters, target, findings, floorplan=None):
+    utilization, text = utilization_of(design, masters)
+    judged = design
+    if floorplan is not None:
+        utilization, floorplan_text = utilization_of(floorplan, masters)
+        text = f"{floorplan_text} at the floorplan, {text.split(' of ')[0]} in this layout"
+        judged = floorplan
     if target["utilization_pct"] is None:
         findings.result("utilization", True, text + ", no target at this level")
         return
@@ -115,6 +125,7 @@ def check_utilization(design, masters, target, findings):
     high = target["utilization_pct"] + UTILIZATION_TOLERANCE_PCT
     findings.result("utilization", low <= utilization <= high, f"{text}, target {low:.0f} to {high:.0f}%")
     if target["aspect"]:
+        core = judged.core_box()
         aspect = (core[3] - core[1]) / (core[2] - core[0])
         findings.result("aspect", abs(aspect - target["aspect"]) <= ASPECT_TOLERANCE,
                         f"core height over width {aspect:.2f}, target {target['aspect']} +- {ASPECT_TOLERANCE}")
@@ -126,16 +137,22 @@ def check_halos(design, masters, settings, findings):
         findings.result("halo", False, "the flow sets no MACRO_PLACE_HALO of two values")
         return
     halo_x, halo_y = float(words[0]), float(words[1])
+
+    # Boxes are compared in database units. In microns a cell that abuts the
+    # keep-out can seem to enter it by a rounding error: a slice edge at
+    # 6.48 + 120.096 um plus 2.16 um gives 128.73600000000002.
+    units = design.units
+    reach_x, reach_y = round(halo_x * units), round(halo_y * units)
     macros = [c for c in design.components.values() if masters[c.master].is_block]
     intruders = []
     for macro in macros:
-        box = layout_db.placed_box(macro, masters[macro.master])
-        keep_out = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
+        box = layout_db.dbu_box(layout_db.placed_box(macro, masters[macro.master]), units)
+        keep_out = (box[0] - reach_x, box[1] - reach_y, box[2] + reach_x, box[3] + reach_y)
         for component in design.components.values():
             master = masters[component.master]
             if master.is_block or not component.status:
                 continue
-            cell = layout_db.placed_box(component, master)
+            cell = layout_db.dbu_box(layout_db.placed_box(component, master), units)
             if cell[0] < keep_out[2] and cell[2] > keep_out[0] and cell[1] < keep_out[3] and cell[3] > keep_out[1]:
                 intruders.append(f"{component.name} at {macro.name}")
     shown = ", ".join(intruders[:5])
@@ -208,21 +225,31 @@ def check_macros(design, masters, findings):
 
 
 def check_channels(design, masters, macros, findings):
-    die = design.die
-    middle = (die[0] + die[2]) / 2
-    widths = []
+    units = design.units
+    die = layout_db.dbu_box(design.die, units)
+    middle = (design.die[0] + design.die[2]) / 2
+    channels = {"west edge": [], "east edge": [], "south edge": [], "north edge": [], "between slices": []}
     for west in (True, False):
-        column = sorted((layout_db.placed_box(m, masters[m.master]) for m in macros
+        column = sorted((layout_db.dbu_box(layout_db.placed_box(m, masters[m.master]), units) for m in macros
                          if ((m.x < middle) == west)), key=lambda box: box[1])
         if not column:
             continue
-        widths += [box[0] - die[0] if west else die[2] - box[2] for box in column]
-        widths.append(column[0][1] - die[1])
-        widths.append(die[3] - column[-1][3])
-        widths += [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
-    widest = max(widths) if widths else float("inf")
-    findings.result("channels", widest <= CHANNEL_MAX_UM,
-                    f"widest channel between slices or to the die edge {widest:.1f} um, limit {CHANNEL_MAX_UM} um")
+        if west:
+            channels["west edge"] += [box[0] - die[0] for box in column]
+        else:
+            channels["east edge"] += [die[2] - box[2] for box in column]
+        channels["south edge"].append(column[0][1] - die[1])
+        channels["north edge"].append(die[3] - column[-1][3])
+        channels["between slices"] += [upper[1] - lower[3] for lower, upper in zip(column, column[1:])]
+    widths = [width for kind in channels.values() for width in kind]
+    widest = max(widths) / units if widths else float("inf")
+    narrowest = min(widths) / units if widths else float("-inf")
+    figures = ", ".join(f"{kind} {max(kind_widths) / units:.3f}" for kind, kind_widths in channels.items() if kind_widths)
+
+    # A negative width is a slice over the die edge or over its neighbour
+    findings.result("channels", 0.0 <= narrowest and widest <= CHANNEL_MAX_UM,
+                    f"widest channel between slices or to the die edge {widest:.3f} um, limit {CHANNEL_MAX_UM} um, "
+                    f"narrowest {narrowest:.3f} um (widest of each kind in um: {figures or 'no slices'})")
 
 
 def check_layers(design, settings, target, findings):
@@ -414,6 +441,8 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, beside the kit's")
     parser.add_argument("--no-scan", action="store_true", help="leave out the scan checks (before stitching)")
+    parser.add_argument("--floorplan-def", help="the level's floorplan (DEF), whose utilization is held to the "
+                                                "target when the design given is a later stage")
     args = parser.parse_args()
 
     masters = layout_db.read_lef(kit_lefs() + args.lef)
@@ -421,7 +450,14 @@ def main():
     if design.name not in TARGETS:
         print(f"FAIL design: {design.name} is not a level of this project")
         return 1
-    missing = sorted({c.master for c in design.components.values() if c.master not in masters})
+    floorplan = None
+    if args.floorplan_def:
+        floorplan = layout_db.read_def(args.floorplan_def, masters, with_nets=False)
+        if floorplan.name != design.name:
+            print(f"FAIL design: the floorplan is of {floorplan.name or 'no design'}, not {design.name}")
+            return 1
+    missing = sorted({c.master for layout in (design, floorplan) if layout
+                      for c in layout.components.values() if c.master not in masters})
     if missing:
         print(f"FAIL lef: no LEF for {', '.join(missing[:5])}")
         return 1
@@ -429,7 +465,7 @@ def main():
     target = TARGETS[design.name]
     findings = Findings()
 
-    check_utilization(design, masters, target, findings)
+    check_utilization(design, masters, target, findings, floorplan)
     check_halos(design, masters, settings, findings)
     check_pins(design, target, findings)
     check_macros(design, masters, findings)

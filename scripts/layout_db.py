@@ -258,6 +258,11 @@ def placed_box(component, master):
     return (component.x, component.y, component.x + width, component.y + height)
 
 
+def dbu_box(box, units):
+    """A box in whole database units, so that abutting edges compare equal."""
+    return tuple(round(value * units) for value in box)
+
+
 def transform_point(x, y, master, orient):
     """A point of the master, in the placed instance's frame from its lower left corner."""
     width, height = master.width, master.height

@@ -13,9 +13,18 @@ floorplan_top    = $(floorplan_check) --config $(floorplan_inputs)/top_config.mk
 test-floorplan:
 	@$(call expect_pass,floorplan-slice,$(floorplan_slice) $(floorplan_inputs)/slice_good.def)
 	@$(call expect_pass,floorplan-top,$(floorplan_top) $(floorplan_inputs)/top_good.def)
+	@$(call expect_pass,floorplan-slice-routed,$(floorplan_slice) --floorplan-def $(floorplan_inputs)/slice_good.def $(floorplan_inputs)/slice_good.def)
+
+# Row-end caps that abut the keep-out of a west slice at 7.56 um, whose edge
+# sums to 29.720000000000002 um in floating point
+	@$(call expect_pass,floorplan-top-keepout-edge,$(floorplan_top) $(floorplan_inputs)/top_keepout_edge.def)
 
 # Slice core of 34.6 x 55.1 um for the same cells, 36.9% utilization
 	@$(call expect_fail,floorplan-slice-utilization,$(floorplan_slice) $(floorplan_inputs)/slice_utilization.def,^FAIL utilization: 36.9%)
+# Later stage whose floorplan has the 36.9% core
+	@$(call expect_fail,floorplan-slice-routed-utilization,$(floorplan_slice) --floorplan-def $(floorplan_inputs)/slice_utilization.def $(floorplan_inputs)/slice_good.def,^FAIL utilization: 36.9% .* at the floorplan)
+# Floorplan of another level
+	@$(call expect_fail,floorplan-slice-routed-level,$(floorplan_slice) --floorplan-def $(floorplan_inputs)/top_good.def $(floorplan_inputs)/slice_good.def,^FAIL design: the floorplan is of khe_top$(comma) not khe_slice)
 # Slice core of 25.8 x 51.6 um, height over width 2.0
 	@$(call expect_fail,floorplan-slice-aspect,$(floorplan_slice) $(floorplan_inputs)/slice_aspect.def,^FAIL aspect: core height over width 2.00)
 # Flop placed 1.3 um from the SRAM, inside its 2.16 um keep-out
@@ -44,7 +53,7 @@ test-floorplan:
 	@$(call expect_fail,floorplan-slice-unknown-cell,$(floorplan_slice) $(floorplan_inputs)/slice_unknown_cell.def,^FAIL lef: no LEF for SDFHx9_ASAP7_75t_R)
 
 # Channel of 14 um between the two east slices
-	@$(call expect_fail,floorplan-top-channel,$(floorplan_top) $(floorplan_inputs)/top_channel.def,^FAIL channels: .* 14.0 um)
+	@$(call expect_fail,floorplan-top-channel,$(floorplan_top) $(floorplan_inputs)/top_channel.def,^FAIL channels: .* 14.000 um)
 # AHB pin on the south edge
 	@$(call expect_fail,floorplan-top-pin-side,$(floorplan_top) $(floorplan_inputs)/top_pin_side.def,^FAIL pin_sides: .*ahb_hsel on south)
 # West slices placed R0, so their pins face the die edge
@@ -54,4 +63,8 @@ test-floorplan:
 # Plain flop fed by ahb_hsel, which is no reset port
 	@$(call expect_fail,floorplan-top-plain-flop,$(floorplan_top) $(floorplan_inputs)/top_plain_flop.def,^FAIL scan_flops: 3 of 4 .*u_ahb.hsel_hold)
 # Upper west slice 14 um from the west edge, above a lower slice at 8 um
-	@$(call expect_fail,floorplan-top-edge-channel,$(floorplan_top) $(floorplan_inputs)/top_edge_channel.def,^FAIL channels: .* 14.0 um)
+	@$(call expect_fail,floorplan-top-edge-channel,$(floorplan_top) $(floorplan_inputs)/top_edge_channel.def,^FAIL channels: .* 14.000 um)
+# Upper west slice 2 um over the west die edge
+	@$(call expect_fail,floorplan-top-over-edge,$(floorplan_top) $(floorplan_inputs)/top_over_edge.def,^FAIL channels: .*narrowest -2.000 um)
+# Row-end cap one site (0.054 um) inside the keep-out of a west slice
+	@$(call expect_fail,floorplan-top-keepout,$(floorplan_top) $(floorplan_inputs)/top_keepout.def,^FAIL halo: .* 1 cells inside PHY_EDGE_ROW_75_2_Left_1 at g_slice)
