@@ -213,6 +213,7 @@ FORCE:
 include mk/backend.mk
 include tools/sim.mk
 include mk/measure.mk
+include mk/floorplan.mk
 include mk/feed_points.mk
 include mk/margins.mk
 include mk/handoff.mk
@@ -225,8 +226,9 @@ include mk/tests.mk
 # Both levels to GDS with their sign-off runs, slice first, then the
 # project's own checks of the netlists and layouts. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS = khe_slice-signoff khe_top-final khe_top-feed-points khe_top-signoff khe_slice-scan-sim \
-                khe_top-scan-sim khe_top-reset-sim khe_counters-sim khe_top-equiv measure stage-margins
+SIGNOFF_STEPS = khe_slice-signoff khe_top-final check-floorplan khe_top-feed-points khe_top-signoff \
+                khe_slice-scan-sim khe_top-scan-sim khe_top-reset-sim khe_counters-sim khe_top-equiv measure \
+                stage-margins
 
 .PHONY: signoff
 signoff:

@@ -71,6 +71,7 @@ R6      af93297   khe_top    sign-off,       n/a       n/a      n/a   n/a       
                              stopped
 R7      353bc68   khe_slice  release         +46.99    0        +5.3  n/a       0    7,322       ``release_2_0.rst``
 R7      353bc68   khe_top    release         +64.31    0        +7.6  n/a       0    7,940       ``release_2_0.rst``
+L3a     87ef609   khe_top    placement       +97.8     0        n/a   n/a       n/a  5,884       ``floorplan_keepout.rst``
 ======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,

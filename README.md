@@ -64,7 +64,7 @@ from the project's scripts in the same run
 | Idle latency | at most 20 cycles | 17 cycles | bench `+test=idle_latency` |
 | Slice utilization | 53% at the floorplan | 53.0% at the floorplan, 57.2% final | `make measure-area` |
 | Slice aspect | near 1:1.6 | 1:1.60 (115.8 x 185.8 um core) | floorplan |
-| Top channels | at most 12 um | 10.9 um at most (floorplan check on the routed top) | floorplan check |
+| Top channels | at most 12 um | 10.944 um at most, 6.480 um at least (floorplan check on the routed top) | `make check-floorplan` |
 | SLVT share | at most 25% of cells per level | slice 2.4%, top 14.4% | `make measure-area` |
 | Static IR drop | 3% per rail, 1.5% to each level | slice 0.26% (sign-off), top 1.08%; both levels together 1.48% on VDD and 1.42% on VSS with the slices' 34.97 mW each (`make measure-ir`) | sign-off |
 | Cells, slice | 24,000 estimated | 30,228 at synthesis | sign-off |
@@ -96,7 +96,10 @@ to sign-off explained in the integration notes (section 4); the scan
 shift, capture and four-state reset simulations of the routed netlists;
 the sign-off of both levels; the global-route WNS against sign-off at the
 slice; flat timing of both levels; the check of the top's supply feed
-points against its routed grid; tests of the project's own checks on good
+points against its routed grid; the floorplan check of both routed levels,
+which had counted R7's 2,884 row-end cells abutting the slices' keep-out
+as inside it through a rounding error of its own
+([runs/floorplan_keepout.rst](runs/floorplan_keepout.rst)); tests of the project's own checks on good
 and bad inputs (`make tests`, in CI, with no listed miss,
 [tests/README.rst](tests/README.rst)).
 
@@ -121,11 +124,8 @@ Open, each with its row in [signoff/pending](signoff/pending):
 | Requirement 7, the top's global-route hold margin | 2 ps against a loss of 3.0 ps (+10.6 to +7.6 ps); the next stage starts at +7.6 ps | the margin must rise to 3 ps; that change needs a rebuild of the top and is left to the next release |
 | Unknown SRAM read data in capture | 369 registers a slice on R7 with `scan_mode` = 1 and `scan_en` = 0 held, against 0 (369 without the constants; 372 before the read-cycle change) | the SRAM wrappers pass the SRAM's read data in scan mode, and `scan_mode` drives no cell of the slice; `make measure-xcapture` fails on it |
 
-Also open: the top's spine width and repair area (review finding K2); on
-R7's routed top the floorplan check finds 2,884 row-end cells inside the
-2.16 um keep-out of the slices (none on R5's, whose slice was 0.4 um
-narrower), which DRC and sign-off's placement check pass and whose cause
-was not traced; the cause of R2's kit rewrite,
+Also open: the top's spine width and repair area (review finding K2);
+the cause of R2's kit rewrite,
 whose trigger was not found, although the defect that turned it into a
 rebuild of both levels was mended
 ([runs/release_1_2.rst](runs/release_1_2.rst), section 6). The SRAM views
@@ -144,7 +144,7 @@ equivalence tools and the steps each one runs are listed in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, the check tests, design, bench, coverage and mutants at both levels, the counters' unit bench, the slice to its final views with its equivalence check and scan simulation, the top's synthesis and reset simulation, early sign-off of both levels, the floorplan and SLVT checks |
-| `make signoff` | both levels to GDS with their whole sign-off runs, slice first, then the scan, reset and counters simulations, the top's equivalence proof, the flat-timing, area, IR, RC and unknown-capture measurements and the stage margin record |
+| `make signoff` | both levels to GDS with their whole sign-off runs, slice first, the floorplan check of both routed levels, then the scan, reset and counters simulations, the top's equivalence proof, the flat-timing, area, IR, RC and unknown-capture measurements and the stage margin record |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back, with a manifest |
 | `make stage-margins`, `make rc-fit` | the stage margin record, and the layer RC tables fitted again to the levels' sign-off extraction |
 | `make khe_top-feed-points`, `make khe_top-feed-points-write` | the top's supply feed points checked against, or written from, its routed grid |
@@ -155,6 +155,7 @@ equivalence tools and the steps each one runs are listed in
 | `make khe_top-equiv-synth EQUIV_GOLDEN_NETLIST=...` | the equivalence proof of the synthesized top against an earlier netlist |
 | `make tests` | the project's own checks on good and bad inputs |
 | `make measure` | the project's own measurements of both levels |
+| `make check-floorplan` | the floorplan targets, keep-outs and channels checked on both routed levels, with reports in `build/floorplan_check/` |
 | `make measure-xcapture` | the slice's registers that capture unknown SRAM data in capture, with the mode's constants held; fails on any |
 | `make readme-picture` | the picture above |
 
