@@ -50,12 +50,14 @@ export ADDITIONAL_GDS   = $(SLICE_VIEWS)/6_final.gds
 # The spine carries the broadcast, return and configuration buses, which
 # cross its busiest stretch with some 2,000 to 2,600 wires after
 # placement. Global routing of the placed top still overflowed with a
-# 45 um spine, so it is 60 um wide.
+# 45 um spine, so it is 60 um wide. The side channels hold only rows and
+# the grid, and gave up 0.432 um each when the slice grew by that much for
+# its SRAM test paths, which keeps the die within its area goal.
 export PRE_FLOORPLAN_TCL        = $(FLOW_SCRIPTS)/top_size.tcl
 export TOP_BLOCK_MASTER         = khe_slice
 export TOP_SPINE_WIDTH          = 60
 export TOP_SLICE_GAP            = 8
-export TOP_SIDE_CHANNEL         = 6.48
+export TOP_SIDE_CHANNEL         = 6.048
 export TOP_END_CHANNEL          = 10.8
 export CORE_EDGE_MARGIN         = 2.16
 
