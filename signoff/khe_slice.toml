@@ -65,15 +65,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 lib   = { slow = "build/kit/fakeram_256x128_slow.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "build/kit/fakeram_256x128_fast.lib" }
 
 # ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the slice has no reset synchronizer or test multiplexer; the port keeps its test interface equal to the top's"
-
-# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
