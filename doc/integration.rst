@@ -488,53 +488,43 @@ its data inverted when its number of flops is odd.
 5.3  Unknown values in capture
 ------------------------------
 
-The SRAMs have no bypass in test, and no test pattern writes them, so their
-read data is unknown in capture. Every register in the combinational
-fan-out of SRAM read data can therefore capture an unknown value, and test
-patterns must mask it. The registers were found by tracing every read data
-bit of the six SRAMs through the routed slice netlist of run R6 to the
-first register's data input (``make measure-xcapture``), which writes the
-full list. No clock-gate enable and no other sequential pin is reached.
+No test pattern can know the SRAMs' contents, so in scan mode each SRAM
+wrapper replaces the read data (*Foix-KHE Specification*, section 7.4).
+The four visited-set banks (``u_visited_set.g_bank[b].u_sram``) and the
+predicate SRAM (``u_pred_filter.u_sram``) return their write data, and
+the frontier FIFO (``u_frontier_fifo.u_sram``) returns zero. No register
+of the slice can therefore capture an unknown value in capture, and test
+patterns need no mask for the SRAMs.
 
-The trace holds the capture mode's constants (``scan_mode`` = 1,
-``scan_en`` = 0) and carries them through every cell by its Liberty
-function, tie cells and buffer trees included. An input pin passes the
-unknown value on only where the constants leave the cell's output, or the
-register's next state, free to follow that pin. A scan flop's ``SI`` is
-therefore blocked while ``scan_en`` is 0. On the routed slice of release
-run R7 the constants fix 731 nets (730 of them in the ``scan_en`` tree) and
-stop no path, because ``scan_mode`` drives no cell there, so the trace finds
-369 registers with the constants and 369 without. Every SRAM wrapper must
-give test data in scan mode, and ``make measure-xcapture`` fails while any
-register is reached. The netlists of
-runs R2 to R5 gave 372 registers, three more, because the kick engine's
-victim choice then followed the read data (*Foix-KHE Specification*,
-section 10). The SRAMs are
-``u_frontier_fifo.u_sram``, ``u_pred_filter.u_sram`` and the four banks
-``u_visited_set.g_bank[b].u_sram``. The registers are listed below for one
-slice, by their instance names inside ``khe_slice``.
+``make measure-xcapture`` shows this on the routed slice. It traces every
+read bit of the six SRAMs through the netlist to the first register, with
+the capture mode's constants (``scan_mode`` = 1, ``scan_en`` = 0) carried
+through every cell by its Liberty function. An input pin passes an unknown
+value on only where the constants leave the cell's output, or the
+register's next state, free to follow that pin, so a scan flop's ``SI`` is
+blocked while ``scan_en`` is 0. The target fails on any register reached.
+The counts are listed below.
 
-======================  ==================================================  =====
-Source                  Registers                                           Flops
-======================  ==================================================  =====
-frontier FIFO           ``u_frontier_fifo.head_data`` and the slice's       128
-                        output register ``out_data``, which take the read
-                        data through their load multiplexers
-visited set, data       ``u_visited_set.u_kick_engine.held_id``, which      128
-                        takes the victim IDs from the read data
-visited set, logic      ``u_visited_set.s3_id``, ``s3_h1``, ``s3_h2`` and   96
-                        ``u_kick_engine.held_address``, through the kick
-                        and lookup logic
-visited set, control    13 control flops of ``u_visited_set``, S3 and S4    13
-                        valid, insert and push pointers, event bits and
-                        kick state
-predicate SRAM          ``u_pred_filter.s1_pass_held``, ``skid_valid``,     4
-                        ``out_valid`` and the filtered event bit, through
-                        the window compare
-======================  ==================================================  =====
+==================================  ==========  ==================  ============
+Netlist                             Registers   Without constants   Pins blocked
+==================================  ==========  ==================  ============
+release run R7 (no test path)       369         369                 0
+trial D5 (test paths)               0           369                 484
+==================================  ==========  ==================  ============
 
-The four banks reach the same 237 registers. Each slice thus has 369
-registers that can capture an unknown value, and the block has 2,952.
+Test patterns cannot reach the following, which must be covered by other
+means (memory test, or functional patterns on the tester):
+
+* the SRAM arrays, their read-data pins and the functional leg of each
+  select;
+* the logic that drives the address, enable and write pins of all six
+  SRAMs, and the frontier FIFO's write-data pins;
+* faults in the frontier FIFO's head register and output multiplexer that
+  need a one on read data.
+
+In the banks and the predicate SRAM a bit of read data equals the write
+data bit at the same position in test, so a fault that needs the two to
+differ cannot be tested either.
 
 
 5.4  Equivalence

@@ -556,10 +556,53 @@ two clock trees that finding R7 describes. The sign-off timing of the
 ``capture`` mode excludes it. In the RTL an unknown register value can leave
 a ``case`` untaken and hide itself, so the netlist run of the reset test is
 the one that counts. The SRAM model gives an unknown output except in the
-cycle after a read, and there is no SRAM bypass in test, so flops that
-capture SRAM data (the frontier FIFO head and the predicate filter stage)
-must be masked by test patterns.
+cycle after a read. In scan mode the SRAM wrappers give test data in its
+place (section 7.4), and the reset simulation holds ``scan_mode`` at 0.
 
+
+7.4  SRAM test paths
+--------------------
+
+Test patterns cannot know the SRAMs' contents, so in scan mode
+(``scan_mode`` = 1) each SRAM wrapper replaces the array's read data. In
+the four visited-set banks and the predicate SRAM the read data is the
+write data, which makes the read logic controllable and observes the
+write data's logic through it. In the frontier FIFO the read data is zero,
+because its write data comes straight from a register on the chains and
+its read data only loads registers. The wrappers select with
+``scan_mode`` alone and add no flop, so the chains are unchanged.
+Functional mode is unchanged, and the ``func`` constraints hold
+``scan_mode`` at 0. The test paths are timed in the ``capture`` mode at
+its 10 ns scan clock.
+
+The test paths weighed on the placed slice with the slow SRAM views are
+listed below. Area is the netlist's cell area with every flop counted at
+its scan twin, which sets the core's width at 53% utilization; R7 is
+release 2.0's release run.
+
+======================================  ===========  ==========  ===========  ===================================
+Test path in scan mode                  Area (um2)   Slice die   Placed       Left untestable
+                                                     (um2)       slack (ps)
+======================================  ===========  ==========  ===========  ===================================
+none (R7)                               6,410.8      22,828      +88.1        369 registers capture unknown
+                                                                              data; no SRAM input pin observed
+write data on all six                   6,484.2      22,910      +76.1        address, enable and write pins
+observe register, 16 bits a SRAM,       6,548.0      22,992      +95.3        aliasing in the XOR trees; read
+read one cycle later                                                          bits 16 apart are equal in test
+zero on all six                         6,440.1      22,828      +74.4        every SRAM input pin; read logic
+                                                                              held at zero
+write data with the control pins        6,514.8      22,910      +64.8        none of the pins, at the highest
+folded in, kit AO22 selects                                                   cost after the observe register
+write data on five, zero on the         6,470.8      22,910      +85.9        address, enable and write pins;
+frontier FIFO (built)                                                         the frontier FIFO's write data
+======================================  ===========  ==========  ===========  ===================================
+
+The observe register would take the top's die 958 um2 past its goal, and
+the paths that grow the core by one step would take it 261 um2 past,
+with the 6.48 um side channels of release 2.0. The built path grows the
+slice's core from 115.776 to 116.208 um wide, and the top's side channels
+were narrowed to 6.048 um, which holds the top at 313.2 um. The trials
+are recorded in ``runs/sram_test_path.rst``.
 
 8  Floorplan
 ============
@@ -1033,4 +1076,11 @@ b0b267a  The S3 register enable and the push count are   Review finding R10 and 
 8fff9f9  The kick engine hashes its occupants with two   As for 671f660: the kick engine's own flat
          instances of the hash module in place of its    copy of the hash left 19 compare points of the
          own flat parities. Function is unchanged.       slice to random cycles.
+f815fa9  Each SRAM wrapper takes ``scan_mode`` and      Finding L4: in capture, 369 registers of each
+         replaces the read data in scan mode, by the     slice could take the SRAMs' unknown read data,
+         write data in the four banks and the            and nothing observed the logic that drives
+         predicate SRAM and by zero in the frontier      the SRAMs' pins (section 7.4). The freeze was
+         FIFO. The visited set, predicate filter and     lifted for the two wrappers and what feeds
+         frontier FIFO carry ``scan_mode`` from the      their select.
+         slice's port. Functional mode is unchanged.
 =======  ==============================================  ==============================================
