@@ -208,6 +208,13 @@ export PORT_HOLD_GROUPS         = clk:ing_* clk:egr_ready hclk:ahb_* hclk:hreset
 export SKIP_INCREMENTAL_REPAIR  = 1
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_grt_pre.tcl
 export GRT_LAYER_ADJUSTMENT     = 0.10
+
+# M6 over a slice has only its reserved tracks, about three to a gcell
+# edge, and the global router rounds 90% of three down to two. It then saw
+# a third less of those tracks than the detailed router uses, and a sixth
+# less of M7, and sent critical nets round the spine on both. These two
+# layers keep their full capacity.
+export GRT_LAYER_ADJUSTMENTS    = M6 0 M7 0
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_grt_post.tcl
 export GRT_REPAIR_ROUNDS        = 2
 export PRE_DETAIL_ROUTE_TCL     = $(FLOW_SCRIPTS)/route_drt_pre.tcl
