@@ -261,3 +261,25 @@ measure-xcapture:
 	  $(foreach lib,$(KIT_SLOW_LIB_FILES),--liberty $(lib)) \
 	  $(foreach constant,$(XCAPTURE_CONSTANTS),--constant $(constant)) --max-registers 0 \
 	  --report $(XCAPTURE_DIR)/khe_slice.rpt --list $(XCAPTURE_DIR)/khe_slice.list
+
+# ---------------------------------------------------------------------------
+# Track use in the spine
+# ---------------------------------------------------------------------------
+
+# Drawn track use per layer in the top's spine, against the tracks that the
+# supply straps leave and the global router's capacity under the top's own
+# adjustments; not part of make measure
+SPINE_DIR    = $(MEASURE_DIR)/spine
+SPINE_LAYERS = M2 M3 M4 M5 M6 M7
+spine_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/khe_top/config.mk)
+
+.PHONY: measure-spine
+measure-spine:
+	mkdir -p $(SPINE_DIR)
+	set -- $(call spine_setting,GRT_LAYER_ADJUSTMENTS); overrides=""; \
+	while [ $$# -ge 2 ]; do overrides="$$overrides --adjustment $$1 $$2"; shift 2; done; \
+	$(PYTHON) scripts/region_tracks.py --def $(khe_top_RESULTS)/6_final.def --tech-lef $(KIT_TECH_LEF) \
+	  --spine $(firstword $(khe_top_BLOCKS)) $(call block_view,$(firstword $(khe_top_BLOCKS)),.lef) \
+	  --layers $(SPINE_LAYERS) \
+	  $(foreach layer,$(SPINE_LAYERS),--adjustment $(layer) $(call spine_setting,GRT_LAYER_ADJUSTMENT)) $$overrides \
+	  --report $(SPINE_DIR)/khe_top.rpt
