@@ -12,67 +12,71 @@ something is listed below, with the commit it ran on. Timing is at SS
 parasitics, so hold is not yet judged. n/a means the stage did not
 produce the figure. Area is the placed cell area without macros and taps.
 
-======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
-Run     Commit    Level      Stage reached   WNS (ps)  TNS      Hold  Overflow  DRC  Area (um2)  Record
-======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
-P1      (tree)    khe_slice  placement       +69.0     0        n/a   n/a       n/a  n/a         ``slice_place_first.rst``
-P2      (tree)    khe_top    placement       -504      -54,000  n/a   heavy     n/a  n/a         ``top_place_first.rst``
-P3      (tree)    khe_top    placement       +75.0     0        n/a   9,006     n/a  n/a         ``top_place_first.rst``
-P4      8b4ed2e   khe_slice  placement       +59.6     0        n/a   n/a       n/a  6,585       ``trial_netlist.rst``
-P5      8b4ed2e   khe_top    placement       +78.0     0        n/a   n/a       n/a  5,942       ``trial_netlist.rst``
-F1      de1f72b   khe_slice  sign-off        +27.95    0        +5.2  0         0    7,370       ``first_full_pass.rst``
-F2      (tree)    khe_top    route, stopped  n/a       n/a      n/a   0         128  n/a         ``first_full_pass.rst``
-F3      de1f72b   khe_top    final           +41.5     0        +9.9  0         0    n/a         ``first_full_pass.rst``
-F4      79c22ff   khe_top    sign-off        +47.1     0        +9.2  0         0    7,696       ``first_full_pass.rst``
-F5      ccdf629   khe_slice  sign-off        +27.95    0        +5.2  0         0    7,370       ``first_full_pass.rst``
-F6      79c22ff   khe_top    rtl, levels     n/a       n/a      n/a   n/a       n/a  n/a         ``first_full_pass.rst``
-C1      (tree)    khe_slice  final           +19.5     0        +4.7  13        0    n/a         ``closure.rst``
-C2      (tree)    khe_top    route, stopped  -89.4     -9,219   -4.2  n/a       n/a  n/a         ``closure.rst``
-C3      (tree)    khe_top    final           +18.1     0        +8.1  3,471     0    n/a         ``closure.rst``
-C4      209b860   khe_slice  final           +24.2     0        +4.2  13        0    n/a         ``closure.rst``
-S1      209b860   khe_slice  sign-off        +24.24    0        +4.2  13        0    7,231       ``closure.rst``
-C5      (tree)    khe_top    route, stopped  -74.8     -104     +9.1  n/a       n/a  n/a         ``closure.rst``
-C6      (tree)    khe_top    route, stopped  -17.0     -218     +8.5  n/a       n/a  n/a         ``closure.rst``
-C7      (tree)    khe_top    route, stopped  -8.7      -8.7     +8.8  n/a       n/a  n/a         ``closure.rst``
-C8      209b860   khe_top    final           +31.3     0        +8.3  4,529     0    n/a         ``closure.rst``
-T1      2be3fe5   khe_top    sign-off        +31.43    0        +8.3  4,529     0    7,554       ``closure.rst``
-R1      bb3f312   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
-R1      bb3f312   khe_top    release         +52.18    0        +8.4  2,796     0    7,266       ``release_1_0.rst``
-X1      (tree)    khe_top    route, stopped  -3.4      -4.8     +2.6  n/a       n/a  n/a         ``release_1_0.rst``
-X2      (tree)    khe_top    final           +50.1     0        +8.8  n/a       0    n/a         ``release_1_0.rst``
-R2      94bc12f   khe_slice  release         +24.24    0        +4.2  16        0    7,231       ``release_1_0.rst``
-R2      94bc12f   khe_top    release         +49.83    0        +8.8  2,560     0    7,245       ``release_1_0.rst``
-R3      dc06562   khe_slice  release         +17.51    0        +4.9  31        0    7,227       ``release_1_1.rst``
-R3      dc06562   khe_top    release         +38.10    0        +5.5  4,030     0    7,416       ``release_1_1.rst``
-B1      dc06562   khe_slice  sign-off        +17.51    0        +4.9  31        0    7,227       ``release_1_2.rst``
-B1      dc06562   khe_top    sign-off        +38.10    0        +5.5  4,030     0    7,416       ``release_1_2.rst``
-X3      6e053da   khe_slice  slack only      +15.20    0        +2.6  n/a       0    n/a         ``release_1_2.rst``
-X3      6e053da   khe_top    slack only      +73.19    0        +9.8  n/a       0    n/a         ``release_1_2.rst``
-X4      6625b42   khe_slice  final           +18.1     0        +3.2  20        0    n/a         ``release_1_2.rst``
-X4      6625b42   khe_top    final           +36.0     0        +8.3  3,633     0    n/a         ``release_1_2.rst``
-R4      1cf4573   khe_slice  release         +18.40    0        +3.2  20        0    7,254       ``release_1_2.rst``
-R4      1cf4573   khe_top    release         +35.51    0        +8.2  3,633     0    7,483       ``release_1_2.rst``
-B2      bce1699   khe_slice  slack only      +18.40    0        +3.2  n/a       0    n/a         ``global_route_gap.rst``
-B2      bce1699   khe_top    slack only      +35.51    0        +8.2  n/a       0    n/a         ``global_route_gap.rst``
-X6      643fc11   khe_slice  slack only      +27.16    0        +5.1  n/a       0    n/a         ``global_route_gap.rst``
-X6      643fc11   khe_top    slack only      +78.86    0        +9.1  n/a       0    n/a         ``global_route_gap.rst``
-R5      b44abc5   khe_slice  release         +27.16    0        +5.1  n/a       0    7,254       ``release_1_3.rst``
-R5      b44abc5   khe_top    release         +78.86    0        +9.1  n/a       0    8,028       ``release_1_3.rst``
-K1a     4265aef   khe_top    global route    +78.2     0        +9.5  n/a       n/a  n/a         ``sram_read_cycle.rst``
-K1b     (tree)    khe_top    global route    +16.0     0        +11.1 n/a       n/a  n/a         ``sram_read_cycle.rst``
-B3      dd849f4   khe_slice  final           +25.3     0        +3.0  n/a       n/a  n/a         ``sram_read_cycle.rst``
-B4      8b88685   khe_slice  slack only      +24.21    0        +4.2  n/a       n/a  n/a         ``sram_read_cycle.rst``
-X7      8b88685   khe_top    final           +37.9     0        +9.8  n/a       n/a  n/a         ``sram_read_cycle.rst``
-B5      (tree)    khe_slice  final           +35.7     0        +3.6  n/a       n/a  n/a         ``sram_read_cycle.rst``
-B6      (tree)    khe_slice  final           +21.8     0        +4.1  n/a       n/a  n/a         ``sram_read_cycle.rst``
-B7      9bc1d10   khe_slice  final           +44.3     0        +5.3  n/a       n/a  n/a         ``sram_read_cycle.rst``
-R6      af93297   khe_slice  sign-off        +46.99    0        +5.3  n/a       0    7,322       ``release_2_0.rst``
-R6      af93297   khe_top    sign-off,       n/a       n/a      n/a   n/a       n/a  n/a         ``release_2_0.rst``
+======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
+Run     Commit    Level      Stage reached   WNS (ps)  TNS      Hold   Overflow  DRC  Area (um2)  Record
+======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
+P1      (tree)    khe_slice  placement       +69.0     0        n/a    n/a       n/a  n/a         ``slice_place_first.rst``
+P2      (tree)    khe_top    placement       -504      -54,000  n/a    heavy     n/a  n/a         ``top_place_first.rst``
+P3      (tree)    khe_top    placement       +75.0     0        n/a    9,006     n/a  n/a         ``top_place_first.rst``
+P4      8b4ed2e   khe_slice  placement       +59.6     0        n/a    n/a       n/a  6,585       ``trial_netlist.rst``
+P5      8b4ed2e   khe_top    placement       +78.0     0        n/a    n/a       n/a  5,942       ``trial_netlist.rst``
+F1      de1f72b   khe_slice  sign-off        +27.95    0        +5.2   0         0    7,370       ``first_full_pass.rst``
+F2      (tree)    khe_top    route, stopped  n/a       n/a      n/a    0         128  n/a         ``first_full_pass.rst``
+F3      de1f72b   khe_top    final           +41.5     0        +9.9   0         0    n/a         ``first_full_pass.rst``
+F4      79c22ff   khe_top    sign-off        +47.1     0        +9.2   0         0    7,696       ``first_full_pass.rst``
+F5      ccdf629   khe_slice  sign-off        +27.95    0        +5.2   0         0    7,370       ``first_full_pass.rst``
+F6      79c22ff   khe_top    rtl, levels     n/a       n/a      n/a    n/a       n/a  n/a         ``first_full_pass.rst``
+C1      (tree)    khe_slice  final           +19.5     0        +4.7   13        0    n/a         ``closure.rst``
+C2      (tree)    khe_top    route, stopped  -89.4     -9,219   -4.2   n/a       n/a  n/a         ``closure.rst``
+C3      (tree)    khe_top    final           +18.1     0        +8.1   3,471     0    n/a         ``closure.rst``
+C4      209b860   khe_slice  final           +24.2     0        +4.2   13        0    n/a         ``closure.rst``
+S1      209b860   khe_slice  sign-off        +24.24    0        +4.2   13        0    7,231       ``closure.rst``
+C5      (tree)    khe_top    route, stopped  -74.8     -104     +9.1   n/a       n/a  n/a         ``closure.rst``
+C6      (tree)    khe_top    route, stopped  -17.0     -218     +8.5   n/a       n/a  n/a         ``closure.rst``
+C7      (tree)    khe_top    route, stopped  -8.7      -8.7     +8.8   n/a       n/a  n/a         ``closure.rst``
+C8      209b860   khe_top    final           +31.3     0        +8.3   4,529     0    n/a         ``closure.rst``
+T1      2be3fe5   khe_top    sign-off        +31.43    0        +8.3   4,529     0    7,554       ``closure.rst``
+R1      bb3f312   khe_slice  release         +24.24    0        +4.2   16        0    7,231       ``release_1_0.rst``
+R1      bb3f312   khe_top    release         +52.18    0        +8.4   2,796     0    7,266       ``release_1_0.rst``
+X1      (tree)    khe_top    route, stopped  -3.4      -4.8     +2.6   n/a       n/a  n/a         ``release_1_0.rst``
+X2      (tree)    khe_top    final           +50.1     0        +8.8   n/a       0    n/a         ``release_1_0.rst``
+R2      94bc12f   khe_slice  release         +24.24    0        +4.2   16        0    7,231       ``release_1_0.rst``
+R2      94bc12f   khe_top    release         +49.83    0        +8.8   2,560     0    7,245       ``release_1_0.rst``
+R3      dc06562   khe_slice  release         +17.51    0        +4.9   31        0    7,227       ``release_1_1.rst``
+R3      dc06562   khe_top    release         +38.10    0        +5.5   4,030     0    7,416       ``release_1_1.rst``
+B1      dc06562   khe_slice  sign-off        +17.51    0        +4.9   31        0    7,227       ``release_1_2.rst``
+B1      dc06562   khe_top    sign-off        +38.10    0        +5.5   4,030     0    7,416       ``release_1_2.rst``
+X3      6e053da   khe_slice  slack only      +15.20    0        +2.6   n/a       0    n/a         ``release_1_2.rst``
+X3      6e053da   khe_top    slack only      +73.19    0        +9.8   n/a       0    n/a         ``release_1_2.rst``
+X4      6625b42   khe_slice  final           +18.1     0        +3.2   20        0    n/a         ``release_1_2.rst``
+X4      6625b42   khe_top    final           +36.0     0        +8.3   3,633     0    n/a         ``release_1_2.rst``
+R4      1cf4573   khe_slice  release         +18.40    0        +3.2   20        0    7,254       ``release_1_2.rst``
+R4      1cf4573   khe_top    release         +35.51    0        +8.2   3,633     0    7,483       ``release_1_2.rst``
+B2      bce1699   khe_slice  slack only      +18.40    0        +3.2   n/a       0    n/a         ``global_route_gap.rst``
+B2      bce1699   khe_top    slack only      +35.51    0        +8.2   n/a       0    n/a         ``global_route_gap.rst``
+X6      643fc11   khe_slice  slack only      +27.16    0        +5.1   n/a       0    n/a         ``global_route_gap.rst``
+X6      643fc11   khe_top    slack only      +78.86    0        +9.1   n/a       0    n/a         ``global_route_gap.rst``
+R5      b44abc5   khe_slice  release         +27.16    0        +5.1   n/a       0    7,254       ``release_1_3.rst``
+R5      b44abc5   khe_top    release         +78.86    0        +9.1   n/a       0    8,028       ``release_1_3.rst``
+K1a     4265aef   khe_top    global route    +78.2     0        +9.5   n/a       n/a  n/a         ``sram_read_cycle.rst``
+K1b     (tree)    khe_top    global route    +16.0     0        +11.1  n/a       n/a  n/a         ``sram_read_cycle.rst``
+B3      dd849f4   khe_slice  final           +25.3     0        +3.0   n/a       n/a  n/a         ``sram_read_cycle.rst``
+B4      8b88685   khe_slice  slack only      +24.21    0        +4.2   n/a       n/a  n/a         ``sram_read_cycle.rst``
+X7      8b88685   khe_top    final           +37.9     0        +9.8   n/a       n/a  n/a         ``sram_read_cycle.rst``
+B5      (tree)    khe_slice  final           +35.7     0        +3.6   n/a       n/a  n/a         ``sram_read_cycle.rst``
+B6      (tree)    khe_slice  final           +21.8     0        +4.1   n/a       n/a  n/a         ``sram_read_cycle.rst``
+B7      9bc1d10   khe_slice  final           +44.3     0        +5.3   n/a       n/a  n/a         ``sram_read_cycle.rst``
+R6      af93297   khe_slice  sign-off        +46.99    0        +5.3   n/a       0    7,322       ``release_2_0.rst``
+R6      af93297   khe_top    sign-off,       n/a       n/a      n/a    n/a       n/a  n/a         ``release_2_0.rst``
                              stopped
-R7      353bc68   khe_slice  release         +46.99    0        +5.3  n/a       0    7,322       ``release_2_0.rst``
-R7      353bc68   khe_top    release         +64.31    0        +7.6  n/a       0    7,940       ``release_2_0.rst``
-L3a     87ef609   khe_top    placement       +97.8     0        n/a   n/a       n/a  5,884       ``floorplan_keepout.rst``
-======  ========  =========  ==============  ========  =======  ====  ========  ===  ==========  ==========================
+R7      353bc68   khe_slice  release         +46.99    0        +5.3   n/a       0    7,322       ``release_2_0.rst``
+R7      353bc68   khe_top    release         +64.31    0        +7.6   n/a       0    7,940       ``release_2_0.rst``
+L1a     87ef609   khe_top    global route    +33.6     0        +10.6  175       n/a  n/a         ``global_route_gap.rst``
+L1b     (tree)    khe_top    global route    +34.8     0        +8.6   0         n/a  n/a         ``global_route_gap.rst``
+L1c     (tree)    khe_top    global route    +32.8     0        +11.0  209       n/a  n/a         ``global_route_gap.rst``
+L1d     c6f26e7   khe_top    slack only      +72.50    0        +7.1   41        0    n/a         ``global_route_gap.rst``
+L1e     (tree)    khe_top    final           +53.8     0        +7.3   0         0    n/a         ``global_route_gap.rst``
+======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
 before commit 2c9e238, so no commit reproduces them exactly. The overflow of
@@ -158,3 +162,13 @@ stage* lists. Their hold column is the flow's FF figure, except B4's, which
 is sign-off's. R6 was the first release run of release 2.0 and was stopped
 during the top's sign-off, after ``make signoff`` had failed the top's
 feed point check (*Release 2.0*); R7 is the release run.
+
+L1a to L1e ran the top from R7's clock-tree database at 4 threads in a
+build folder of their own, with R7's slice views, and are recorded in
+*Global-route gap and layer model*. L1a to L1c stopped after the
+global-route stage, L1d ran sign-off's timing check alone on its final
+layout, and L1e stopped at its final stage. L1b, L1c and L1e had their
+settings given on the command line of the stage, on commit 87ef609.
+Their overflow column counts gcell edges over the adjusted capacity after
+the stage's last reroute, and their hold column is the flow's FF figure,
+except L1d's, which is sign-off's.

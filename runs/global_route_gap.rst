@@ -234,3 +234,176 @@ Hold was compared at FF only, and the test modes were not traced. The
 trials on one stage ran with the slice's views of their own run, and G4
 and G5 with X5b's slice views while the slice was being rebuilt; their
 figures are not sign-off figures.
+
+8  Release 2.0: the global router's capacity (finding L1)
+---------------------------------------------------------
+
+Release run R7 missed requirement 6 at the top again. Its repaired global
+route ended at +33.6 ps and sign-off at +64.31 ps, 30.7 ps apart. The runs
+below started from R7's clock-tree database (``4_cts.odb``) in a build
+folder of their own, at 4 threads, with R7's slice views. L1a to L1c ran
+the global-route stage alone. L1d and L1e went on to the final stage, and
+L1d was timed by sign-off's timing check alone (``--only timing``).
+
+=======  ========  ==========================================================  ===================================
+Run      Commit    What ran                                                    Decided
+=======  ========  ==========================================================  ===================================
+L1a      87ef609   R7's settings, and again with a probe before and after      same database as R7 (+33.6 ps), and
+                   the reroute that closes the repair's incremental session    the reroute takes 17.7 ps (8.3)
+L1b      (tree)    every layer at 0% adjustment                                +34.8 ps, no loss in the reroute
+L1c      (tree)    R7's settings, estimates on gcell centres                   +32.8 ps, not kept
+L1d      c6f26e7   M6 and M7 at 0%, M2 to M5 at 10%, to the final stage,       gap 18.8 ps, kept
+                   then sign-off's timing check
+L1e      (tree)    every layer at 0%, to the final stage                       detailed route 12.5 min, final
+                                                                               +53.8 ps, not kept
+=======  ========  ==========================================================  ===================================
+
+8.1  Paths of R7
+~~~~~~~~~~~~~~~~
+
+``make measure-paths`` on R7 gave the paths below (slow corner alone in
+each session, ps). The stage's worst paths run from the dispatch credit
+counters to the ingress skids' ``out_data``, and sign-off's worst path
+from ``ing_valid[1]`` to its skid.
+
+==  ==================================================================================  ======  ======  ========
+#   Path                                                                                Global  Routed  Sign-off
+==  ==================================================================================  ======  ======  ========
+1   ``u_dispatch.credit[1][4][1]`` to ``g_ingress[1].u_ingress.u_skid.out_data[82]``    +34.4   +99.8   +99.8
+2   ``u_dispatch.credit[1][4][1]`` to ``out_data[67]``                                  +35.1   +94.7   +94.7
+3   ``u_egress_merge.g_buffer[1].count[0]`` to lane 1's skid ``out_data[55]``           +35.4   +97.2   +97.2
+4   ``u_dispatch.credit[1][4][1]`` to ``out_data[85]``                                  +35.9   +93.7   +93.7
+5   ``ing_valid[1]`` to ``g_ingress[1].u_ingress.u_skid.skid_data[65]``                 +38.3   +64.5   +64.5
+6   to 10, ``ing_valid[1]`` to five more ``skid_data`` bits                             +39.3   +62.0   +62.0
+                                                                                        to      to      to
+                                                                                        +40.4   +65.4   +65.4
+==  ==================================================================================  ======  ======  ========
+
+On path 1 the estimate puts 65.4 ps more delay than sign-off. The launch
+clock arrives 51.7 ps later (612.1 against 560.4 ps) and the capture clock
+39.4 ps later, which leaves 12.3 ps to the clock. The clock tree's leaf
+nets run 1.52 times their drawn length in the global routes (18.3 mm
+against 12.2 mm over 361 nets). The other 53.0 ps lie in nine short data
+nets, each 2 to 9 ps, whose global routes run 1.1 to 1.5 times the drawn
+length and carry up to twice the extracted capacitance (``_13283_`` has
+31 um and 4.87 fF in the guides against 20 um and 2.50 fF drawn). On
+path 5 the estimate puts 26.2 ps more, of which 7.7 ps lie in the clock,
+4.4 ps at the input buffer and 14 ps in three nets.
+
+Long detours are rare in R7. Over the 26,267 nets longer than 20 um drawn,
+the median global route is 1.05 times the drawn length, and 13 nets exceed
+twice that length. Over 5,472 endpoints, sign-off's slack lies a median
+19.0 ps above the global route's, and over the 300 worst endpoints
+23.2 ps.
+
+8.2  Tracks in the spine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-spine`` (``scripts/region_tracks.py``) counts the tracks
+that the drawn signal wires use in the spine (x 126.576 to 186.624 um,
+y 10.944 to 795.456 um), against the tracks that the supply straps leave
+free. M3, M5 and M7 are counted on east-west cut lines 0.57 um apart, and
+M2, M4 and M6 on north-south ones. The global router's capacity is
+the free tracks of each gcell edge times one less the adjustment, rounded
+down to whole tracks, which reproduces the derated totals of its log
+(M5 16.1%, M6 22.6% and M7 13.3% taken at a 10% setting). The table gives
+R7's routed top, with the capacity under R7's settings and under L1d's.
+
+=====  ==========  ======  ======  ==========  ===========  =========  ========  ========  =====  ==========
+Layer  Direction   Tracks  Free    Router, R7  Router, L1d  Used mean  Used p90  Used max  Use %  Drawn (mm)
+=====  ==========  ======  ======  ==========  ===========  =========  ========  ========  =====  ==========
+M2     horizontal  20,339  17,624  14,872      14,872       1,126      1,318     1,514     6.4    67.1
+M3     vertical    1,668   1,668   1,457       1,457        522        831       1,375     31.3   409.4
+M4     horizontal  16,344  16,344  13,592      13,592       1,793      2,269     2,736     11.0   107.7
+M5     vertical    1,251   1,176   990         990          628        901       1,014     53.4   492.9
+M6     horizontal  12,258  10,757  9,380       10,757       1,404      1,608     1,875     13.1   84.2
+M7     vertical    938     740     636         740          295        460       626       39.8   231.2
+=====  ==========  ======  ======  ==========  ===========  =========  ========  ========  =====  ==========
+
+The spine holds nearly all of the top's wiring below M6 (M5: 492.9 of
+498.7 mm drawn). At its busiest cut the drawn route uses more M5 tracks
+than the global router may plan (1,014 against 990) and 98% of the M7
+tracks that it may plan. Over slice 1 the global router could plan 656 of
+the 990 reserved M6 tracks, because each gcell edge there holds about
+three and the 10% adjustment rounds three down to two. R7 drew only 9 um
+of M6 and 156 um of M7 over that slice, so the rounding there shaped the
+global routes and not the drawn ones.
+
+8.3  The reroute after the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair on the global routes ends its incremental session with a
+reroute of the nets that the edits left over the adjusted capacity. In
+L1a the repair had reached +51.3 ps before it, with paths 1, 2 and 4 at
++53.0 to +54.5 ps. The session left an overflow of 5,163 tracks, and the
+reroute took the stage to +33.6 ps:
+
+.. code-block:: text
+
+   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 5163. Rerouting them with the nets around the congestion, in up to 50 passes.
+   [INFO GRT-9010] 175 gcell edges exceed the adjusted capacity by 175 tracks; all have free tracks.
+   [INFO FLW-0931] Global routes, round 1: setup WNS 33.6 ps, hold WNS 10.6 ps.
+
+Three nets of the ten paths grew: ``net37841`` from 89.5 to 159.6 um
+(M6 6.8 to 49.6 um, M7 41.0 to 62.7 um), ``net30720`` from 105.5 to
+137.9 um and ``net13814`` from 79.2 to 91.2 um. The detailed router
+followed these guides (``net37841`` is drawn 144 um long, 100 um on M7),
+so sign-off pays them as well, and they lower both figures rather than
+part them. With every layer at 0% (L1b) the session left an overflow of 492
+and the reroute changed the stage from +34.6 to +34.8 ps. With M6 and M7
+alone at 0% (L1d) it left 4,846 and took 70.2 to 53.7 ps, through
+``net30789`` (110.0 to 155.0 um) and ``net13814`` (84.9 to 104.3 um).
+
+8.4  Fix and figures
+~~~~~~~~~~~~~~~~~~~~
+
+The top keeps M2 to M5 at 10% and gives M6 and M7 their full capacity
+(``GRT_LAYER_ADJUSTMENTS``, commit c6f26e7). M2 to M5 keep their
+adjustment because with every layer at 0% (L1e) the detailed router began
+from 9,900 violations instead of 5,010, needed 35 iterations instead of
+11, and took 12.5 min instead of 2 min, although it ended clean. The gap is given
+below, with the global route's figure from the stage report, as ``make
+measure-rc`` takes it, and the slack at SS in the functional mode.
+
+=================================  ============  ============  ============
+Top, setup (ps)                    R7            L1d           L1e
+=================================  ============  ============  ============
+first global route                 +13.3         +9.7          +2.0
+repaired global route              +33.6         +53.7         +34.8
+detailed route, extracted          +62.9         +73.8         +53.3
+final                              +62.0         +71.0         +53.8
+sign-off                           +64.31        +72.50        n/a
+gap to sign-off                    30.7          18.8          n/a
+hold at FF, sign-off               +7.60         +7.12         n/a
+edges over adjusted capacity       175           41            0
+top's cells after the stage (um2)  7,940         8,007         7,967
+=================================  ============  ============  ============
+
+In L1d the worst paths of both the stage and sign-off run from
+``ing_valid[1]`` to its skid (at sign-off ``skid_data[22]``, +72.5 ps). The
+paths of ``make measure-paths`` put them 23.4 ps apart (+46.9 ps against
++70.3 ps in sessions with the slow corner alone), and the median shift over
+the endpoints is 14.6 ps, 12.5 ps over the 300 worst (R7: 19.0 and
+23.2 ps). The endpoints of R7's credit paths stand at +170 to +177 ps at
+both stages of L1d.
+
+The gap is met in L1d, but not by the mechanism that the layer change
+addresses alone. The reroute still took 16.5 ps, and the second setup
+repair of the stage, which in R7 found nothing to do, resized 2,265 cells
+(1,285 up) from +34.8 to +70.2 ps, and the top's cells after the stage
+grew by 67 um2 (0.8%).
+The margins and the repair are those of R7. The estimate's own error on
+the port paths, clock and short nets together, is about 23 ps on
+``ing_valid``, and on R7's credit paths it was about 65 ps, so a run whose
+repair leaves such paths the worst would miss the 25 ps again.
+
+8.5  Not checked
+~~~~~~~~~~~~~~~~
+
+L1d ran sign-off's timing check alone, not a whole sign-off, and its DRC
+count is the detailed router's (0). L1e's sign-off timing is not in this
+record. No trial was repeated with another seed, so the spread of the
+stage's repair is not known. The spine's track use was counted on R7's
+routed top, for the spine's width. The estimate's clock and short-net
+error (section 8.1) belongs to the layer model of finding J2 and was not
+changed here.
