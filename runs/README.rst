@@ -75,7 +75,7 @@ L1a     87ef609   khe_top    global route    +33.6     0        +10.6  175      
 L1b     (tree)    khe_top    global route    +34.8     0        +8.6   0         n/a  n/a         ``global_route_gap.rst``
 L1c     (tree)    khe_top    global route    +32.8     0        +11.0  209       n/a  n/a         ``global_route_gap.rst``
 L1d     c6f26e7   khe_top    slack only      +72.50    0        +7.1   41        0    n/a         ``global_route_gap.rst``
-L1e     (tree)    khe_top    final           +53.8     0        +7.3   0         0    n/a         ``global_route_gap.rst``
+L1e     (tree)    khe_top    slack only      +52.3     0        +7.2   0         0    n/a         ``global_route_gap.rst``
 ======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -166,9 +166,9 @@ feed point check (*Release 2.0*); R7 is the release run.
 L1a to L1e ran the top from R7's clock-tree database at 4 threads in a
 build folder of their own, with R7's slice views, and are recorded in
 *Global-route gap and layer model*. L1a to L1c stopped after the
-global-route stage, L1d ran sign-off's timing check alone on its final
-layout, and L1e stopped at its final stage. L1b, L1c and L1e had their
-settings given on the command line of the stage, on commit 87ef609.
+global-route stage, and L1d and L1e ran sign-off's timing check alone on
+their final layouts. L1b, L1c and L1e had their settings given on the
+command line of the stage, on commit 87ef609.
 Their overflow column counts gcell edges over the adjusted capacity after
 the stage's last reroute, and their hold column is the flow's FF figure,
-except L1d's, which is sign-off's.
+except L1d's and L1e's, which are sign-off's.

@@ -243,7 +243,7 @@ route ended at +33.6 ps and sign-off at +64.31 ps, 30.7 ps apart. The runs
 below started from R7's clock-tree database (``4_cts.odb``) in a build
 folder of their own, at 4 threads, with R7's slice views. L1a to L1c ran
 the global-route stage alone. L1d and L1e went on to the final stage, and
-L1d was timed by sign-off's timing check alone (``--only timing``).
+each was timed by sign-off's timing check alone (``--only timing``).
 
 =======  ========  ==========================================================  ===================================
 Run      Commit    What ran                                                    Decided
@@ -254,8 +254,9 @@ L1b      (tree)    every layer at 0% adjustment                                +
 L1c      (tree)    R7's settings, estimates on gcell centres                   +32.8 ps, not kept
 L1d      c6f26e7   M6 and M7 at 0%, M2 to M5 at 10%, to the final stage,       gap 18.8 ps, kept
                    then sign-off's timing check
-L1e      (tree)    every layer at 0%, to the final stage                       detailed route 12.5 min, final
-                                                                               +53.8 ps, not kept
+L1e      (tree)    every layer at 0%, to the final stage, then sign-off's      gap 17.5 ps, but sign-off +52.3 ps
+                   timing check                                                and detailed route 12.5 min, not
+                                                                               kept
 =======  ========  ==========================================================  ===================================
 
 8.1  Paths of R7
@@ -361,9 +362,11 @@ The top keeps M2 to M5 at 10% and gives M6 and M7 their full capacity
 (``GRT_LAYER_ADJUSTMENTS``, commit c6f26e7). M2 to M5 keep their
 adjustment because with every layer at 0% (L1e) the detailed router began
 from 9,900 violations instead of 5,010, needed 35 iterations instead of
-11, and took 12.5 min instead of 2 min, although it ended clean. The gap is given
-below, with the global route's figure from the stage report, as ``make
-measure-rc`` takes it, and the slack at SS in the functional mode.
+11, and took 12.5 min instead of 2 min, although it ended clean. L1e also
+ended 20 ps lower at sign-off than L1d, on the same ``ing_valid[1]``
+paths. The gap is given below, with the global route's figure from the
+stage report, as ``make measure-rc`` takes it, and the slack at SS in the
+functional mode.
 
 =================================  ============  ============  ============
 Top, setup (ps)                    R7            L1d           L1e
@@ -372,9 +375,9 @@ first global route                 +13.3         +9.7          +2.0
 repaired global route              +33.6         +53.7         +34.8
 detailed route, extracted          +62.9         +73.8         +53.3
 final                              +62.0         +71.0         +53.8
-sign-off                           +64.31        +72.50        n/a
-gap to sign-off                    30.7          18.8          n/a
-hold at FF, sign-off               +7.60         +7.12         n/a
+sign-off                           +64.31        +72.50        +52.3
+gap to sign-off                    30.7          18.8          17.5
+hold at FF, sign-off               +7.60         +7.12         +7.2
 edges over adjusted capacity       175           41            0
 top's cells after the stage (um2)  7,940         8,007         7,967
 =================================  ============  ============  ============
@@ -387,22 +390,24 @@ the endpoints is 14.6 ps, 12.5 ps over the 300 worst (R7: 19.0 and
 23.2 ps). The endpoints of R7's credit paths stand at +170 to +177 ps at
 both stages of L1d.
 
-The gap is met in L1d, but not by the mechanism that the layer change
-addresses alone. The reroute still took 16.5 ps, and the second setup
-repair of the stage, which in R7 found nothing to do, resized 2,265 cells
-(1,285 up) from +34.8 to +70.2 ps, and the top's cells after the stage
-grew by 67 um2 (0.8%).
-The margins and the repair are those of R7. The estimate's own error on
-the port paths, clock and short nets together, is about 23 ps on
-``ing_valid``, and on R7's credit paths it was about 65 ps, so a run whose
-repair leaves such paths the worst would miss the 25 ps again.
+Both trials meet the gap, and neither by the layer change alone. In L1e,
+where the reroute took nothing, the worst paths at both stages are the
+``ing_valid`` paths. In L1d the reroute still took 16.5 ps, and the
+second setup repair of the stage, which in R7 found nothing to do,
+resized 2,265 cells (1,285 up) from +34.8 to +70.2 ps, so the top's cells
+after the stage grew by 67 um2 (0.8%). The margins and the repair are
+those of R7. The estimate's own error, clock and short nets together, is
+about 23 ps on the ``ing_valid`` paths and was about 65 ps on R7's credit
+paths, so a run whose repair leaves such paths the worst would miss the
+25 ps again.
 
 8.5  Not checked
 ~~~~~~~~~~~~~~~~
 
-L1d ran sign-off's timing check alone, not a whole sign-off, and its DRC
-count is the detailed router's (0). L1e's sign-off timing is not in this
-record. No trial was repeated with another seed, so the spread of the
+L1d and L1e ran sign-off's timing check alone, not a whole sign-off, and
+their DRC count is the detailed router's (0). L1e's figures are read from
+the check's setup and hold reports, whose constraint audit was still
+running when they were taken. No trial was repeated with another seed, so the spread of the
 stage's repair is not known. The spine's track use was counted on R7's
 routed top, for the spine's width. The estimate's clock and short-net
 error (section 8.1) belongs to the layer model of finding J2 and was not
