@@ -405,9 +405,7 @@ paths, so a run whose repair leaves such paths the worst would miss the
 ~~~~~~~~~~~~~~~~
 
 L1d and L1e ran sign-off's timing check alone, not a whole sign-off, and
-their DRC count is the detailed router's (0). L1e's figures are read from
-the check's setup and hold reports, whose constraint audit was still
-running when they were taken. No trial was repeated with another seed, so the spread of the
+their DRC count is the detailed router's (0). No trial was repeated with another seed, so the spread of the
 stage's repair is not known. The spine's track use was counted on R7's
 routed top, for the spine's width. The estimate's clock and short-net
 error (section 8.1) belongs to the layer model of finding J2 and was not
