@@ -74,8 +74,17 @@ R7      353bc68   khe_top    release         +64.31    0        +7.6   n/a      
 L1a     87ef609   khe_top    global route    +33.6     0        +10.6  175       n/a  n/a         ``global_route_gap.rst``
 L1b     (tree)    khe_top    global route    +34.8     0        +8.6   0         n/a  n/a         ``global_route_gap.rst``
 L1c     (tree)    khe_top    global route    +32.8     0        +11.0  209       n/a  n/a         ``global_route_gap.rst``
-L1d     c6f26e7   khe_top    slack only      +72.50    0        +7.1   41        0    n/a         ``global_route_gap.rst``
+L1d     378f49d   khe_top    slack only      +72.50    0        +7.1   41        0    n/a         ``global_route_gap.rst``
 L1e     (tree)    khe_top    slack only      +52.3     0        +7.2   0         0    n/a         ``global_route_gap.rst``
+L3a     87ef609   khe_top    placement       +97.8     0        n/a    n/a       n/a  5,884       ``floorplan_keepout.rst``
+D1      (tree)    khe_slice  placement       +76.1     0        n/a    n/a       n/a  n/a         ``sram_test_path.rst``
+D2      (tree)    khe_slice  placement       +95.3     0        n/a    n/a       n/a  n/a         ``sram_test_path.rst``
+D3      (tree)    khe_slice  placement       +74.4     0        n/a    n/a       n/a  n/a         ``sram_test_path.rst``
+D4      (tree)    khe_slice  placement       +64.8     0        n/a    n/a       n/a  n/a         ``sram_test_path.rst``
+D5      f815fa9   khe_slice  sign-off        +36.54    0        +3.9   n/a       0    7,349       ``sram_test_path.rst``
+E1      0f82120   khe_top    sign-off, no    +58.93    0        +8.3   n/a       n/a  7,875       ``release_2_1.rst``
+                             bench or DRC
+E2      378f49d   khe_top    slack only      +82.48    0        +4.7   n/a       n/a  n/a         ``release_2_1.rst``
 ======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -172,3 +181,18 @@ command line of the stage, on commit 87ef609.
 Their overflow column counts gcell edges over the adjusted capacity after
 the stage's last reroute, and their hold column is the flow's FF figure,
 except L1d's and L1e's, which are sign-off's.
+
+L3a reran the top's floorplan and placement with release 2.0's scripts
+from R7's netlist and slice views (*Row-end cells at the slices'
+keep-out*). D1 to D4 built the slice to placement from an empty build
+folder with the SRAM wrappers of the test path that each weighed, applied
+to commit 87ef609 in a clone of their own (*SRAM test paths*). D5 is
+commit f815fa9's slice taken to sign-off, which failed only its structure
+check (an allowance that no longer matched) and its record check (this run
+was not recorded). E1 built the top on D5's views with the narrowed side
+channels and ran sign-off without the bench, mutants and DRC, which failed
+only its goals on the figures that the bench gives. E2 added the global
+router's full M6 and M7 capacity, with the content of commit 378f49d, and
+ran sign-off's slack check alone. Both were taken to their final stage at
+8 threads, and the stage margins of release 2.1 were derived from D5 and
+E2.

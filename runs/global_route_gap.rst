@@ -252,7 +252,7 @@ L1a      87ef609   R7's settings, and again with a probe before and after      s
                    the reroute that closes the repair's incremental session    the reroute takes 17.7 ps (8.3)
 L1b      (tree)    every layer at 0% adjustment                                +34.8 ps, no loss in the reroute
 L1c      (tree)    R7's settings, estimates on gcell centres                   +32.8 ps, not kept
-L1d      c6f26e7   M6 and M7 at 0%, M2 to M5 at 10%, to the final stage,       gap 18.8 ps, kept
+L1d      378f49d   M6 and M7 at 0%, M2 to M5 at 10%, to the final stage,       gap 18.8 ps, kept
                    then sign-off's timing check
 L1e      (tree)    every layer at 0%, to the final stage, then sign-off's      gap 17.5 ps, but sign-off +52.3 ps
                    timing check                                                and detailed route 12.5 min, not
@@ -359,7 +359,7 @@ alone at 0% (L1d) it left 4,846 and took 70.2 to 53.7 ps, through
 ~~~~~~~~~~~~~~~~~~~~
 
 The top keeps M2 to M5 at 10% and gives M6 and M7 their full capacity
-(``GRT_LAYER_ADJUSTMENTS``, commit c6f26e7). M2 to M5 keep their
+(``GRT_LAYER_ADJUSTMENTS``, commit 378f49d). M2 to M5 keep their
 adjustment because with every layer at 0% (L1e) the detailed router began
 from 9,900 violations instead of 5,010, needed 35 iterations instead of
 11, and took 12.5 min instead of 2 min, although it ended clean. L1e also
