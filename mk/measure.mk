@@ -283,3 +283,19 @@ measure-spine:
 	  --layers $(SPINE_LAYERS) \
 	  $(foreach layer,$(SPINE_LAYERS),--adjustment $(layer) $(call spine_setting,GRT_LAYER_ADJUSTMENT)) $$overrides \
 	  --report $(SPINE_DIR)/khe_top.rpt
+
+# ---------------------------------------------------------------------------
+# SRAM read paths
+# ---------------------------------------------------------------------------
+
+# Worst setup path from each SRAM of the routed slice, on sign-off's SS
+# extraction in the functional mode
+READ_PATHS_DIR = $(MEASURE_DIR)/read_paths
+
+.PHONY: measure-read-paths
+measure-read-paths:
+	mkdir -p $(READ_PATHS_DIR)
+	READ_PATHS_LIBS="$(KIT_SLOW_LIB_FILES)" READ_PATHS_ODB=$(khe_slice_RESULTS)/6_final.odb \
+	  READ_PATHS_SPEF=$(khe_slice_SIGNOFF_RUN)/parasitics/SS.spef READ_PATHS_SDC=constraints/khe_slice_func.sdc \
+	  READ_PATHS_REPORT=$(READ_PATHS_DIR)/khe_slice.rpt \
+	  $(PNR_EXE) -no_init -exit scripts/sram_read_paths.tcl
