@@ -18,6 +18,32 @@ proc time_extracted_layout {name} {
   }
 }
 
+# Route closure
+# The detailed router can stop with a few violations left, and a further
+# call goes on from its wires, so it is called again while any remain. A
+# violation left after that stops the stage here, because extraction would
+# stop on it later.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    utl::error FLW 928 "$report does not exist, so the route's violations are unknown."
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set calls 0
+while {[route_violations $drc_report] > 0 && $calls < 3} {
+  incr calls
+  utl::info FLW 929 "[route_violations $drc_report] route violations left; detailed routing is called again ($calls of 3)."
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+}
+if {[route_violations $drc_report] > 0} {
+  utl::error FLW 930 "[route_violations $drc_report] route violations are left after $calls further calls."
+}
+
 read_layout_constraints
 time_extracted_layout 5_route_extracted
 report_stage routed
