@@ -41,10 +41,10 @@ Item                           Value
 =============================  ================================================
 die                            313.200 × 806.400 um (252,564 um2)
 core rows                      308.880 × 801.900 um, 2.16 um inside the die
-slices                         two columns of four, 120.096 × 190.080 um each,
+slices                         two columns of four, 120.528 × 190.080 um each,
                                the west column mirrored (MY)
 spine                          60.048 um wide, between the two columns
-channels                       8.064 um between slices, 6.480 um at the east
+channels                       8.064 um between slices, 6.048 um at the east
                                and west edges, 10.944 um at the south and
                                north edges
 routing layers                 M1 to M7

@@ -616,8 +616,8 @@ which faces the spine. Its outline as built is listed below.
 =========================  ======================================
 Item                       Value
 =========================  ======================================
-core                       115.776 × 185.760 um, 688 rows
-die                        120.096 × 190.080 um
+core                       116.208 × 185.760 um, 688 rows
+die                        120.528 × 190.080 um
 utilization at floorplan   53.0%, as defined in section 9.1
 signal pins                742 on the west edge, 523 on M4 and
                            219 on M6
@@ -676,7 +676,7 @@ core                       308.880 × 801.900 um
 slice pitch                198.144 um
 spine width                60.048 um
 channel between slices     8.064 um
-east and west channels     6.480 um
+east and west channels     6.048 um
 south and north channels   10.944 um
 =========================  ======================================
 
@@ -727,16 +727,17 @@ The slice outline follows from its cell and SRAM area at 53% utilization,
 counted as cell and macro area over core area. The floorplan step sizes the
 core from the synthesized netlist, and counts every flop that the scan step
 will swap at the area of its scan twin, because the outline is fixed before
-the swap. Counted so, the synthesized netlist of release run R7 gives
-6,411 um2 of cells, 11,727 flops among them, and the six SRAMs take
+the swap. Counted so, the synthesized netlist of release run R8 gives
+6,471 um2 of cells, 11,727 flops among them, and the six SRAMs take
 4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
-need a core of 21,371 um2, which at 1:1.6 is 115.57 × 184.9 um. The step
+need a core of 21,484 um2, which at 1:1.6 is 115.88 × 185.4 um. The step
 rounds the width up to whole steps of 0.432 um (eight sites) and the height
 to whole steps of 2.16 um (eight rows), which gives a core of
-115.776 × 185.760 um, at 1:1.60. A margin of 2.16 um on each side gives the
-die of 120.096 × 190.080 um. With the tap cells added, the floorplan holds
-6,480 um2 of cells and 4,916 um2 of SRAM in a core of 21,507 um2, which is
-53.0%. The three SRAM columns take 50.2 um of the width, and 59.1 um with
+116.208 × 185.760 um, at 1:1.60. A margin of 2.16 um on each side gives the
+die of 120.528 × 190.080 um (22,910 um2). With the tap cells added, the
+floorplan holds 6,545 um2 of cells and 4,916 um2 of SRAM in a core of
+21,587 um2, which is 53.1%. The SRAM test paths of section 7.4 took
+the core one step wider than release 2.0's 115.776 um. The three SRAM columns take 50.2 um of the width, and 59.1 um with
 the gaps of 4.45 um between them. The outer column of 126 um and its gap
 take 130.3 um of the 185.8 um core height.
 
@@ -747,10 +748,10 @@ with the pipeline and control registers, 11,727 in all.
 The top's outline follows from the slice die, the spine and the channels of
 section 8.2. The slices stand on a grid of 0.432 um in x, a whole number of
 sites, and 0.192 um in y, which keeps their M4 pins and reserved M6 tracks
-on the top's own tracks. The spine of 60 um, the channels of 6.48 um at the
+on the top's own tracks. The spine of 60 um, the channels of 6.048 um at the
 east and west edges and 10.8 um at the south and north edges and the gap
 of 8 um between slices are each rounded up to that grid. The width is
-2 × 120.096 um of slices, the 60.048 um spine and 2 × 6.480 um at the east
+2 × 120.528 um of slices, the 60.048 um spine and 2 × 6.048 um at the east
 and west edges, 313.200 um in all. The height is 4 × 190.080 um of slices,
 3 × 8.064 um between them and 2 × 10.944 um at the south and north edges,
 806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
