@@ -1077,7 +1077,7 @@ b0b267a  The S3 register enable and the push count are   Review finding R10 and 
 8fff9f9  The kick engine hashes its occupants with two   As for 671f660: the kick engine's own flat
          instances of the hash module in place of its    copy of the hash left 19 compare points of the
          own flat parities. Function is unchanged.       slice to random cycles.
-f815fa9  Each SRAM wrapper takes ``scan_mode`` and      Finding L4: in capture, 369 registers of each
+f815fa9  Each SRAM wrapper takes ``scan_mode`` and       Finding L4: in capture, 369 registers of each
          replaces the read data in scan mode, by the     slice could take the SRAMs' unknown read data,
          write data in the four banks and the            and nothing observed the logic that drives
          predicate SRAM and by zero in the frontier      the SRAMs' pins (section 7.4). The freeze was
