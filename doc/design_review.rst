@@ -350,3 +350,46 @@ K4    Every path through an SRAM was timed    high, a block not   The kit set-up
                                                                   the kick's read cycle (commits
                                                                   db5287f, b0b267a).
 ====  ======================================  ==================  ====================================  ================================
+
+
+8  Release 2.0 findings
+=======================
+
+The findings L1 to L5 were made on release 2.0 (release run R7) and in the
+work on release 2.1. Each is listed below with the run or test that shows
+its state. The trials are recorded in ``runs/sram_test_path.rst``,
+``runs/global_route_gap.rst`` and ``runs/floorplan_keepout.rst``, and the
+release run in ``runs/release_2_1.rst``.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+L1    The top's repaired global route ended   medium,             The global router keeps the full      release run R9: 11.1 ps apart
+      30.7 ps below sign-off's slack in R7    requirement 6       capacity of M6 and M7, whose few      (+52.7 against +63.8 ps), trial
+      (limit 25 ps). Over a slice M6 has                          open tracks over a slice it had       L1d 18.8 ps; the stage's repair
+      only its reserved tracks, about three                       rounded down by a third (commit       still sizes cells past its
+      to a gcell edge, and the router                             378f49d).                             margin (README)
+      rounded 90% of three down to two, so
+      it detoured critical nets round the
+      spine.
+L2    The top's global-route hold margin      low,                Margins derived again from R7, D5,    release run R9: every step
+      (2 ps) was below R7's loss (3.0 ps).    requirement 7       E2, R8 and the recorded runs          passes but the top's placement
+                                                                  (commits dade7f2, 9e33c79,            setup margin (72 ps against
+                                                                  b330eac).                             80.4 ps lost), open in the
+                                                                                                        pending list
+L3    The floorplan check, run by hand,       low, a check        The check compares keep-outs and      ``tests/cases/floorplan``;
+      counted R7's 2,884 row-end cells that   that failed a       channels in database units (commit    release run R9: both levels
+      abut the slices' keep-out as inside     good layout         ac9ebb7), and ``make signoff`` runs   pass, channels 6.048 to
+      it, through a rounding error of its                         it on both routed levels (commit      10.944 um
+      own.                                                        f4e697c).
+L4    In capture, 369 registers of each       high, a block not   Each SRAM wrapper gives the write     ``tests/cases/xcapture`` (the
+      slice could take unknown SRAM read      fit for scan test   data, or zero in the frontier FIFO,   select tied to functional mode
+      data, and nothing observed the logic                        as read data in scan mode (commit     fails); release run R9: 0
+      that drives the SRAMs' pins.                                f815fa9); ``make measure-xcapture``   registers; address, enable and
+                                                                  holds the capture mode's constants    write pins stay unobserved
+                                                                  and fails on any register.
+L5    The test paths grow the slice's core    medium, a goal      The top's side channels, which hold   release run R9: top die
+      by one 0.432 um step, which would       missed              only rows and the grid, narrowed      252,564 um2, slice die
+      widen the top to 253,261 um2 against                        from 6.48 to 6.048 um (commit         22,910 um2, both goals pass
+      its 253,000 um2 goal.                                       0f82120).
+====  ======================================  ==================  ====================================  ================================
