@@ -85,6 +85,11 @@ D5      f815fa9   khe_slice  sign-off        +36.54    0        +3.9   n/a      
 E1      0f82120   khe_top    sign-off, no    +58.93    0        +8.3   n/a       n/a  7,875       ``release_2_1.rst``
                              bench or DRC
 E2      378f49d   khe_top    slack only      +82.48    0        +4.7   n/a       n/a  n/a         ``release_2_1.rst``
+R8      9e33c79   khe_slice  sign-off        +37.87    0        +6.7   n/a       0    7,543       ``release_2_1.rst``
+R8      9e33c79   khe_top    final, failed   +50.3     0        +8.0   n/a       1    n/a         ``release_2_1.rst``
+E3      1048bdb   khe_top    final           +51.3     0        +8.0   n/a       0    n/a         ``release_2_1.rst``
+R9      b330eac   khe_slice  release         +43.81    0        +8.4   n/a       0    7,631       ``release_2_1.rst``
+R9      b330eac   khe_top    release         +63.77    0        +8.9   n/a       0    7,955       ``release_2_1.rst``
 ======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -196,3 +201,11 @@ router's full M6 and M7 capacity, with the content of commit 378f49d, and
 ran sign-off's slack check alone. Both were taken to their final stage at
 8 threads, and the stage margins of release 2.1 were derived from D5 and
 E2.
+
+R8 was the first release run of release 2.1 (*Release 2.1*). Its top
+stopped at the final stage's extraction on one short that the detailed
+router had left; its WNS and hold are those of the extracted routed layout
+in the ECO stage. E3 reran the top's routed stage on R8's build with the
+router called again while violations remain (the flow of commit 1048bdb),
+which closed the route, and ran to the final stage at 4 threads. R9 is the
+release run.
