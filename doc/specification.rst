@@ -611,16 +611,16 @@ are recorded in ``runs/sram_test_path.rst``.
 ----------
 
 The slice is a portrait rectangle near 1:1.6 with its pins on the west edge,
-which faces the spine. Its outline as built is listed below.
+which faces the spine. Its outline in release run R9 is listed below.
 
 =========================  ======================================
 Item                       Value
 =========================  ======================================
 core                       116.208 × 185.760 um, 688 rows
 die                        120.528 × 190.080 um
-utilization at floorplan   53.0%, as defined in section 9.1
-signal pins                742 on the west edge, 523 on M4 and
-                           219 on M6
+utilization at floorplan   53.1%, as defined in section 9.1
+signal pins                742 on the west edge, 500 on M4 and
+                           242 on M6
 M6 tracks                  2,970 over the die height
 M6 tracks left to the top  851 after the supply straps (28.7%)
 =========================  ======================================
@@ -657,16 +657,17 @@ router counts about 862 of them as usable. The 622 crossing signals take
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of release run R7, read from
-its DEF and its LEF abstract.
+These figures are those of the routed slice of release run R9, read from
+its DEF, except the M6 tracks left to the top, which were counted on the
+LEF abstract of release run R7.
 
 8.2  Top
 --------
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline as built, from the routed top of release run R7, is
-listed below.
+the spine. The outline, from the routed top of release run R9, is listed
+below.
 
 =========================  ======================================
 Item                       Value
@@ -727,7 +728,7 @@ The slice outline follows from its cell and SRAM area at 53% utilization,
 counted as cell and macro area over core area. The floorplan step sizes the
 core from the synthesized netlist, and counts every flop that the scan step
 will swap at the area of its scan twin, because the outline is fixed before
-the swap. Counted so, the synthesized netlist of release run R8 gives
+the swap. Counted so, the synthesized netlist of release run R9 gives
 6,471 um2 of cells, 11,727 flops among them, and the six SRAMs take
 4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
 need a core of 21,484 um2, which at 1:1.6 is 115.88 × 185.4 um. The step
@@ -736,10 +737,11 @@ to whole steps of 2.16 um (eight rows), which gives a core of
 116.208 × 185.760 um, at 1:1.60. A margin of 2.16 um on each side gives the
 die of 120.528 × 190.080 um (22,910 um2). With the tap cells added, the
 floorplan holds 6,545 um2 of cells and 4,916 um2 of SRAM in a core of
-21,587 um2, which is 53.1%. The SRAM test paths of section 7.4 took
-the core one step wider than release 2.0's 115.776 um. The three SRAM columns take 50.2 um of the width, and 59.1 um with
-the gaps of 4.45 um between them. The outer column of 126 um and its gap
-take 130.3 um of the 185.8 um core height.
+21,587 um2, which is 53.1%. The SRAM test paths of section 7.4 took the
+core one step wider than release 2.0's 115.776 um. The three SRAM columns
+take 50.2 um of the width, and 59.1 um with the gaps of 4.45 um between
+them. The outer column of 126 um and its gap take 130.3 um of the
+185.8 um core height.
 
 The flops of the slice are mostly the lane FIFOs (4 × 16 × 120 = 7,680),
 the valid bits (1,024), the stash (520) and the write buffer (about 300),
@@ -757,8 +759,8 @@ and west edges, 313.200 um in all. The height is 4 × 190.080 um of slices,
 806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
 is within the 12 um limit. The core lies 2.16 um inside the die on each
 side and measures 308.880 × 801.900 um. Counted as for the slice, the top's
-floorplan in R7 holds 4,949 um2 of its own cells and 182,623 um2 of slices
-in a core of 247,691 um2, which is 75.7%. The requirements set no utilization
+floorplan in R9 holds 4,946 um2 of its own cells and 183,280 um2 of slices
+in a core of 247,691 um2, which is 76.0%. The requirements set no utilization
 for the top.
 
 9.2  Queue depth
@@ -974,7 +976,7 @@ Stage  Level     Register
 
 The lane FIFO and the frontier FIFO pass an edge or vertex through in the
 cycle it arrives when they are empty, so neither adds a stage. The budget
-and the figure measured by the bench in release run R7 are compared below.
+and the figure measured by the bench in release run R9 are compared below.
 
 =========================================================  ==================
 Figure                                                     Cycles
@@ -1003,25 +1005,25 @@ is therefore built with eight slices.
 
 The cell counts of synthesis and the totals they give are listed below. The
 first synthesis (runs P1 and P2) had 12-entry lane FIFOs and the rotating
-slot choice; the present one (release run R7) has 16-entry FIFOs and the
+slot choice; the present one (release run R9) has 16-entry FIFOs and the
 balanced slot choice. Both counts come from the synthesis reports of the
 flow at 1000 ps.
 
 ===========================  ==============  =====  ========  ==============  ========
 Item                         First           SRAMs  Distance  Present         Distance
 ===========================  ==============  =====  ========  ==============  ========
-slice, synthesis             24,757          6                30,234
-top's own cells, synthesis   23,937          0                23,906
-total at 6 slices            172,479         36     0.413     205,310         0.253
-total at 7 slices            197,236         42     0.168     235,544         0.268
-total at 8 slices            221,993         48     0.078     265,778         0.290
+slice, synthesis             24,757          6                30,942
+top's own cells, synthesis   23,937          0                23,928
+total at 6 slices            172,479         36     0.413     209,580         0.267
+total at 7 slices            197,236         42     0.168     240,522         0.293
+total at 8 slices            221,993         48     0.078     271,464         0.318
 ===========================  ==============  =====  ========  ==============  ========
 
 The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs, the
-balanced kick logic and the changes of section 10 then added about 5,500
+balanced kick logic and the changes of section 10 then added about 6,200
 cells to each slice, and at the present counts six slices would come
-nearest, 0.037 nearer than eight. Six or seven slices would miss the
-throughput goal, so eight are kept, and the block stands 29% above the
+nearest, 0.050 nearer than eight. Six or seven slices would miss the
+throughput goal, so eight are kept, and the block stands 32% above the
 estimated 206,000 cells. The top's own logic is 71%
 above its estimate of 14,000 cells, mostly in the spine's register stages
 and the inverters beside the kit's QN-only flops.
