@@ -17,14 +17,12 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R7
-is the release run of release 2.0 (commit 353bc68). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R9
+is the release run of release 2.1 (commit b330eac). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
-simulations and measurements, and is recorded in *Release 2.0*. Figures
-from earlier layouts name their run. R2 to R5 are the release runs of
-releases 1.0 to 1.3, and B1 is release 1.1 built again. R6 was the first
-release run of release 2.0 and stopped during the top's sign-off. Its
-slice has the layout of R7's.
+simulations and measurements, and is recorded in *Release 2.1*. Figures
+from earlier layouts name their run. R2 to R5 and R7 are the release runs
+of releases 1.0 to 1.3 and 2.0, and B1 is release 1.1 built again.
 
 
 2  Placement and connection
@@ -34,7 +32,7 @@ slice has the layout of R7's.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R7, is listed below.
+south. Its outline, from the routed DEF of run R9, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -59,33 +57,32 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R7. Spans are pin centres, x from the west edge and y from the south edge.
+R9. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.600 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  307 on M5,  x 130.2 to 184.7
-                   ``ing_data``                                213 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  82 on M5,   x 146.7 to 168.7
-                   ``egr_data``                                66 on M7
-core controls      ``clk``, ``rst_n``,            4     south  2 on M5,    x 153.2 to 156.3
-                   ``scan_en``, ``scan_mode``                  2 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  58 on M5,   x 126.7 to 186.6
-                   35 outputs                                  36 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  1 on M5,    x 142.0 to 155.3
-                                                               1 on M7
-fabric scan chain  ``scan_in[16]``,               2     north  1 on M5,    x 132.0 to 178.5
-                   ``scan_out[16]``                            1 on M7
-core scan chains   ``scan_in[c]``,                16    west   13 on M4,   y 21.4 to 729.6
-                   ``scan_out[c]``, c < 8                      3 on M6
-core scan chains   ``scan_in[c]``,                16    east   13 on M4,   y 21.4 to 745.6
-                   ``scan_out[c]``, 8 ≤ c < 16                 3 on M6
+ingress            ``ing_valid``, ``ing_ready``,  520   south  303 on M5,  x 129.9 to 183.2
+                   ``ing_data``                                217 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  95 on M5,   x 148.5 to 171.6
+                   ``egr_data``                                53 on M7
+core controls      ``clk``, ``rst_n``,            4     south  1 on M5,    x 134.5 to 156.2
+                   ``scan_en``, ``scan_mode``                  3 on M7
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  62 on M5,   x 126.7 to 186.6
+                   35 outputs                                  32 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  2 on M5     x 143.5 to 156.7
+fabric scan chain  ``scan_in[16]``,               2     north  2 on M5     x 133.6 to 179.8
+                   ``scan_out[16]``
+core scan chains   ``scan_in[c]``,                16    west   11 on M4,   y 20.9 to 727.7
+                   ``scan_out[c]``, c < 8                      5 on M6
+core scan chains   ``scan_in[c]``,                16    east   10 on M4,   y 20.9 to 736.7
+                   ``scan_out[c]``, 8 ≤ c < 16                 6 on M6
 =================  =============================  ====  =====  ==========  ================
 
 The pin placement script holds the south pins within 60 um of the centre
-line and the north pins within 30 um of it. In R7 ``clk`` is at x = 155.5 um
-on the south edge, on M7, and ``hclk`` at x = 155.3 um on the north edge, on
+line and the north pins within 30 um of it. In R9 ``clk`` is at x = 155.1 um
+on the south edge, on M7, and ``hclk`` at x = 156.7 um on the north edge, on
 M5. The pins are placed by the layout tool within those ranges, so their
 exact positions can move between builds. The two pins of each core scan
 chain lie on the edge behind the slice that the chain passes, within that
@@ -101,7 +98,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R7, are listed below.
+grid script and the routed DEF of run R9, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -146,14 +143,14 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   1.79 mV (0.26%)         1.41 mV (0.20%)         R7
-top               1.5%   7.52 mV (1.07%)         7.53 mV (1.08%)         R7
+slice             1.5%   2.39 mV (0.34%)         1.37 mV (0.20%)         R9
+top               1.5%   7.46 mV (1.07%)         7.54 mV (1.08%)         R9
 ================  =====  ======================  ======================  ====================
 
-Run R7 counted each slice at the 34.97 mW of the slice's own sign-off in
-the same run, so the top's grid carried 318 mW at TT, of which the top's
-own cells draw 38 mW. The worst drops of the two levels add to at most
-1.33% on ``VDD`` (0.26% and 1.07%) and 1.28% on ``VSS``, within the 3% of
+Run R9 counted each slice at the 35.15 mW of the slice's own sign-off in
+the same run, so the top's grid carried 319 mW at TT, of which the top's
+own cells draw 37 mW. The worst drops of the two levels add to at most
+1.41% on ``VDD`` (0.34% and 1.07%) and 1.27% on ``VSS``, within the 3% of
 each rail.
 
 2.5  Routing over the block
@@ -174,13 +171,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R7.
+clock at the top's own registers, from the sign-off report of run R9.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      528 ps, 406 ps, 337 ps
-``hclk``  500 MHz     100 MHz      117 ps, 85 ps, 66 ps
+``clk``   1.0 GHz     100 MHz      558 ps, 426 ps, 351 ps
+``hclk``  500 MHz     100 MHz      117 ps, 85 ps, 67 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -199,10 +196,10 @@ at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
-The slices' registers are not counted in that mean. They are clocked 3 to
-19 ps before the top's at SS (flat timing of run R7), so a chip that times
+The slices' registers are not counted in that mean. They are clocked 16 to
+34 ps before the top's at SS (flat timing of run R9), so a chip that times
 the block flat, with every register counted, starts the port budgets up to
-16 ps earlier at SS and 4 ps earlier at FF (run R7).
+27 ps earlier at SS and 9 ps earlier at FF (run R9).
 Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
@@ -229,9 +226,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R7 is an
-ingress input, ``ing_valid[1]`` to its skid register, with +64.3 ps at SS.
-The worst hold slack is +7.6 ps at FF.
+with no hold check. The worst setup path of the top in run R9 is an
+ingress input, ``ing_valid[2]`` to its skid register, with +63.8 ps at SS.
+The worst hold slack is +8.9 ps at FF.
 
 3.3  Resets
 -----------
@@ -457,7 +454,7 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R7 and shifted through them in simulation, are
+the routed netlists of run R9 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
@@ -509,7 +506,7 @@ The counts are listed below.
 Netlist                             Registers   Without constants   Pins blocked
 ==================================  ==========  ==================  ============
 release run R7 (no test path)       369         369                 0
-trial D5 (test paths)               0           369                 484
+release run R9 (test paths)         0           369                 485
 ==================================  ==========  ==================  ============
 
 Test patterns cannot reach the following, which must be covered by other
@@ -532,7 +529,9 @@ differ cannot be tested either.
 
 Three equivalence checks run on each release, with the scan enable held
 inactive and the scan outputs left out. The table below gives what each
-proved in release run R6 and what it left to simulation.
+proved in release run R9 and what it left to simulation. ``make signoff``
+runs the top's own proof, and the slice's (``make khe_slice-equiv``) runs
+in CI on the placed slice, so R9 did not run it.
 
 =========================  ===========================================  ===========================================
 Check                      Proved                                       Left to simulation
@@ -574,12 +573,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R7).
+                  vias to the cells' pins and extracted no device (R9).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  52 of 260 at the slice and 519 of 2,592 at the top (R7).
+                  52 of 260 at the slice and 519 of 2,592 at the top (R9).
                   Markers in rules that stock blocks break too are not
-                  judged (25,401 in 10 rules and 222,478 in 15 rules).
+                  judged (26,891 in 10 rules and 223,539 in 14 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -589,27 +588,27 @@ power             Activity comes from a simulation without cell delays, so
 ================  ===========================================================
 
 The slice's worst setup path at sign-off is a port path, from
-``in_valid[1]`` to the clock gate of its lane's input register, with
-+46.99 ps at SS (R7). Its worst SRAM read path runs from the read data of
-visited-set bank 1 through the hash to the kick engine's held other-bucket
-address, with +47.5 ps at SS, and is an estimate. Sign-off times that read
-at 327.6 ps, the slow view's 312.0 ps with the 5% derate. *Foix-KHE
-Specification*, section 9.3 (S4 timing) budgets 325 ps for an SRAM read at
-SS, and at that figure the path would have 2.6 ps more. Flat timing of both
-levels together (``make measure-flat`` in R7) gave +46.9 ps of setup at SS
-and +5.3 ps of hold at FF. Both worst paths lie inside the slices, and the
-hold equals the slice's own sign-off.
+``in_valid[2]`` to the clock gate of its lane's input register, with
++43.81 ps at SS (R9). In R7 its worst SRAM read path, an estimate, ran
+from the read data of visited-set bank 1 through the hash to the kick
+engine's held other-bucket address, with +47.5 ps at SS. Sign-off timed
+that read at 327.6 ps, the slow view's 312.0 ps with the 5% derate.
+*Foix-KHE Specification*, section 9.3 (S4 timing) budgets 325 ps for an
+SRAM read at SS, and at that figure the path would have 2.6 ps more. Flat
+timing of both levels together (``make measure-flat`` in R9) gave +45.1 ps
+of setup at SS and +8.5 ps of hold at FF. Both worst paths lie inside the
+slices.
 
 Timed with the slices' Liberty views, the top's slack on every path across
-the slice boundary lies within 3.8 ps of flat timing's, once the port
-paths are counted from the same reference register (R7). The slice's
+the slice boundary lies within 3.9 ps of flat timing's, once the port
+paths are counted from the same reference register (R9). The slice's
 input port buffers stand next to their pins, so each loaded input pin of
-the view carries 0.7 to 1.6 fF. In R2, where the buffers stood
+the view carries 0.7 to 1.3 fF. In R2, where the buffers stood
 near their loads, the predicate data pins carried up to 17.7 fF of wire
 inside the slice, and 24 paths into them differed from flat timing by
 10.1 to 14.8 ps.
 
-Both levels are signed off. In R7 the whole sign-off runs of ``make
+Both levels are signed off. In R9 the whole sign-off runs of ``make
 signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
-(29 checks passed), and so did the release runs (29 and 30 checks
-passed).
+(29 checks passed). The release runs of R7 read SIGNOFF PASS too (29 and 30
+checks passed).
