@@ -589,12 +589,15 @@ power             Activity comes from a simulation without cell delays, so
 
 The slice's worst setup path at sign-off is a port path, from
 ``in_valid[2]`` to the clock gate of its lane's input register, with
-+43.81 ps at SS (R9). In R7 its worst SRAM read path, an estimate, ran
-from the read data of visited-set bank 1 through the hash to the kick
-engine's held other-bucket address, with +47.5 ps at SS. Sign-off timed
-that read at 327.6 ps, the slow view's 312.0 ps with the 5% derate.
++43.81 ps at SS (R9). Its worst SRAM read path, an estimate, runs from
+the predicate SRAM's read data through the window compare to the filter's
+``out_valid``, with +60.0 ps at SS (``make measure-read-paths`` on R9's
+routed slice and sign-off extraction). In R7, without the test-path
+selects, the worst read path ran from visited-set bank 1 through the hash
+to the kick engine's held other-bucket address, with +47.5 ps. Sign-off
+times every read at 327.6 ps, the slow view's 312.0 ps with the 5% derate.
 *Foix-KHE Specification*, section 9.3 (S4 timing) budgets 325 ps for an
-SRAM read at SS, and at that figure the path would have 2.6 ps more. Flat
+SRAM read at SS, and at that figure the paths would have 2.6 ps more. Flat
 timing of both levels together (``make measure-flat`` in R9) gave +45.1 ps
 of setup at SS and +8.5 ps of hold at FF. Both worst paths lie inside the
 slices.

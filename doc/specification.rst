@@ -1042,7 +1042,11 @@ each level.
 
 The RTL is frozen at commit 620bcab, after the first full pass of both
 levels through layout and sign-off. Line and branch coverage of the bench
-is 100% at both levels and is checked in CI from this commit on. Any later
+was 100% at both levels then and is checked in CI from this commit on. In
+release run R9 lines stay at 100%, and branches are at 99.3% at the slice
+and 99.5% at the top: the scan-mode arms of the SRAM wrappers' selects
+(commit f815fa9) are not reached, because the locked bench holds scan mode
+off. Any later
 change to the RTL cites the report, review finding or failing test that
 calls for it.
 
