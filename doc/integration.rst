@@ -310,10 +310,10 @@ hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
 the layout tool, and fails if they differ from the flow's database with the
 same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
 layout of release run R3, they agreed exactly. They agreed exactly in
-release runs R4, R5 and R7 too. In R7 the views gave up to 29.55 ps less
-slack than sign-off on the outputs and 6.31 ps less setup slack on the bus
-inputs. On the lane inputs they gave up to 0.58 ps more setup slack than
-sign-off. The analysis below was made on B1.
+release runs R4, R5, R7 and R9 too. In R9 the views gave up to 13.28 ps
+less slack than sign-off on the outputs and 6.27 ps less setup slack on
+the bus inputs. On the lane inputs they gave up to 0.05 ps less setup
+slack than sign-off (R7: 29.55 ps and 6.31 ps less, 0.58 ps more). The analysis below was made on B1.
 
 The worst slack of each interface is listed below, in ps, from three
 sessions on the same netlist and parasitics: the hand-off views in the
