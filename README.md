@@ -11,35 +11,46 @@ predicate loads and counters. The design is specified in
 [doc/specification.rst](doc/specification.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Routed top (left, 313.2 x 806.4 um die) and one routed slice (right, 120.1 x 190.1 um die, enlarged), from release run R7](doc/images/khe_routed.png)
+![Routed top (left, 313.2 x 806.4 um die) and one routed slice (right, 120.5 x 190.1 um die, enlarged), from release run R9](doc/images/khe_routed.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 353bc68. Its release run R7 built both levels from a
+Release 2.1 is commit b330eac. Its release run R9 built both levels from a
 clean checkout with an empty build folder, ran `make signoff` once end to
-end (75 min), then `signoff run --release` at each level and `make
-handoff` ([runs/release_2_0.rst](runs/release_2_0.rst)). Every figure below
-comes from R7 unless it names another run. Against release 1.3 (commit
-b44abc5, release run R5) the SRAMs are timed by slow and fast views at
-every stage and in sign-off, the slice's kick engine chooses its victim in
-the cycle after the read data, hold repair keeps each stage's setup margin,
-and the ID hashes are built so that sign-off's RTL check proves them
-([runs/sram_read_cycle.rst](runs/sram_read_cycle.rst)).
+end (78 min), then `signoff run --release` at each level and `make
+handoff` ([runs/release_2_1.rst](runs/release_2_1.rst)). Every figure below
+comes from R9 unless it names another run. Against release 2.0 (commit
+353bc68, release run R7) every SRAM wrapper gives known read data in scan
+mode, so no register of a slice captures an unknown value in capture
+([runs/sram_test_path.rst](runs/sram_test_path.rst)); the slice's core is
+one 0.432 um step wider for it and the top's side channels one step
+narrower, so the top keeps its die; the top's global router keeps the full
+capacity of M6 and M7
+([runs/global_route_gap.rst](runs/global_route_gap.rst), section 8); the
+floorplan check runs on both routed levels in `make signoff`; and the
+routed stage calls the detailed router again while violations remain,
+after the first release run, R8, failed at the top's extraction on a short
+that the router had left.
 
-- **Both levels are signed off.** The whole sign-off runs of `make
-  signoff` gave SIGNOFF PASS at the slice (28 checks passed) and at the top
-  (29), and so did the release runs, which allow nothing open
-  (slice 29, top 30).
+- **Both levels passed sign-off in `make signoff`**, SIGNOFF PASS at
+  the slice (28 checks passed) and at the top (29). The slice's release
+  run, which allows nothing open, gave SIGNOFF PASS (29). The top's first release run failed `levels` and `record`,
+  because the slice's GDS had been merged again after the slice's sign-off
+  runs (listed below); the slice's sign-off was repeated on that GDS
+  (SIGNOFF PASS, 28 checks) and the top's release run repeated;
+  that run had not ended when this record was written, so the top's
+  release verdict is not given here.
 - `make signoff` ran every step and failed two. `measure` failed on
-  requirement 6, the share of nets at both levels and the top's
-  global-route gap (30.7 ps against 25 ps). `stage-margins` failed on the
-  top's global-route hold margin (2 ps against a 3.0 ps loss). Both are
-  listed below as open.
+  requirement 6's share of nets at both levels, listed below. The
+  global-route gap is now met at both levels (slice 15.0 ps, top 11.1 ps).
+  `stage-margins` failed on the top's placement setup margin (72 ps
+  against an 80.4 ps loss to the built tree), listed below; every other
+  step passed at both levels.
 
 The RTL was frozen at commit 620bcab. The changes since, the counters'
-carry flags, the read cycle of the kick engine and the hashes' kept
-parities, are listed with their reasons in the specification's freeze
-section.
+carry flags, the read cycle of the kick engine, the hashes' kept parities
+and the SRAM test paths, are listed with their reasons in the
+specification's freeze section.
 
 ## Targets and results
 
@@ -55,27 +66,30 @@ from the project's scripts in the same run
 ([runs/rc_and_slack_shift.rst](runs/rc_and_slack_shift.rst),
 [runs/stage_margins.rst](runs/stage_margins.rst)).
 
-| Target | Specification | Measured in R7 | Source |
+| Target | Specification | Measured in R9 | Source |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +47.0 ps (`in_valid[1]` to its clock gate); SRAM read paths +47.5 ps at worst (estimate) | sign-off |
-| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +64.3 ps (`ing_valid[1]` to its skid register) | sign-off |
-| Hold, slice and top | slack >= 0 at every corner | slice +5.3 ps, top +7.6 ps (FF) | sign-off |
+| Core clock, slice | 1.0 GHz at SS, setup slack >= 0 | +43.8 ps (`in_valid[2]` to its clock gate); SRAM read paths +60.0 ps at worst, the predicate SRAM into its window compare (estimate; R7 +47.5 ps, bank 1) | sign-off, `make measure-read-paths` |
+| Core clock, top | 1.0 GHz at SS, setup slack >= 0 | +63.8 ps (`ing_valid[2]` to its skid register) | sign-off |
+| Hold, slice and top | slack >= 0 at every corner | slice +8.4 ps, top +8.9 ps (FF) | sign-off |
 | Sustained throughput | 4.0 edges per cycle | 4.000, no ingress stall | bench `+test=workload` |
 | Idle latency | at most 20 cycles | 17 cycles | bench `+test=idle_latency` |
-| Slice utilization | 53% at the floorplan | 53.0% at the floorplan, 57.2% final | `make measure-area` |
-| Slice aspect | near 1:1.6 | 1:1.60 (115.8 x 185.8 um core) | floorplan |
-| Top channels | at most 12 um | 10.944 um at most, 6.480 um at least (floorplan check on the routed top) | `make check-floorplan` |
-| SLVT share | at most 25% of cells per level | slice 2.4%, top 14.4% | `make measure-area` |
-| Static IR drop | 3% per rail, 1.5% to each level | slice 0.26% (sign-off), top 1.08%; both levels together 1.48% on VDD and 1.42% on VSS with the slices' 34.97 mW each (`make measure-ir`) | sign-off |
-| Cells, slice | 24,000 estimated | 30,228 at synthesis | sign-off |
-| Cells, top's own | 14,000 estimated | 23,906 at synthesis | sign-off |
+| Slice utilization | 53% at the floorplan | 53.1% at the floorplan, 58.4% final | `make measure-area` |
+| Slice aspect | near 1:1.6 | 1:1.60 (116.2 x 185.8 um core) | floorplan |
+| Slice die area | at most 23,000 um2 | 22,910 um2 (120.528 x 190.080 um) | sign-off |
+| Top die area | at most 253,000 um2 | 252,564 um2 (313.2 x 806.4 um) | sign-off |
+| Top channels | at most 12 um | 10.944 um at most, 6.048 um at least | `make check-floorplan` in `make signoff` |
+| Scan capture | no register captures unknown SRAM data | 0 registers a slice with `scan_mode` = 1 and `scan_en` = 0 held (369 without the constants, and 369 in R7) | `make measure-xcapture` in `make signoff` |
+| SLVT share | at most 25% of cells per level | slice 1.7%, top 15.7% | `make measure-area` |
+| Static IR drop | 3% per rail, 1.5% to each level | slice 0.34% (sign-off), top 1.08%; both levels together 1.56% on VDD and 1.41% on VSS with the slices' 35.15 mW each | sign-off, `make measure-ir` |
+| Cells, slice | 24,000 estimated | 30,936 at synthesis | sign-off |
+| Cells, top's own | 14,000 estimated | 23,928 at synthesis | sign-off |
 | SRAMs | 48 | 48 (8 slices of 6) | |
-| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 59.8%, top 42.4% (not met; best top figure 48.6% in R4) | `make measure-rc` |
-| Requirement 6, global route | WNS within 25 ps of sign-off | slice 12.8 ps (met), top 30.7 ps (not met, listed below) | `make measure-rc` |
-| Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every step passes at the slice; at the top every step but the global route's hold margin (2 ps against a 3.0 ps loss, listed below); the top's tree stage ended at +40.9 ps against its 36 ps margin (+21.9 ps in R5) | `make stage-margins` |
-| Flat timing | both levels timed together agree with each level's own timing | passed (`measure-flat`): setup +46.9 ps at SS, hold +5.3 ps at FF, boundary paths within 10 ps of the top's own timing | `make measure-flat` |
-| Coverage | 90% of lines and branches | 100% at both levels | sign-off |
-| Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
+| Requirement 6, layer RC | 90% of nets over 20 um within 10% | slice 59.9%, top 42.2% (not met; best top figure 48.6% in R4) | `make measure-rc` |
+| Requirement 6, global route | WNS within 25 ps of sign-off | slice 15.0 ps, top 11.1 ps (met; 30.7 ps at the top in R7) | `make measure-rc` |
+| Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every step passes at the slice, and at the top every step but the placement's setup margin (72 ps against an 80.4 ps loss, listed below); the top's global-route hold margin now covers its loss (5 ps against 0.3 ps here and 4.6 ps in E2) | `make stage-margins` |
+| Flat timing | both levels timed together agree with each level's own timing | passed: setup +45.1 ps at SS, hold +8.5 ps at FF, boundary paths within 10 ps of the top's own timing | `make measure-flat` |
+| Coverage | 90% of lines and branches | lines 100% at both levels; branches 99.3% at the slice and 99.5% at the top, missing only the scan-mode arms of the SRAM wrappers' selects, which the locked functional bench (scan mode off) cannot reach | sign-off |
+| Mutants | sign-off's bars | slice 29/30, 20/20; top 29/30, 19/20 (104 killed by the counters' unit bench); the other survivors are listed below | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 
 ## What is closed and what is open
 
@@ -86,51 +100,75 @@ runs, now locked) and the counters' unit bench; constraints for every
 level and mode; the generated kit set-up, with slow and fast SRAM views
 scaled from the kit's typical view; layer RC tables fitted to release
 1.2's extraction; stage margins derived from measured shifts, with every
-step passing but the top's global-route hold margin (requirement 7); the
-top's tree stage at its setup margin (finding K1); floorplan, power grid, scan,
-clock trees, routing, the ECO stage on OpenRCX parasitics, and GDS of both
-levels at 1.0 GHz; the slice's read cycle at the slow SRAM view (review
-finding R10); the slice's abstract with its reserved M6 tracks open to the
-top's router; the hand-off views (`make handoff`), with their difference
-to sign-off explained in the integration notes (section 4); the scan
-shift, capture and four-state reset simulations of the routed netlists;
-the sign-off of both levels; the global-route WNS against sign-off at the
-slice; flat timing of both levels; the check of the top's supply feed
-points against its routed grid; the floorplan check of both routed levels,
-which had counted R7's 2,884 row-end cells abutting the slices' keep-out
-as inside it through a rounding error of its own
-([runs/floorplan_keepout.rst](runs/floorplan_keepout.rst)); tests of the project's own checks on good
-and bad inputs (`make tests`, in CI, with no listed miss,
-[tests/README.rst](tests/README.rst)).
+step passing but the top's placement setup margin (requirement 7);
+floorplan, power grid, scan, clock trees, routing, the ECO stage on
+OpenRCX parasitics, and GDS of both levels at 1.0 GHz; the slice's read
+cycle at the slow SRAM view (review finding R10); the SRAM test paths,
+with no register of a slice capturing unknown SRAM data in capture
+(finding L4, integration notes section 5.3); the slice's abstract with its
+reserved M6 tracks open to the top's router; the hand-off views (`make
+handoff`), with their difference to sign-off explained in the integration
+notes (section 4); the scan shift, capture and four-state reset
+simulations of the routed netlists; the sign-off of both levels; the
+global-route WNS against sign-off at both levels (finding L1); flat timing
+of both levels; the check of the top's supply feed points against its
+routed grid; the floorplan check of both routed levels in `make signoff`
+(finding L3, [runs/floorplan_keepout.rst](runs/floorplan_keepout.rst));
+tests of the project's own checks on good and bad inputs (`make tests`, in
+CI, with no listed miss, [tests/README.rst](tests/README.rst)).
 
 Equivalence: sign-off's RTL check proved every register's next state,
 every output and every SRAM input of both levels against the synthesized
 netlists (11,728 registers of the slice and 9,244 of the top) and left
 nothing to its random runs, and its second check proved the routed
-netlists equal to the synthesized ones. In R5 the RTL check had left 35
-compare points of the slice and 12 of the top, all hash bits, to 20,000
-random cycles. `make khe_slice-equiv` proves the placed slice and `make
-khe_top-equiv` the routed top equal to their RTL, the top with each slice
-held as one cell of its timing view; neither judges glitches or the
-crossings between `clk` and `hclk`, which sign-off's crossing check covers
-(integration notes, section 5.4).
+netlists equal to the synthesized ones. `make khe_slice-equiv` proves the
+placed slice and `make khe_top-equiv` the routed top equal to their RTL,
+the top with each slice held as one cell of its timing view; neither
+judges glitches or the crossings between `clk` and `hclk`, which sign-off's
+crossing check covers (integration notes, section 5.4).
 
 Open, each with its row in [signoff/pending](signoff/pending):
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Requirement 6, share of nets within 10% | slice 59.8%, top 42.4% (top 48.6% in R4) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries, and the detailed router lifts long M3 runs of the global routes to M5 and M7 by a rule of its own; four attempts recorded in runs/global_route_gap.rst and the layer RC record; no new attempt in release 2.0 |
-| Requirement 6, global route against sign-off at the top | 30.7 ps apart (+33.6 against +64.3 ps), limit 25 ps | hold repair now keeps the stage's setup margin, so the global-route stage no longer repairs setup far past its margin, and the estimate's pessimism on the spine's detoured routes (finding J1) shows in full; `make measure-paths` was not run on R7 |
-| Requirement 7, the top's global-route hold margin | 2 ps against a loss of 3.0 ps (+10.6 to +7.6 ps); the next stage starts at +7.6 ps | the margin must rise to 3 ps; that change needs a rebuild of the top and is left to the next release |
-| Unknown SRAM read data in capture | 369 registers a slice on R7 with `scan_mode` = 1 and `scan_en` = 0 held, against 0 (369 without the constants; 372 before the read-cycle change) | the SRAM wrappers pass the SRAM's read data in scan mode, and `scan_mode` drives no cell of the slice; `make measure-xcapture` fails on it |
+| Requirement 6, share of nets within 10% | slice 59.9%, top 42.2% (top 48.6% in R4) | each net's capacitance follows its coupling to its neighbours, which no value per layer carries, and the detailed router lifts long M3 runs of the global routes to M5 and M7 by a rule of its own; four attempts recorded in runs/global_route_gap.rst and the layer RC record; no new attempt in release 2.1 |
+| Requirement 7, the top's placement setup margin | 72 ps against a loss of 80.4 ps (+95.5 ps placed to +15.1 ps at the built tree); the tree stage itself starts at +15.1 ps and its repair ends at +62.2 ps | the worst path after the tree runs from the gated predicate registers of the mid-height configuration stage to slice 0, whose clock pin the tree reaches 298 ps before those registers; the margin must rise to 81 ps, which needs a rebuild of the top |
 
-Also open: the top's spine width and repair area (review finding K2);
-the cause of R2's kit rewrite,
-whose trigger was not found, although the defect that turned it into a
-rebuild of both levels was mended
-([runs/release_1_2.rst](runs/release_1_2.rst), section 6). The SRAM views
-are scaled from the kit's typical view, so every figure on a path through
-an SRAM stays an estimate until the memory is characterised at SS and FF.
+Also open and listed here, without a pending row:
+
+- Two further mutants survive, within the bars. At the slice, bit 70 of the
+  predicate SRAM's write data stuck at 1 in the scan-mode arm of its select
+  (only scan mode reads it, and the locked bench holds scan mode off). At
+  the top, bit 72 of slice 5's predicate write data stuck at 1 at the
+  SRAM's pin, in the window's upper timestamp bits, which no run of the
+  locked bench sets. Neither can get a better test while the bench is
+  locked.
+- A level's final target merges its GDS again on every call, with new
+  time stamps, and `make readme-picture` and `make handoff` call it. In R9
+  the picture was made after the slice's sign-off runs, so the top's first
+  release run found no slice run on the slice's GDS and failed; the slice
+  was judged again and the top's release run repeated
+  ([runs/release_2_1.rst](runs/release_2_1.rst), section 1). Until the
+  merge runs only on a changed layout, sign-off must come last.
+- What test patterns still cannot reach around the SRAMs: the logic that
+  drives their address, enable and write pins, the frontier FIFO's write
+  data, and the arrays (integration notes, section 5.3).
+- The top's global-route gap is met partly through the stage's repair,
+  which sized 12,654 cells together for slack and area (3,689 up, 3,183
+  down, 5,782 to another threshold voltage) although the first global
+  route already met the stage's 13 ps margin at +33.9 ps; the stage ended
+  at +52.7 ps, with the top's cell area 15 um2 above R7's. The estimate
+  stays pessimistic on clock leaf nets and short nets ([runs/global_route_gap.rst](runs/global_route_gap.rst),
+  section 8), so a run whose worst paths are of that kind can miss 25 ps
+  again.
+- The top's spine width and repair area (review finding K2), with the
+  spine's drawn track use per layer now recorded as its input
+  (`make measure-spine`); the cause of R2's kit rewrite, whose trigger was
+  not found, although the defect that turned it into a rebuild of both
+  levels was mended ([runs/release_1_2.rst](runs/release_1_2.rst), section 6).
+  The SRAM views are scaled from the kit's typical view, so every figure on
+  a path through an SRAM stays an estimate until the memory is
+  characterised at SS and FF.
 
 ## Building
 
