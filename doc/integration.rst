@@ -614,4 +614,5 @@ inside the slice, and 24 paths into them differed from flat timing by
 Both levels are signed off. In R9 the whole sign-off runs of ``make
 signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
 (29 checks passed). The slice's release run of R9 read SIGNOFF PASS too
-(29 checks passed), and the top's release runs are given in *Release 2.1*.
+(29 checks passed), and the top's repeated release run read SIGNOFF PASS
+(30 checks passed) after a first one failed, as *Release 2.1* gives.

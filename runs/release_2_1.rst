@@ -10,7 +10,7 @@ commit into a folder of its own, linked ``build/`` to an empty folder, ran
 ``make signoff NUM_CORES=10`` once end to end, then ``signoff run
 signoff/NAME.toml --release -j 10`` at each level and ``make handoff``, as
 R7 did for release 2.0. Both levels reached GDS and sign-off, and both
-read SIGNOFF PASS in ``make signoff``. The top's first release run failed, because the slice's
+are signed off. The top's first release run failed, because the slice's
 GDS had been merged again after the slice's sign-off runs, as section 1
 describes; the slice was judged again on that GDS and the top's release
 run repeated.
@@ -131,7 +131,7 @@ khe_slice release run              SIGNOFF PASS, 29 checks passed               
 khe_top release run, first         SIGNOFF FAIL: 28 checks passed, ``levels`` and        50.5
                                    ``record`` failed (the slice's GDS had changed)
 khe_slice sign-off, again          SIGNOFF PASS, 28 checks passed                        17.1
-khe_top release run, again         not ended when this record was written                n/a
+khe_top release run, again         SIGNOFF PASS, 30 checks passed                        47.5
 ``make handoff``                   passed, views read back within 1 ps                   2.3
 =================================  ====================================================  ==========
 

@@ -32,14 +32,14 @@ routed stage calls the detailed router again while violations remain,
 after the first release run, R8, failed at the top's extraction on a short
 that the router had left.
 
-- **Both levels passed sign-off in `make signoff`**, SIGNOFF PASS at
-  the slice (28 checks passed) and at the top (29). The slice's release
-  run, which allows nothing open, gave SIGNOFF PASS (29). The top's first release run failed `levels` and `record`,
+- **Both levels are signed off.** The whole sign-off runs of `make
+  signoff` gave SIGNOFF PASS at the slice (28 checks passed) and at the top
+  (29), and so did the release runs, which allow nothing open (slice 29,
+  top 30). The top's first release run failed `levels` and `record`,
   because the slice's GDS had been merged again after the slice's sign-off
   runs (listed below); the slice's sign-off was repeated on that GDS
-  (SIGNOFF PASS, 28 checks) and the top's release run repeated;
-  that run had not ended when this record was written, so the top's
-  release verdict is not given here.
+  (SIGNOFF PASS, 28 checks) and the top's release run repeated, which gave the top's
+  SIGNOFF PASS.
 - `make signoff` ran every step and failed two. `measure` failed on
   requirement 6's share of nets at both levels, listed below. The
   global-route gap is now met at both levels (slice 15.0 ps, top 11.1 ps).
