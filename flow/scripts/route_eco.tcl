@@ -41,7 +41,7 @@ while {[route_violations $drc_report] > 0 && $calls < 3} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 if {[route_violations $drc_report] > 0} {
-  utl::error FLW 930 "[route_violations $drc_report] route violations are left after $calls further calls."
+  utl::error FLW 932 "[route_violations $drc_report] route violations are left after $calls further calls."
 }
 
 read_layout_constraints

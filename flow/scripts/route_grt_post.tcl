@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   set setup_slack [worst_slack -max]
   set hold_slack  [worst_slack -min]
-  utl::info FLW 931 [format "Global routes, round %d: setup WNS %.1f ps, hold WNS %.1f ps." \
+  utl::info FLW 933 [format "Global routes, round %d: setup WNS %.1f ps, hold WNS %.1f ps." \
     $round $setup_slack $hold_slack]
   if {$setup_slack >= $::env(GRT_SETUP_MARGIN) && $hold_slack >= $::env(GRT_HOLD_MARGIN)} {
     break
