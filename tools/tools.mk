@@ -27,8 +27,10 @@ endef
 # Layout
 # ---------------------------------------------------------------------------
 
-# The stock flow runs its stages on the layout tool given here
-LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs its stages on the layout tool given here, with the
+# tool's options for a repair held to its margins
+LAYOUT_TOOL_FILES = tools/layout_repair.tcl
+LAYOUT_TOOL_ARGS  = OPENROAD_EXE=$(PNR_EXE) LAYOUT_TOOL_REPAIR=$(ROOT)/tools/layout_repair.tcl
 
 # $(call layout_script,SCRIPT,LOG): one session of the layout tool
 define layout_script
