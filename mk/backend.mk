@@ -2,10 +2,11 @@
 # backend.mk : clock tree, routing, final layout and sign-off of a level
 # ===========================================================================
 
-CTS_SCRIPTS   = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_report.tcl route_repair.tcl vt_cap.tcl)
+CTS_SCRIPTS   = $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl stage_report.tcl route_repair.tcl vt_cap.tcl) \
+                $(LAYOUT_TOOL_FILES)
 ROUTE_SCRIPTS = $(addprefix flow/scripts/,route_grt_pre.tcl route_grt_post.tcl route_drt_pre.tcl route_eco.tcl route_repair.tcl stage_report.tcl \
                   final_extract.tcl flow_utils.tcl \
-                  vt_cap.tcl route_check_reserved.py)
+                  vt_cap.tcl route_check_reserved.py) $(LAYOUT_TOOL_FILES)
 FINAL_SCRIPTS = $(addprefix flow/scripts/,final_post.tcl final_extract.tcl final_abstract.tcl stage_report.tcl \
                   route_check_reserved.py open_reserved_tracks.py picture.tcl)
 

@@ -12,9 +12,13 @@ set wns_before [worst_slack -max]
 set tns_before [total_negative_slack -max]
 
 set margin $::env(PLACE_SETUP_MARGIN)
-repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
-detailed_placement
-estimate_parasitics -placement
+if {$wns_before < $margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+  detailed_placement
+  estimate_parasitics -placement
+} else {
+  utl::info FLW 935 [format "Setup WNS %.1f ps meets the %.1f ps margin; setup is not repaired." $wns_before $margin]
+}
 
 set report [open $::env(REPORTS_DIR)/place_repair.rpt w]
 puts $report [format "%-24s %10s %12s" "" "WNS (ps)" "TNS (ps)"]

@@ -64,7 +64,7 @@ if {$setup_slack < $::env(ECO_SETUP_MARGIN) || $hold_slack < $::env(ECO_HOLD_MAR
 
   # Repair
   global_route -start_incremental
-  repair_stage_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+  repair_stage_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
   detailed_placement
   check_placement -verbose
 

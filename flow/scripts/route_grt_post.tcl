@@ -16,9 +16,20 @@ report_stage grt_routed
 # Repair on global-route parasitics
 # ---------------------------------------------------------------------------
 
+# The repair is held to the stage's margins, so that the gap between this
+# stage's timing and sign-off is the estimate's own. In run R9 a full
+# design repair here buffered 17,259 nets that broke no limit, which took
+# setup from +33.9 ps to -307 ps, and the timing repair then sized 12,654
+# cells to recover it. The design repair runs only on limits that fail.
 global_route -start_incremental
-repair_design -verbose
-repair_stage_timing $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+if {$electrical > 0} {
+  repair_design -verbose
+} else {
+  utl::info FLW 936 "No slew, capacitance or fanout limit fails on the global routes; no design repair."
+}
+repair_stage_timing $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN) 1
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
@@ -38,7 +49,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_stage_timing $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN)
+  repair_stage_timing $::env(GRT_SETUP_MARGIN) $::env(GRT_HOLD_MARGIN) 1
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -4,6 +4,20 @@
 
 source $::env(FLOW_SCRIPTS)/flow_utils.tcl
 
+# Options that hold the layout tool's repair to the paths that miss a
+# margin, where the tool has them (LAYOUT_TOOL_REPAIR sets
+# ::held_repair_args(setup) and ::held_repair_args(hold))
+if {[info exists ::env(LAYOUT_TOOL_REPAIR)]} {
+  source $::env(LAYOUT_TOOL_REPAIR)
+}
+
+proc held_repair_args {kind held} {
+  if {$held && [info exists ::held_repair_args($kind)]} {
+    return $::held_repair_args($kind)
+  }
+  return {}
+}
+
 # Reads the level's constraints over the built tree
 proc read_layout_constraints {} {
   set ::clock_tree_built 1
@@ -12,7 +26,7 @@ proc read_layout_constraints {} {
 
 # Hold repair at both corners, with the inputs' hold requirement lowered by
 # the port hold margin; the constraints are read again afterwards
-proc repair_stage_hold {hold_margin setup_margin} {
+proc repair_stage_hold {hold_margin setup_margin {held 0}} {
   # Input hold margin
   # Input budgets count from the register nearest the mean clock arrival,
   # which moves by a few ps once the tree is routed and extracted. Hold at
@@ -25,6 +39,14 @@ proc repair_stage_hold {hold_margin setup_margin} {
       flow_fail "Port hold group '$group' matches no port."
     }
     set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
+  }
+
+  # A held repair leaves hold alone where every end meets the margin
+  set hold_slack [worst_slack -min]
+  if {$held && $hold_slack >= $hold_margin} {
+    utl::info FLW 934 [format "Hold WNS %.1f ps meets the %.1f ps margin; hold is not repaired." $hold_slack $hold_margin]
+    read_layout_constraints
+    return
   }
 
   # Hold is repaired with the generated hold-buffer list alone: every other
@@ -45,24 +67,35 @@ proc repair_stage_hold {hold_margin setup_margin} {
   # share with the ing_data paths, and took the top's tree stage from
   # +50.3 ps to +0.8 ps; no setup repair can take hold buffers out again.
   repair_timing -hold -verbose -hold_margin $hold_margin -setup_margin $setup_margin \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) {*}[held_repair_args hold $held]
   unset_dont_use $buffers
   apply_dont_use
 
   read_layout_constraints
 }
 
-proc repair_stage_timing {setup_margin hold_margin} {
+# A held repair (held = 1) changes nothing where the stage meets its
+# margins, and changes only the paths that miss them
+proc repair_stage_setup {setup_margin held} {
+  set setup_slack [worst_slack -max]
+  if {$held && $setup_slack >= $setup_margin} {
+    utl::info FLW 935 [format "Setup WNS %.1f ps meets the %.1f ps margin; setup is not repaired." $setup_slack $setup_margin]
+    return
+  }
+  repair_timing -setup -verbose -setup_margin $setup_margin {*}[held_repair_args setup $held]
+}
+
+proc repair_stage_timing {setup_margin hold_margin {held 0}} {
   apply_dont_use
-  repair_timing -setup -verbose -setup_margin $setup_margin
-  repair_stage_hold $hold_margin $setup_margin
+  repair_stage_setup $setup_margin $held
+  repair_stage_hold $hold_margin $setup_margin $held
 
   # Setup once more
   # Hold buffers also lengthen paths that setup needs. At the top's tree
   # 3,263 of them took setup from +42.9 ps to +0.7 ps, so a level that sets
   # REPAIR_SETUP_AFTER_HOLD repairs setup to the stage's margin again.
   if {$::env(REPAIR_SETUP_AFTER_HOLD)} {
-    repair_timing -setup -verbose -setup_margin $setup_margin
+    repair_stage_setup $setup_margin $held
   }
 
   # Hold once more
@@ -70,6 +103,6 @@ proc repair_stage_timing {setup_margin hold_margin} {
   # global route it left hold at +0.1 ps against a 2 ps margin (trial X3),
   # so a level that sets REPAIR_HOLD_AFTER_SETUP repairs hold last.
   if {$::env(REPAIR_HOLD_AFTER_SETUP)} {
-    repair_stage_hold $hold_margin $setup_margin
+    repair_stage_hold $hold_margin $setup_margin $held
   }
 }
