@@ -53,7 +53,8 @@ $(1)-route: $(1)-cts $$($(1)_DIR)/stamps/route
 # They are written beside the standing views and replace them only where
 # the content changed, so that a parent rebuilds only for a new view.
 $(1)-final: $(1)-route $$($(1)_DIR)/stamps/final
-	$$($(1)_FLOW) finish
+	$$($(1)_FLOW) $$($(1)_LOGS)/6_report.log $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.sdc
+	$$(call gds_merge,$(1))
 	$$(call reserved_check,$(1),6_final)
 	$$(PYTHON) scripts/vt_share.py $$($(1)_RESULTS)/6_final.def | tee $$($(1)_REPORTS)/6_final_vt_share.rpt
 	rm -rf $$($(1)_DIR)/abstract.new
@@ -95,6 +96,21 @@ endef
 reserved_check = $(if $($(1)_RESERVED_LAYER),$(PYTHON) flow/scripts/route_check_reserved.py \
   --def $($(1)_RESULTS)/$(2).def --tech-lef $(KIT_TECH_LEF) --layer $($(1)_RESERVED_LAYER) --every 3 \
   --report $($(1)_REPORTS)/$(2)_reserved.rpt,true)
+
+# $(call gds_merge,LEVEL): the level's GDS, merged again only when the
+# content of its final DEF, of a layout merged into it or of the kit set-up
+# changed. The stock flow merges on every call and stamps each GDS with the
+# time, so a sign-off run would no longer match a GDS merged after it.
+define gds_merge
+	@files="$$($($(1)_FLOW) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
+	test -n "$$files" || { echo "$(1): no layouts to merge"; exit 1; }; \
+	digest=$$(cat $($(1)_RESULTS)/6_final.def $$files $(KIT_DIR)/inputs.sha256 | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $($(1)_RESULTS)/6_final.gds ] && [ "$$(cat $($(1)_DIR)/stamps/gds 2>/dev/null)" = "$$digest" ]; then \
+	  echo "$(1): final DEF and merged layouts unchanged, GDS kept"; \
+	else \
+	  rm -f $($(1)_DIR)/stamps/gds && $($(1)_FLOW) do-gds && echo $$digest > $($(1)_DIR)/stamps/gds; \
+	fi
+endef
 
 # $(call stage_def,STEM): DEF beside a stage's database, once for each database
 stage_def = test $(1).def -nt $(1).odb || DEF_ODB=$(1).odb DEF_OUT=$(1).def $(MAKE) --no-print-directory layout-def
