@@ -9,6 +9,27 @@ set clk_arrival  [at_mean_arrival clk]
 set hclk_arrival [at_mean_arrival hclk]
 
 # ---------------------------------------------------------------------------
+# Slice clock pins before the tree
+# ---------------------------------------------------------------------------
+
+# A slice's timing view folds its own clock tree into the arcs of its pins,
+# so the built tree reaches a slice's clock pin earlier than the top's
+# registers by that insertion delay. Under ideal clocks the layout flow gives
+# each slice pin that lead as a negative latency (BLOCK_CLOCK_LEAD, pin
+# pattern and lead in ps), so that paths into and out of the slices are
+# timed before the tree as they will be after it. Once the tree is built
+# the pins take their propagated arrival again.
+if {[info exists ::env(BLOCK_CLOCK_LEAD)]} {
+  foreach {pattern lead} $::env(BLOCK_CLOCK_LEAD) {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      unset_clock_latency [get_pins $pattern]
+    } else {
+      set_clock_latency [expr {-$lead}] [get_pins $pattern]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Core clock interfaces
 # ---------------------------------------------------------------------------
 

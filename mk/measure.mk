@@ -33,7 +33,7 @@ measure_spef = $(firstword $(if $(call signoff_current,$(1)),,$(wildcard \
 # Every measurement runs, and the target fails if any of them failed
 measure:
 	@status=0; \
-	for target in measure-flat measure-area measure-ir measure-rc measure-xcapture; do \
+	for target in measure-flat measure-area measure-ir measure-rc measure-xcapture measure-tree; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -299,3 +299,27 @@ measure-read-paths:
 	  READ_PATHS_SPEF=$(khe_slice_SIGNOFF_RUN)/parasitics/SS.spef READ_PATHS_SDC=constraints/khe_slice_func.sdc \
 	  READ_PATHS_REPORT=$(READ_PATHS_DIR)/khe_slice.rpt \
 	  $(PNR_EXE) -no_init -exit scripts/sram_read_paths.tcl
+
+# ---------------------------------------------------------------------------
+# Loss from placement to the built tree (requirement 7)
+# ---------------------------------------------------------------------------
+
+# The worst paths that the top's clock tree stage found on its built tree,
+# before repair, timed again on the top's placement with the constraints of
+# the placement, so that their loss splits into launch, data and capture
+TREE_DIR = $(MEASURE_DIR)/tree
+khe_top_CLOCK_TREE = $(shell $(PYTHON) scripts/block_clock_lead.py --lib $(call block_view,khe_slice,_slow.lib) --pin clk --slew 20)
+
+.PHONY: measure-tree measure-tree-session
+measure-tree:
+	mkdir -p $(TREE_DIR)
+	cp $(khe_top_REPORTS)/cts_tree_groups.rpt $(TREE_DIR)/khe_top_groups.rpt
+	TREE_LIBS="$(KIT_SLOW_LIB_FILES) $(call block_view,khe_slice,_slow.lib)" \
+	  TREE_DB=$(khe_top_RESULTS)/3_place.odb TREE_RC=$(call rc_settings,khe_top) TREE_SDC=$(khe_top_SDC) \
+	  TREE_PATHS=$(khe_top_REPORTS)/cts_built_paths.txt TREE_REPORT=$(TREE_DIR)/khe_top_loss.rpt \
+	  BLOCK_CLOCK_LEAD="*.u_slice/clk $(word 2,$(khe_top_CLOCK_TREE))" \
+	  $(MAKE) --no-print-directory measure-tree-session
+	cat $(TREE_DIR)/khe_top_groups.rpt $(TREE_DIR)/khe_top_loss.rpt
+
+measure-tree-session:
+	$(call layout_script,$(ROOT)/scripts/tree_loss.tcl,$(TREE_DIR)/khe_top_loss.log)

@@ -43,6 +43,19 @@ export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/khe_slice.lef
 export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/khe_slice_slow.lib
 export ADDITIONAL_GDS   = $(SLICE_VIEWS)/6_final.gds
 
+# The slice's own clock tree, from its SS view at the 20 ps slew that the
+# top's tree gives the slice pins. The top's tree balances each slice pin on
+# the view's max insertion delay, while the timer takes an ideal slice pin
+# to lead the top's registers by the view's min insertion delay alone
+# (191 ps in run R9). The pins get the difference as a further lead before
+# the tree (constraints, slice clock pins before the tree), and the tree's
+# skew bound counts each slice at its pin's arrival plus the insertion delay.
+SLICE_CLOCK_TREE       := $(shell python3 $(PROJECT_ROOT)/scripts/block_clock_lead.py \
+                            --lib $(SLICE_VIEWS)/khe_slice_slow.lib --pin clk --slew 20)
+$(if $(word 2,$(SLICE_CLOCK_TREE)),,$(error no clock insertion delay in the slice's view))
+export BLOCK_CLOCK_INSERTION = *.u_slice/clk $(word 1,$(SLICE_CLOCK_TREE))
+export BLOCK_CLOCK_LEAD      = *.u_slice/clk $(word 2,$(SLICE_CLOCK_TREE))
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------

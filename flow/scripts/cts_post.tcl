@@ -249,14 +249,36 @@ read_layout_constraints
 estimate_parasitics -placement
 report_stage cts_built
 
+# Clock insertion delay of a hardened block's own tree, from its view, or
+# an empty string for a pin of no listed block
+proc block_insertion {pin_name} {
+  if {![info exists ::env(BLOCK_CLOCK_INSERTION)]} {
+    return ""
+  }
+  foreach {pattern insertion} $::env(BLOCK_CLOCK_INSERTION) {
+    if {[string match $pattern $pin_name]} {
+      return $insertion
+    }
+  }
+  return ""
+}
+
 # Skew bound
 # The spread of late arrivals over the register and SRAM clock pins of each
-# clock, with no variation applied, is held to CTS_MAX_SKEW.
+# clock, with no variation applied, is held to CTS_MAX_SKEW. A hardened
+# block whose view's insertion delay is given counts at its pin's arrival
+# plus that delay, where its own registers are clocked.
 set skew_report [open $::env(REPORTS_DIR)/cts_skew.rpt w]
 set worst_spread 0.0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set arrivals [register_arrivals {} $clock]
+  foreach entry [register_arrival_pins $clock 1] {
+    set insertion [block_insertion [lindex $entry 0]]
+    if {$insertion ne ""} {
+      lappend arrivals [expr {[lindex $entry 1] + $insertion}]
+    }
+  }
   if {[llength $arrivals] == 0} {
     flow_fail "Clock '$clock_name' reaches no register."
   }
@@ -272,7 +294,13 @@ foreach clock [all_clocks] {
     puts $skew_report [format "  early %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
   }
   foreach entry [lsort -real -index 1 [register_arrival_pins $clock 1]] {
-    puts $skew_report [format "  block %8.1f ps  %s, before the block's own tree" [lindex $entry 1] [lindex $entry 0]]
+    set insertion [block_insertion [lindex $entry 0]]
+    if {$insertion eq ""} {
+      puts $skew_report [format "  block %8.1f ps  %s, before the block's own tree" [lindex $entry 1] [lindex $entry 0]]
+    } else {
+      puts $skew_report [format "  block %8.1f ps  %s, %.1f ps with the block's own tree" \
+        [lindex $entry 1] [lindex $entry 0] [expr {[lindex $entry 1] + $insertion}]]
+    }
   }
   utl::info FLW 943 [format "Clock %s arrivals spread over %.1f ps, bound %.1f ps." $clock_name $spread $::env(CTS_MAX_SKEW)]
 }
@@ -281,6 +309,77 @@ close $skew_report
 if {$worst_spread > $::env(CTS_MAX_SKEW)} {
   flow_fail [format "Clock arrivals spread over %.1f ps, above the bound of %.1f ps." $worst_spread $::env(CTS_MAX_SKEW)]
 }
+
+# ---------------------------------------------------------------------------
+# Tree by sink group
+# ---------------------------------------------------------------------------
+
+# Registers are grouped by the unit that holds them (the first level of the
+# hierarchy, with generate indices kept), clock gates are listed one by one
+# with the arrival at their clock pin, and hardened blocks by pin, with the
+# insertion delay of their own tree added where their view gives it.
+proc unit_of {inst_name} {
+  set parts [split $inst_name .]
+  if {[string match g_* [lindex $parts 0]] && [llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [lindex $parts 0]
+}
+
+set groups [dict create]
+foreach clock [all_clocks] {
+  foreach entry [register_arrival_pins $clock 0] {
+    lassign $entry pin_name arrival
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    dict lappend groups [list [get_name $clock] [unit_of $inst_name]] $arrival
+  }
+}
+set tree_report [open $::env(REPORTS_DIR)/cts_tree_groups.rpt w]
+puts $tree_report "Late clock arrivals at SS on the built tree, before repair (ps)"
+puts $tree_report [format "%-6s %-40s %7s %9s %9s %9s" clock "registers of unit" count min mean max]
+foreach key [lsort -dictionary [dict keys $groups]] {
+  set values [dict get $groups $key]
+  puts $tree_report [format "%-6s %-40s %7d %9.1f %9.1f %9.1f" {*}$key [llength $values] \
+    [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+}
+puts $tree_report ""
+puts $tree_report [format "%-58s %9s %9s" "clock gate" "CLK" "GCLK"]
+foreach inst [lsort -dictionary [lmap cell [get_cells -hierarchical $::env(SCAN_CLOCK_GATE_INSTANCES)] {get_full_name $cell}]] {
+  set arrivals {}
+  foreach pin_name {CLK GCLK} {
+    set pin [get_pins -quiet $inst/$pin_name]
+    lappend arrivals [expr {[llength $pin] ? [get_property $pin arrival_max_rise] : "-"}]
+  }
+  puts $tree_report [format "%-58s %9s %9s" $inst {*}[lmap value $arrivals {
+    expr {$value eq "-" ? "-" : [format %.1f $value]}}]]
+}
+puts $tree_report ""
+puts $tree_report [format "%-40s %9s %9s %9s" "block clock pin" "pin" "own tree" "registers"]
+foreach clock [all_clocks] {
+  foreach entry [lsort -dictionary -index 0 [register_arrival_pins $clock 1]] {
+    lassign $entry pin_name arrival
+    set insertion [block_insertion $pin_name]
+    puts $tree_report [format "%-40s %9.1f %9s %9s" $pin_name $arrival \
+      [expr {$insertion eq "" ? "-" : $insertion}] \
+      [expr {$insertion eq "" ? "-" : [format %.1f [expr {$arrival + $insertion}]]}]]
+  }
+}
+close $tree_report
+
+# Worst paths on the built tree
+# Start, end, slack, launch clock arrival, data path delay and required
+# time of the worst setup path to each of the 20 worst ends, for the
+# comparison with the placement (make measure-tree).
+set paths_file [open $::env(REPORTS_DIR)/cts_built_paths.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  set points [get_property $path points]
+  set launch [get_property [lindex $points 0] arrival]
+  puts $paths_file [format "%s %s %.2f %.2f %.2f %.2f" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack] $launch [expr {[get_property $path arrival] - $launch}] \
+    [get_property $path required]]
+}
+close $paths_file
 
 # ---------------------------------------------------------------------------
 # Repair
