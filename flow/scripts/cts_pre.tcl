@@ -46,3 +46,17 @@ foreach net $clock_nets {
   }
 }
 utl::info FLW 944 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net for the tree build."
+
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+
+# Their lead before the tree only models the tree to come. With a latency on
+# a pin the tree builder times that pin as ideal and gives up its skew on
+# purpose, which spread the slice pins over 38 ps in a first trial, so the
+# latency is taken off before the tree is built.
+if {[info exists ::env(BLOCK_CLOCK_LEAD)]} {
+  foreach {pattern lead} $::env(BLOCK_CLOCK_LEAD) {
+    unset_clock_latency [get_pins $pattern]
+  }
+}
