@@ -263,57 +263,7 @@ proc block_insertion {pin_name} {
   return ""
 }
 
-# Skew bound
-# The spread of late arrivals over the register and SRAM clock pins of each
-# clock, with no variation applied, is held to CTS_MAX_SKEW. A hardened
-# block whose view's insertion delay is given counts at its pin's arrival
-# plus that delay, where its own registers are clocked.
-set skew_report [open $::env(REPORTS_DIR)/cts_skew.rpt w]
-set worst_spread 0.0
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  set arrivals [register_arrivals {} $clock]
-  foreach entry [register_arrival_pins $clock 1] {
-    set insertion [block_insertion [lindex $entry 0]]
-    if {$insertion ne ""} {
-      lappend arrivals [expr {[lindex $entry 1] + $insertion}]
-    }
-  }
-  if {[llength $arrivals] == 0} {
-    flow_fail "Clock '$clock_name' reaches no register."
-  }
-  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-  set worst_spread [expr {max($worst_spread, $spread)}]
-  puts $skew_report "Clock $clock_name"
-  puts $skew_report [format "  %-26s %8d" "clock pins" [llength $arrivals]]
-  puts $skew_report [format "  %-26s %8.1f ps" "earliest late arrival" [tcl::mathfunc::min {*}$arrivals]]
-  puts $skew_report [format "  %-26s %8.1f ps" "mean late arrival" [mean $arrivals]]
-  puts $skew_report [format "  %-26s %8.1f ps" "latest late arrival" [tcl::mathfunc::max {*}$arrivals]]
-  puts $skew_report [format "  %-26s %8.1f ps" "spread" $spread]
-  foreach entry [lrange [lsort -real -index 1 [register_arrival_pins $clock]] 0 4] {
-    puts $skew_report [format "  early %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
-  }
-  foreach entry [lsort -real -index 1 [register_arrival_pins $clock 1]] {
-    set insertion [block_insertion [lindex $entry 0]]
-    if {$insertion eq ""} {
-      puts $skew_report [format "  block %8.1f ps  %s, before the block's own tree" [lindex $entry 1] [lindex $entry 0]]
-    } else {
-      puts $skew_report [format "  block %8.1f ps  %s, %.1f ps with the block's own tree" \
-        [lindex $entry 1] [lindex $entry 0] [expr {[lindex $entry 1] + $insertion}]]
-    }
-  }
-  utl::info FLW 943 [format "Clock %s arrivals spread over %.1f ps, bound %.1f ps." $clock_name $spread $::env(CTS_MAX_SKEW)]
-}
-puts $skew_report [format "%-28s %8.1f ps" "bound" $::env(CTS_MAX_SKEW)]
-close $skew_report
-if {$worst_spread > $::env(CTS_MAX_SKEW)} {
-  flow_fail [format "Clock arrivals spread over %.1f ps, above the bound of %.1f ps." $worst_spread $::env(CTS_MAX_SKEW)]
-}
-
-# ---------------------------------------------------------------------------
 # Tree by sink group
-# ---------------------------------------------------------------------------
-
 # Registers are grouped by the unit that holds them (the first level of the
 # hierarchy, with generate indices kept), clock gates are listed one by one
 # with the arrival at their clock pin, and hardened blocks by pin, with the
@@ -380,6 +330,53 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
     [get_property $path required]]
 }
 close $paths_file
+
+# Skew bound
+# The spread of late arrivals over the register and SRAM clock pins of each
+# clock, with no variation applied, is held to CTS_MAX_SKEW. A hardened
+# block whose view's insertion delay is given counts at its pin's arrival
+# plus that delay, where its own registers are clocked.
+set skew_report [open $::env(REPORTS_DIR)/cts_skew.rpt w]
+set worst_spread 0.0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set arrivals [register_arrivals {} $clock]
+  foreach entry [register_arrival_pins $clock 1] {
+    set insertion [block_insertion [lindex $entry 0]]
+    if {$insertion ne ""} {
+      lappend arrivals [expr {[lindex $entry 1] + $insertion}]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    flow_fail "Clock '$clock_name' reaches no register."
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  set worst_spread [expr {max($worst_spread, $spread)}]
+  puts $skew_report "Clock $clock_name"
+  puts $skew_report [format "  %-26s %8d" "clock pins" [llength $arrivals]]
+  puts $skew_report [format "  %-26s %8.1f ps" "earliest late arrival" [tcl::mathfunc::min {*}$arrivals]]
+  puts $skew_report [format "  %-26s %8.1f ps" "mean late arrival" [mean $arrivals]]
+  puts $skew_report [format "  %-26s %8.1f ps" "latest late arrival" [tcl::mathfunc::max {*}$arrivals]]
+  puts $skew_report [format "  %-26s %8.1f ps" "spread" $spread]
+  foreach entry [lrange [lsort -real -index 1 [register_arrival_pins $clock]] 0 4] {
+    puts $skew_report [format "  early %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  foreach entry [lsort -real -index 1 [register_arrival_pins $clock 1]] {
+    set insertion [block_insertion [lindex $entry 0]]
+    if {$insertion eq ""} {
+      puts $skew_report [format "  block %8.1f ps  %s, before the block's own tree" [lindex $entry 1] [lindex $entry 0]]
+    } else {
+      puts $skew_report [format "  block %8.1f ps  %s, %.1f ps with the block's own tree" \
+        [lindex $entry 1] [lindex $entry 0] [expr {[lindex $entry 1] + $insertion}]]
+    }
+  }
+  utl::info FLW 943 [format "Clock %s arrivals spread over %.1f ps, bound %.1f ps." $clock_name $spread $::env(CTS_MAX_SKEW)]
+}
+puts $skew_report [format "%-28s %8.1f ps" "bound" $::env(CTS_MAX_SKEW)]
+close $skew_report
+if {$worst_spread > $::env(CTS_MAX_SKEW)} {
+  flow_fail [format "Clock arrivals spread over %.1f ps, above the bound of %.1f ps." $worst_spread $::env(CTS_MAX_SKEW)]
+}
 
 # ---------------------------------------------------------------------------
 # Repair
