@@ -28,9 +28,11 @@ endef
 # ---------------------------------------------------------------------------
 
 # The stock flow runs its stages on the layout tool given here, with the
-# tool's options for a repair held to its margins
+# tool's options for a repair held to its margins and for a clock tree
+# built for balance alone, without skew spent on data paths
 LAYOUT_TOOL_FILES = tools/layout_repair.tcl
-LAYOUT_TOOL_ARGS  = OPENROAD_EXE=$(PNR_EXE) LAYOUT_TOOL_REPAIR=$(ROOT)/tools/layout_repair.tcl
+LAYOUT_TOOL_ARGS  = OPENROAD_EXE=$(PNR_EXE) LAYOUT_TOOL_REPAIR=$(ROOT)/tools/layout_repair.tcl \
+                    LAYOUT_TOOL_BALANCED_TREE=-no_timing
 
 # $(call layout_script,SCRIPT,LOG): one session of the layout tool
 define layout_script
