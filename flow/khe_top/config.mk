@@ -191,8 +191,11 @@ export CTS_DETACHED_MACROS      =
 export CTS_MAX_SKEW             = 40
 
 # Unbounded, the tree builder spent 288 ps of skew on data paths across the
-# spine, so the bound is given to the builder as well
-export CTS_ARGS                 = -buf_list "$(KIT_CLOCK_BUFFERS)" -max_skew 30
+# spine, so the bound is given to the builder as well. Timing-driven within
+# that bound, it still placed the slices' own registers from 19 ps before
+# to 18 ps after the top's registers (trial T1), so the tree is built for
+# balance alone (LAYOUT_TOOL_BALANCED_TREE, the layout tool's option).
+export CTS_ARGS                 = -buf_list "$(KIT_CLOCK_BUFFERS)" -max_skew 30 $(LAYOUT_TOOL_BALANCED_TREE)
 export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_post.tcl
 

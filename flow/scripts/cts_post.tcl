@@ -10,6 +10,25 @@ source $::env(FLOW_SCRIPTS)/route_repair.tcl
 # SRAM clock pins onto the register tree
 # ---------------------------------------------------------------------------
 
+# Clock insertion delay of a hardened block's own tree, from its view, or
+# an empty string for a pin of no listed block
+proc block_insertion {pin_name} {
+  if {![info exists ::env(BLOCK_CLOCK_INSERTION)]} {
+    return ""
+  }
+  foreach {pattern insertion} $::env(BLOCK_CLOCK_INSERTION) {
+    if {[string match $pattern $pin_name]} {
+      return $insertion
+    }
+  }
+  return ""
+}
+
+proc pin_insertion {pin_name} {
+  set insertion [block_insertion $pin_name]
+  return [expr {$insertion eq "" ? 0.0 : $insertion}]
+}
+
 # Nets of the ungated tree, from the clock port down through tree buffers
 # alone, that feed clock pins of sinks; the SRAMs may only join these.
 proc ungated_leaf_nets {root_nets tree_masters} {
@@ -106,24 +125,36 @@ proc register_arrivals {excluded_names {clock ""}} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && abs($arrival) < 1e20} {
-      lappend arrivals $arrival
+      lappend arrivals [expr {$arrival + [pin_insertion $pin_name]}]
     }
   }
   return $arrivals
 }
 
 # Hardened blocks count as registers to the timer, but their own trees
-# follow their clock pins, so they are judged apart from the registers
+# follow their clock pins, so they are judged apart from the registers,
+# unless their view's insertion delay is given: those count where their
+# own registers are clocked
 proc block_pin {pin_name} {
   set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] && ![matches_any [[$inst getMaster] getName] $::env(CTS_DETACHED_MACROS)]}]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] && [block_insertion $pin_name] eq ""
+                && ![matches_any [[$inst getMaster] getName] $::env(CTS_DETACHED_MACROS)]}]
 }
 
-# Clock pins of one clock's registers with their late arrivals
-proc register_arrival_pins {clock {blocks 0}} {
+# Clock pins of one clock with their late arrivals: registers and SRAMs
+# (kind 0), blocks judged apart (kind 1), blocks whose view's insertion
+# delay is given (kind 2)
+proc pin_kind {pin_name} {
+  if {[block_pin $pin_name]} {
+    return 1
+  }
+  return [expr {[block_insertion $pin_name] eq "" ? 0 : 2}]
+}
+
+proc register_arrival_pins {clock {kind 0}} {
   set entries {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[block_pin [get_full_name $pin]] != $blocks} {
+    if {[pin_kind [get_full_name $pin]] != $kind} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -249,20 +280,6 @@ read_layout_constraints
 estimate_parasitics -placement
 report_stage cts_built
 
-# Clock insertion delay of a hardened block's own tree, from its view, or
-# an empty string for a pin of no listed block
-proc block_insertion {pin_name} {
-  if {![info exists ::env(BLOCK_CLOCK_INSERTION)]} {
-    return ""
-  }
-  foreach {pattern insertion} $::env(BLOCK_CLOCK_INSERTION) {
-    if {[string match $pattern $pin_name]} {
-      return $insertion
-    }
-  }
-  return ""
-}
-
 # Tree by sink group
 # Registers are grouped by the unit that holds them (the first level of the
 # hierarchy, with generate indices kept), clock gates are listed one by one
@@ -306,7 +323,7 @@ foreach inst [lsort -dictionary [lmap cell [get_cells -hierarchical $::env(SCAN_
 puts $tree_report ""
 puts $tree_report [format "%-40s %9s %9s %9s" "block clock pin" "pin" "own tree" "registers"]
 foreach clock [all_clocks] {
-  foreach entry [lsort -dictionary -index 0 [register_arrival_pins $clock 1]] {
+  foreach entry [lsort -dictionary -index 0 [concat [register_arrival_pins $clock 1] [register_arrival_pins $clock 2]]] {
     lassign $entry pin_name arrival
     set insertion [block_insertion $pin_name]
     puts $tree_report [format "%-40s %9.1f %9s %9s" $pin_name $arrival \
@@ -341,12 +358,6 @@ set worst_spread 0.0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set arrivals [register_arrivals {} $clock]
-  foreach entry [register_arrival_pins $clock 1] {
-    set insertion [block_insertion [lindex $entry 0]]
-    if {$insertion ne ""} {
-      lappend arrivals [expr {[lindex $entry 1] + $insertion}]
-    }
-  }
   if {[llength $arrivals] == 0} {
     flow_fail "Clock '$clock_name' reaches no register."
   }
@@ -361,7 +372,7 @@ foreach clock [all_clocks] {
   foreach entry [lrange [lsort -real -index 1 [register_arrival_pins $clock]] 0 4] {
     puts $skew_report [format "  early %8.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
   }
-  foreach entry [lsort -real -index 1 [register_arrival_pins $clock 1]] {
+  foreach entry [lsort -real -index 1 [concat [register_arrival_pins $clock 1] [register_arrival_pins $clock 2]]] {
     set insertion [block_insertion [lindex $entry 0]]
     if {$insertion eq ""} {
       puts $skew_report [format "  block %8.1f ps  %s, before the block's own tree" [lindex $entry 1] [lindex $entry 0]]
