@@ -29,6 +29,7 @@ class Master:
     height: float = 0.0
     pins: dict = field(default_factory=dict)
     pin_boxes: dict = field(default_factory=dict)
+    obstructions: list = field(default_factory=list)
 
     @property
     def is_block(self):
@@ -41,6 +42,8 @@ def read_lef(paths, masters=None):
         master = None
         pin = None
         layer = None
+        obstruction = False
+        rule_width = None
         with open_text(path) as text:
             for line in text:
                 words = line.split()
@@ -70,6 +73,17 @@ def read_lef(paths, masters=None):
                 elif pin is not None and head == "RECT":
                     box = [float(value) for value in words[1:5]]
                     master.pin_boxes[pin].append((layer, box))
+                elif head == "OBS":
+                    obstruction = True
+                elif obstruction and head == "LAYER":
+                    layer = words[1]
+                    rule_width = float(words[words.index("DESIGNRULEWIDTH") + 1]) \
+                        if "DESIGNRULEWIDTH" in words else None
+                elif obstruction and head == "RECT":
+                    box = [float(value) for value in words[1:5]]
+                    master.obstructions.append((layer, box, rule_width))
+                elif obstruction and head == "END" and len(words) == 1:
+                    obstruction = False
                 elif head == "END" and len(words) > 1:
                     if pin is not None and words[1] == pin:
                         pin = None
@@ -245,6 +259,60 @@ def _add_net(design, words):
         else:
             index += 1
     design.nets[name] = connections
+
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+class LayoutError(ValueError):
+    pass
+
+
+def def_section(text, name):
+    match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.M | re.S)
+    if not match:
+        raise LayoutError(f"no {name} section")
+    return match.group(1)
+
+
+def route_segments(body, layers, special):
+    """Yield (layer, x1, y1, x2, y2, width) of every two-point wire, in
+    database units; the width is that of a special wire, else 0."""
+    statement = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)(.*?)(?=\bNEW\b|\+\s*(?:ROUTED|FIXED|COVER)|;)",
+                           re.S)
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+    for match in statement.finditer(body):
+        layer, rest = match.group(1), match.group(2)
+        if layer not in layers:
+            continue
+        width = 0
+        if special:
+            found = re.match(r"\s*(\d+)", rest)
+            if not found:
+                raise LayoutError(f"special wire on {layer} without a width")
+            width = int(found.group(1))
+        rest = re.sub(r"\bRECT\s*\([^)]*\)", "", rest)
+        previous = None
+        for x_text, y_text in point.findall(rest):
+            x = previous[0] if x_text == "*" else int(x_text)
+            y = previous[1] if y_text == "*" else int(y_text)
+            if previous is not None and (x, y) != previous:
+                yield layer, previous[0], previous[1], x, y, width
+            previous = (x, y)
+
+
+def track_positions(text, layer, direction, units):
+    """Track positions of a layer across its direction, in um."""
+    axis = "X" if direction == "VERTICAL" else "Y"
+    positions = set()
+    for start, count, step in re.findall(r"^TRACKS\s+" + axis + r"\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+"
+                                         + re.escape(layer) + r"\s*;", text, re.M):
+        for index in range(int(count)):
+            positions.add((int(start) + index * int(step)) / units)
+    if not positions:
+        raise LayoutError(f"no {axis} tracks for {layer}")
+    return sorted(positions)
 
 
 # ---------------------------------------------------------------------------

@@ -15,6 +15,10 @@ import math
 import re
 import statistics
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_db import LayoutError, def_section, route_segments, track_positions  # noqa: E402
 
 
 def fail(message):
@@ -66,13 +70,6 @@ def read_tech(path, layers):
     return rules
 
 
-def section(text, name):
-    match = re.search(r"^" + name + r"\s+\d+\s*;(.*?)^END\s+" + name, text, re.M | re.S)
-    if not match:
-        fail(f"no {name} section")
-    return match.group(1)
-
-
 def spine_region(text, units, master, lef):
     """Rectangle between the west and east columns of a block's instances."""
     size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", open(lef).read(), re.M)
@@ -94,44 +91,6 @@ def spine_region(text, units, master, lef):
     if not west or not east:
         fail(f"instances of {master} do not stand in two columns")
     return max(west), min(y for _, y, _ in places), min(east), max(y + height for _, y, _ in places)
-
-
-def route_segments(body, layers, special):
-    """Yield (layer, x1, y1, x2, y2, width) of every two-point wire."""
-    statement = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)(.*?)(?=\bNEW\b|\+\s*(?:ROUTED|FIXED|COVER)|;)",
-                           re.S)
-    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-    for match in statement.finditer(body):
-        layer, rest = match.group(1), match.group(2)
-        if layer not in layers:
-            continue
-        width = 0
-        if special:
-            found = re.match(r"\s*(\d+)", rest)
-            if not found:
-                fail(f"special wire on {layer} without a width")
-            width = int(found.group(1))
-        rest = re.sub(r"\bRECT\s*\([^)]*\)", "", rest)
-        previous = None
-        for x_text, y_text in point.findall(rest):
-            x = previous[0] if x_text == "*" else int(x_text)
-            y = previous[1] if y_text == "*" else int(y_text)
-            if previous is not None and (x, y) != previous:
-                yield layer, previous[0], previous[1], x, y, width
-            previous = (x, y)
-
-
-def tracks(text, layer, direction, units):
-    """Track positions of a layer across its direction, in um."""
-    axis = "X" if direction == "VERTICAL" else "Y"
-    positions = set()
-    for start, count, step in re.findall(r"^TRACKS\s+" + axis + r"\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+"
-                                         + re.escape(layer) + r"\s*;", text, re.M):
-        for index in range(int(count)):
-            positions.add((int(start) + index * int(step)) / units)
-    if not positions:
-        fail(f"no {axis} tracks for {layer}")
-    return sorted(positions)
 
 
 def main():
@@ -157,10 +116,10 @@ def main():
 
     # Wires and straps
     wires = {layer: [] for layer in arguments.layers}
-    for layer, ax, ay, bx, by, _ in route_segments(section(text, "NETS"), rules, special=False):
+    for layer, ax, ay, bx, by, _ in route_segments(def_section(text, "NETS"), rules, special=False):
         wires[layer].append((ax / units, ay / units, bx / units, by / units))
     straps = {layer: [] for layer in arguments.layers}
-    for layer, ax, ay, bx, by, width in route_segments(section(text, "SPECIALNETS"), rules, special=True):
+    for layer, ax, ay, bx, by, width in route_segments(def_section(text, "SPECIALNETS"), rules, special=True):
         straps[layer].append((ax / units, ay / units, bx / units, by / units, width / units))
 
     rows = []
@@ -171,7 +130,7 @@ def main():
         # Cross-track axis (a) and along-track axis (b) of the region
         a_low, a_high = (x1, x2) if vertical else (y1, y2)
         b_low, b_high = (y1, y2) if vertical else (x1, x2)
-        positions = [p for p in tracks(text, layer, direction, units) if a_low <= p <= a_high]
+        positions = [p for p in track_positions(text, layer, direction, units) if a_low <= p <= a_high]
         if layer in keep:
             positions = positions[arguments.keep_phase % keep[layer]::keep[layer]]
 
@@ -251,4 +210,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except LayoutError as error:
+        fail(error)
