@@ -284,6 +284,18 @@ measure-spine:
 	  $(foreach layer,$(SPINE_LAYERS),--adjustment $(layer) $(call spine_setting,GRT_LAYER_ADJUSTMENT)) $$overrides \
 	  --report $(SPINE_DIR)/khe_top.rpt
 
+# M6 tracks that each slice leaves free over its height in the routed top,
+# and those of them that the top's signal wires take
+SLICE_TRACKS_LEF  ?= $(call block_view,khe_slice,.lef)
+SLICE_TRACKS_GRID ?= $(call block_view,khe_slice,_reserved.txt)
+
+.PHONY: measure-slice-tracks
+measure-slice-tracks:
+	mkdir -p $(SPINE_DIR)
+	$(PYTHON) scripts/slice_tracks.py --def $(khe_top_RESULTS)/6_final.def --tech-lef $(KIT_TECH_LEF) \
+	  --lef $(SLICE_TRACKS_LEF) --grid $(SLICE_TRACKS_GRID) --master khe_slice --layer $(khe_slice_RESERVED_LAYER) \
+	  --report $(SPINE_DIR)/khe_top_slice_tracks.rpt
+
 # ---------------------------------------------------------------------------
 # SRAM read paths
 # ---------------------------------------------------------------------------

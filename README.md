@@ -187,7 +187,7 @@ equivalence tools and the steps each one runs are listed in
 | `make stage-margins`, `make rc-fit` | the stage margin record, and the layer RC tables fitted again to the levels' sign-off extraction |
 | `make khe_top-feed-points`, `make khe_top-feed-points-write` | the top's supply feed points checked against, or written from, its routed grid |
 | `make measure-paths` | the worst global-route setup paths side by side at global route, extracted route and sign-off |
-| `make measure-spine` | the routed top's drawn track use per layer across the spine, against the free tracks and the global router's capacity |
+| `make measure-spine`, `make measure-slice-tracks` | the routed top's drawn track use per layer across the spine, against the free tracks and the global router's capacity, and the M6 tracks over each slice that its abstract leaves free and that the top's wires take |
 | `make measure-read-paths` | the worst setup path from each SRAM of the routed slice on sign-off's SS extraction |
 | `make khe_slice-final`, `make khe_top-final` | a level through placement, clock tree, routing, the ECO stage and its final views |
 | `make khe_slice-scan-sim`, `make khe_top-scan-sim`, `make khe_top-reset-sim` | the netlist simulations |
