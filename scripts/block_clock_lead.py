@@ -74,8 +74,11 @@ def main():
     parser.add_argument("--pin", default="clk")
     parser.add_argument("--slew", type=float, required=True, help="clock slew at the pin")
     args = parser.parse_args()
-    with open(args.lib) as handle:
-        text = handle.read()
+    try:
+        with open(args.lib) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {args.lib}: {error.strerror}")
     insertion = clock_tree_delay(text, args.pin, "max", "rise", args.slew)
     ideal = clock_tree_delay(text, args.pin, "min", "rise", 0.0)
     print(f"{insertion:.1f} {insertion - ideal:.1f}")
