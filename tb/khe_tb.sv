@@ -17,6 +17,7 @@ module khe_tb;
   localparam int LATENCY_LIMIT   = 20;
   localparam int QUIET_CYCLES    = 64;
   localparam int STALL_LIMIT     = 3000;
+  localparam int FRONTIER_IDS    = 40;
 
   localparam byte EXPECT_DEFINITE  = 8'd1;
   localparam byte EXPECT_AMBIGUOUS = 8'd2;
@@ -256,6 +257,11 @@ module khe_tb;
   bit     used_id [logic [63:0]];
   bit     irq_enable;
 
+  // Scan mode
+  window_t pred_table [256];
+  bit     zero_vertex_allowed = 1'b0;
+  int     zero_vertex_count;
+
   // =========================================================================
   // Clock-edge bookkeeping
   // =========================================================================
@@ -384,6 +390,10 @@ module khe_tb;
     if (vertex.tag != active_tag) begin
       report_error($sformatf("egress lane %0d: ID %016h with tag %02h, query tag is %02h",
                              lane, vertex.id, vertex.tag, active_tag));
+    end
+    if (zero_vertex_allowed && vertex.id == 64'h0) begin
+      zero_vertex_count++;
+      return;
     end
     if (!expect_state.exists(vertex.id)) begin
       report_error($sformatf("egress lane %0d: ID %016h was never passed in this query", lane, vertex.id));
@@ -2590,6 +2600,303 @@ module khe_tb;
   endtask
 
   // =========================================================================
+  // Test: 48-bit windows and timestamps
+  // =========================================================================
+
+  // Windows whose bounds between them hold both values of every bit
+  function automatic void pattern_windows(ref window_t windows [$]);
+    window_t window;
+    logic [47:0] base;
+    window.enable = 1'b1;
+    window.low = 48'h2aaa_aaaa_aaaa;
+    window.high = 48'hd555_5555_5555;
+    windows.push_back(window);
+    window.low = 48'h5555_5555_5555;
+    window.high = 48'haaaa_aaaa_aaaa;
+    windows.push_back(window);
+    window.low = 48'h8000_0000_0001;
+    window.high = 48'hffff_ffff_fffe;
+    windows.push_back(window);
+    window.low = 48'h0000_0000_0001;
+    window.high = 48'h7fff_ffff_fffe;
+    windows.push_back(window);
+
+    // Bounds that differ only in the upper 16 bits
+    base = {16'h0, $urandom};
+    window.low = base | 48'h0001_0000_0000;
+    window.high = base | 48'hfffe_0000_0000;
+    windows.push_back(window);
+    window.low = base | 48'h8000_0000_0000;
+    window.high = base | 48'h8001_0000_0000;
+    windows.push_back(window);
+  endfunction
+
+  // One bit apart: bit b is clear in the low bound and set in the high one
+  function automatic window_t bit_window(int bit_index);
+    window_t window;
+    logic [47:0] base;
+    base = random_timestamp();
+    window.enable = 1'b1;
+    window.low = base & ~(48'h1 << bit_index);
+    window.high = base | (48'h1 << bit_index);
+    return window;
+  endfunction
+
+  // Both bounds, one step outside each, the middle, and each bound with
+  // one upper bit flipped
+  function automatic void window_points(window_t window, ref logic [47:0] points [$]);
+    logic [47:0] upper_bit;
+    points.delete();
+    points.push_back(window.low);
+    points.push_back(window.high);
+    points.push_back(window.low + (window.high - window.low) / 2);
+    if (window.low != '0) begin
+      points.push_back(window.low - 1);
+    end
+    if (window.high != '1) begin
+      points.push_back(window.high + 1);
+    end
+    upper_bit = 48'h1 << $urandom_range(47, 32);
+    points.push_back(window.low ^ upper_bit);
+    points.push_back(window.high ^ upper_bit);
+  endfunction
+
+  // Every point goes to every slice
+  task automatic send_points_to_slices(input int edge_type, input window_t window, input logic [7:0] tag);
+    logic [47:0] points [$];
+    window_points(window, points);
+    for (int slice = 0; slice < num_slices; slice++) begin
+      foreach (points[index]) begin
+        send($urandom_range(3, 0), record_model::make_edge(fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0), edge_type,
+                                                           points[index], tag));
+      end
+    end
+  endtask
+
+  task automatic test_timestamps();
+    window_t windows [$];
+    window_t window;
+    int first_type;
+    logic [7:0] tag;
+
+    tag = 8'h71;
+    start_query(tag, 1'b1);
+    egress_mode = EGRESS_ALWAYS;
+    lane_valid_percent = 100;
+
+    pattern_windows(windows);
+    for (int bit_index = 0; bit_index < 48; bit_index++) begin
+      windows.push_back(bit_window(bit_index));
+    end
+    repeat (4) begin
+      windows.push_back(random_window());
+    end
+    first_type = 100;
+    foreach (windows[index]) begin
+      load_predicate(first_type + index, windows[index]);
+    end
+    foreach (windows[index]) begin
+      send_points_to_slices(first_type + index, windows[index], tag);
+    end
+    drain_and_check("48-bit windows");
+
+    // Upper bits of a disabled entry pass nothing
+    window = windows[4];
+    window.enable = 1'b0;
+    load_predicate(first_type, window);
+    send_points_to_slices(first_type, windows[4], tag);
+    drain_and_check("disabled 48-bit window");
+  endtask
+
+  // =========================================================================
+  // Test: SRAM test paths in scan mode
+  // =========================================================================
+
+  // With scan_mode = 1 and scan_en = 0 the engine runs on clk as usual, but
+  // every SRAM wrapper replaces its read data. The predicate SRAM then gives
+  // each edge the entry last written, whatever its type, the banks give a
+  // lookup their write data in place of the stored IDs, and the frontier
+  // FIFO gives zero.
+  task automatic set_scan_mode(input bit value);
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_mode = value;
+    if (value) begin
+      pred_table = pred_model;
+    end else begin
+      pred_model = pred_table;
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic write_predicate_in_scan(input int edge_type, input window_t window);
+    write_predicate(edge_type, window);
+    pred_table[edge_type] = window;
+    for (int any_type = 0; any_type < 256; any_type++) begin
+      pred_model[any_type] = window;
+    end
+    // The entry reaches the slices through the configuration stages
+    idle_clk(16);
+  endtask
+
+  // Paced to about half an edge a cycle, so that every new vertex passes
+  // the frontier FIFO's bypass and none is read from its SRAM
+  task automatic send_paced(input int percent);
+    lane_valid_percent = percent;
+    wait_lanes_idle(DRAIN_LIMIT);
+    lane_valid_percent = 100;
+  endtask
+
+  task automatic scan_predicate_round(input logic [7:0] tag);
+    window_t windows [$];
+    window_t disabled;
+    window_t table_entry;
+    logic [47:0] points [$];
+
+    // A functional entry that differs from every window written in scan mode
+    table_entry = '{enable: 1'b1, low: 48'h0000_0000_0010, high: 48'h0000_0000_0020};
+    load_predicate(40, table_entry);
+
+    pattern_windows(windows);
+    windows.push_back(bit_window($urandom_range(47, 32)));
+    windows.push_back(random_window());
+    disabled = full_window();
+    disabled.enable = 1'b0;
+    windows.push_back(disabled);
+
+    set_scan_mode(1'b1);
+    foreach (windows[index]) begin
+      write_predicate_in_scan(40 + index % 3, windows[index]);
+      window_points(windows[index].enable ? windows[index] : random_window(), points);
+      for (int slice = 0; slice < num_slices; slice++) begin
+        foreach (points[point]) begin
+          send($urandom_range(3, 0), record_model::make_edge(fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0),
+                                                             $urandom_range(255, 0), points[point], tag));
+        end
+      end
+      send_paced(12);
+      drain_and_check($sformatf("scan mode, predicate window %0d", index));
+    end
+
+    // Back in functional mode the table answers again
+    set_scan_mode(1'b0);
+    window_points(table_entry, points);
+    for (int slice = 0; slice < num_slices; slice++) begin
+      foreach (points[point]) begin
+        send($urandom_range(3, 0), record_model::make_edge(fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0), 40,
+                                                           points[point], tag));
+      end
+    end
+    drain_and_check("functional mode after the predicate windows");
+  endtask
+
+  // IDs stored in functional mode are sent again in scan mode. No write to
+  // a stored ID's slot is pending, so the banks' write data is never that
+  // ID, every lookup misses and each ID leaves again.
+  task automatic scan_bank_round(input logic [7:0] tag);
+    logic [63:0] stored [$];
+    int          stored_slice [$];
+
+    start_query(tag, 1'b1);
+    load_predicate(41, full_window());
+    for (int slice = 0; slice < num_slices; slice++) begin
+      repeat (8) begin
+        stored.push_back(fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0));
+        stored_slice.push_back(slice);
+      end
+    end
+    foreach (stored[index]) begin
+      send(index % 4, record_model::make_edge(stored[index], 41, 48'h41, tag));
+    end
+    send_paced(12);
+    drain_and_check("bank round, first copies");
+    foreach (stored[index]) begin
+      send(index % 4, record_model::make_edge(stored[index], 41, 48'h42, tag));
+    end
+    send_paced(12);
+    drain_and_check("bank round, repeats in functional mode");
+
+    set_scan_mode(1'b1);
+    write_predicate_in_scan(41, full_window());
+    foreach (stored[index]) begin
+      expect_state.delete(stored[index]);
+      emit_count.delete(stored[index]);
+      send(index % 4, record_model::make_edge(stored[index], 41, 48'h43, tag));
+    end
+    send_paced(12);
+    drain_and_check("bank round, repeats in scan mode");
+
+    // Each ID now fills two slots, and functional lookups find it again
+    set_scan_mode(1'b0);
+    foreach (stored[index]) begin
+      send(index % 4, record_model::make_edge(stored[index], 41, 48'h44, tag));
+    end
+    send_paced(12);
+    drain_and_check("bank round, repeats back in functional mode");
+  endtask
+
+  // With egress held, each slice in turn backs up through its frontier
+  // FIFO. The vertices that were read from its SRAM leave as ID 0 with the
+  // query tag, and every other vertex leaves as sent.
+  task automatic scan_frontier_round(input logic [7:0] tag);
+    logic [63:0] sent [$];
+    longint vertices_before;
+    longint start;
+    int missing;
+
+    start_query(tag, 1'b1);
+    set_scan_mode(1'b1);
+    write_predicate_in_scan(42, full_window());
+    zero_vertex_allowed = 1'b1;
+    for (int slice = 0; slice < num_slices; slice++) begin
+      sent.delete();
+      egress_mode = EGRESS_HOLD;
+      repeat (FRONTIER_IDS) begin
+        sent.push_back(fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0));
+        send(sent.size() % 4, record_model::make_edge(sent[$], $urandom_range(255, 0), random_timestamp(), tag));
+      end
+      wait_lanes_idle(DRAIN_LIMIT);
+      idle_clk(100);
+      zero_vertex_count = 0;
+      vertices_before = tally_emitted;
+      egress_mode = EGRESS_ALWAYS;
+      start = cycle;
+      while (tally_emitted - vertices_before < FRONTIER_IDS && cycle - start < STALL_LIMIT) begin
+        @(negedge clk);
+      end
+      idle_clk(QUIET_CYCLES);
+
+      missing = 0;
+      foreach (sent[index]) begin
+        if (emit_count[sent[index]] == 0) begin
+          missing++;
+          emit_count[sent[index]] = 1;
+          outstanding--;
+        end
+      end
+      if (tally_emitted - vertices_before != FRONTIER_IDS || zero_vertex_count != missing) begin
+        report_error($sformatf("slice %0d in scan mode: %0d vertices for %0d new IDs, %0d of them ID 0 for %0d not sent back",
+                               slice, tally_emitted - vertices_before, FRONTIER_IDS, zero_vertex_count, missing));
+      end
+      if (zero_vertex_count == 0) begin
+        report_error($sformatf("slice %0d in scan mode: no vertex read from the frontier SRAM left as ID 0", slice));
+      end
+      note($sformatf("slice %0d: %0d of %0d vertices left as ID 0", slice, zero_vertex_count, FRONTIER_IDS));
+    end
+    zero_vertex_allowed = 1'b0;
+    set_scan_mode(1'b0);
+    check_counters("frontier round");
+  endtask
+
+  task automatic test_sram_test_path();
+    start_query(8'h81, 1'b1);
+    egress_mode = EGRESS_ALWAYS;
+    scan_predicate_round(8'h81);
+    scan_bank_round(8'h82);
+    scan_frontier_round(8'h83);
+  endtask
+
+  // =========================================================================
   // Test: egress held off
   // =========================================================================
 
@@ -3304,7 +3611,8 @@ module khe_tb;
     hash_model::build_dual_vectors();
 
     if (!(test_name inside {"workload", "idle_latency", "duplicates", "overflow", "predicates", "backpressure",
-                            "query_start", "core_reset", "fabric_reset", "random"})) begin
+                            "query_start", "core_reset", "fabric_reset", "random", "timestamps",
+                            "sram_test_path"})) begin
       report_error($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -3357,6 +3665,24 @@ module khe_tb;
     void'($urandom(seed));
     if (test_name == "predicates") begin
       test_predicates();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    void'($urandom(seed));
+    if (test_name == "timestamps") begin
+      test_timestamps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(test_start);
+    void'($urandom(seed));
+    if (test_name == "sram_test_path") begin
+      test_sram_test_path();
       finish_run();
     end
   end
