@@ -187,3 +187,155 @@ longer test the other-bucket choice.
 
 Mutant 4 of the top was proved equivalent in the first run and set aside
 by rule in the final one, with the same draw.
+
+
+Runs for the SRAM test paths and 48-bit windows
+===============================================
+
+Bench runs M4-slice and M4-top ran sign-off's bench, coverage and mutants
+checks of each level with 4 jobs on 2026-12-25, one after the other, on
+the RTL of release 2.1 with the testbench and sign-off configurations of
+this change.
+
+Cause
+-----
+
+Release run R9 left the two survivors listed below, besides mutant 104
+of the top. Mutant 13 shows only in scan mode, which no run set. Mutant 8
+raises the high bound of slice 5 alone, and only where bit 24 of that bound
+is clear, and the probes of the earlier runs went to random slices, so
+none probed such a bound in slice 5.
+
+=====  =========  ===========================  ==========================================
+No.    Level      Place                        Change
+=====  =========  ===========================  ==========================================
+13     khe_slice  khe_sram_256x128.sv:34       bit 70 of the write data stuck at 1 in the
+                                               scan-mode arm of the read data select
+8      khe_top    khe_sram_256x128.sv:20       bit 72 of slice 5's predicate write data
+                                               stuck at 1 at the SRAM's pin
+=====  =========  ===========================  ==========================================
+
+The scan-mode arms of all three wrapper selects were also the only
+branches that the runs did not reach.
+
+Fix
+---
+
+Two runs were added to the testbench. ``+test=timestamps`` loads 58 windows
+of 48 bits, each in a type of its own: four whose bounds between them hold
+both values of every bit, two whose bounds differ only in bits 47:32, one
+for each bit whose bounds differ in that bit alone, and four random ones.
+Each window is probed at both bounds, one step outside each, the middle
+and each bound with one upper bit flipped, in every slice, and a disabled
+entry with upper bits set is probed last. The scoreboard decides every
+edge by the window model.
+
+``+test=sram_test_path`` runs the engine on ``clk`` with ``scan_mode`` = 1
+and ``scan_en`` = 0. It has three rounds, each in every slice:
+
+* The predicate SRAM's read data is its write data, so every edge, of
+  whatever type, meets the entry last written. Nine entries are written in
+  turn (the pattern windows above, an upper-bit window, a random one and a
+  disabled one), each probed as above with edges of random types, then one
+  functional type is probed again with scan mode off. Probes one step
+  outside each bound show any difference between the read and write data
+  in bits 96:0.
+* Eight IDs per slice are stored and repeated in functional mode, which
+  drops the repeats. Repeated once more in scan mode they must all leave
+  again, because no write to their slots is pending and the banks return
+  their write data in place of the stored IDs. Back in functional mode the
+  repeats are dropped again.
+* With egress held, 40 new IDs are sent to one slice at a time, which
+  backs its frontier FIFO up into the SRAM. Every vertex read from the SRAM
+  must leave as ID 0 with the query tag, every other vertex as sent, with
+  at least one of each.
+
+The design check allows twelve runs in the design file, and these would
+make fourteen::
+
+    fail bench/runs: 14 runs (at most 12)
+
+The two runs therefore stand as an extra bench of the same testbench in
+both sign-off configurations. Sign-off counts them for coverage and
+mutants, but not for its bench check, and a release run counts only the
+design file's twelve.
+
+Results
+-------
+
+The figures before and after are listed below. R9 is the release run of
+release 2.1.
+
+==========================  =====================  =====================
+Figure                      R9                     M4
+==========================  =====================  =====================
+slice mutants, all          29/30, survivor 13     30/30
+slice mutants, control      20/20                  20/20
+top mutants, all            29/30, survivor 8      30/30
+top mutants, control        19/20, survivor 104    19/20, survivor 104
+slice lines, branches       100%, 99.3%            100% (586), 100% (267)
+top lines, branches         100%, 99.5%            100% (974), 100% (428)
+sustained workload          4.000, no stall        4.000, no stall
+idle latency                17 cycles              17 cycles
+==========================  =====================  =====================
+
+Mutant 104 is the counter shadow that only the counters' unit testbench
+reaches, as described above, so the top stays at 19 of 20 control
+mutants. Lines from the runs are given below::
+
+    13,all,caught,khe_tb.test=sram_test_path,"rtl/khe_sram_256x128.sv:34: ...     (M4-slice)
+    8,all,caught,khe_tb.test=timestamps,rtl/khe_sram_256x128.sv:20: ...            (M4-top)
+    branches: 100 % (at least 90), 267 of 267 covered                         (M4-slice)
+    branches: 100 % (at least 90), 428 of 428 covered                         (M4-top)
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    [sram_test_path] slice 0: 35 of 40 vertices left as ID 0
+
+The slice's run took 276 s (bench and coverage 135 s each, side by side,
+then mutants 274 s) and the top's 684 s (bench 179 s, coverage 173 s,
+mutants 683 s). Alone
+in Verilator, ``+test=timestamps`` takes 0.4 s and ``+test=sram_test_path``
+1.1 s.
+
+A copy of the RTL under the build folder was broken on purpose, one fault
+at a time, and each new run failed on it with the first error below.
+
+=================================================  ====================  ===========================================
+Break                                              Run                   First error
+=================================================  ====================  ===========================================
+bit 72 of the predicate write data stuck at 1, in  ``timestamps``        ``ID 0fb9973a9a5584f7 was never passed in``
+every slice (as mutant 8)                                                ``this query``
+bit 70 stuck at 1 in the predicate SRAM's          ``sram_test_path``    ``ID 289b7d822d0eb4dd was never passed in``
+scan-mode arm (mutant 13)                                                ``this query``
+predicate SRAM reads its array in scan mode        ``sram_test_path``    ``scan mode, predicate window 0: 40 IDs``
+                                                                         ``still missing``
+banks read their arrays in scan mode               ``sram_test_path``    ``bank round, repeats in scan mode: 64 IDs``
+                                                                         ``still missing``
+frontier FIFO gives 0x20 in scan mode              ``sram_test_path``    ``ID 0000000000000020 was never passed in``
+                                                                         ``this query``
+frontier FIFO reads its array in scan mode         ``sram_test_path``    ``slice 0 in scan mode: no vertex read from``
+                                                                         ``the frontier SRAM left as ID 0``
+=================================================  ====================  ===========================================
+
+Every break stopped its run at 20 errors or more, but for the last, which
+failed once in each of the eight slices. The same copy with no break
+passes both runs.
+
+Not checked
+-----------
+
+A release run counts only the design file's twelve runs, so it still
+finds survivors 13 and 8 and the slice's branches at 99.3% and the top's
+at 99.5%. Only sign-off runs outside a release give the M4 figures.
+
+The bench sees only the ports. A bank's read data meets a lookup only in
+S4's compare, and a bank's write data is the ID of a pending write, whose
+own slot the write buffer forwards. A lookup can therefore never equal a
+bank's write data, and the bank round shows only that scan mode replaces
+the stored IDs, not that every bit of the write data reaches the read
+data. Bits 127:97 of the predicate write data are tied to 0 and are not
+varied. The address, enable and write pins of the SRAMs stay unobserved in
+scan mode.
+
+The rounds assume that, after a predicate write, the predicate SRAM's write
+data holds that entry until the next write, which the specification does
+not state. Gate-level runs and the other checks of sign-off were not run.
