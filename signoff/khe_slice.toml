@@ -86,43 +86,6 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # ---------------------------------------------------------------------------
-# Runs beyond the design's twelve
-# ---------------------------------------------------------------------------
-
-# The design check allows twelve runs in the design file, and these two
-# runs of the same testbench would make fourteen. Sign-off counts them for
-# coverage and mutants, but not in a release run.
-[[extra_bench]]
-top       = "khe_tb"
-timescale = "1ns/1ps"
-plusargs  = ["+test=timestamps", "+test=sram_test_path"]
-files     = [
-  "rtl/khe_sync.sv",
-  "rtl/khe_reset_sync.sv",
-  "rtl/khe_reset_ctrl.sv",
-  "rtl/khe_gated_register.sv",
-  "rtl/khe_skid_buffer.sv",
-  "rtl/khe_slice_hash.sv",
-  "rtl/khe_ingress.sv",
-  "rtl/khe_dispatch.sv",
-  "rtl/khe_spine_stage.sv",
-  "rtl/khe_config_stage.sv",
-  "rtl/khe_egress_merge.sv",
-  "rtl/khe_engine_ctrl.sv",
-  "rtl/khe_counters.sv",
-  "rtl/khe_core_regs.sv",
-  "rtl/khe_cdc_core.sv",
-  "rtl/khe_cdc_fabric.sv",
-  "rtl/khe_ahb_slave.sv",
-  "rtl/khe_fabric_regs.sv",
-  "rtl/khe_top.sv",
-  "tb/models/fakeram_256x64.sv",
-  "tb/models/fakeram_256x128.sv",
-  "tb/khe_tb_pkg.sv",
-  "tb/khe_tb.sv",
-]
-
-# ---------------------------------------------------------------------------
 # Products of the flow
 # ---------------------------------------------------------------------------
 

@@ -3665,6 +3665,8 @@ module khe_tb;
     void'($urandom(seed));
     if (test_name == "predicates") begin
       test_predicates();
+      test_timestamps();
+      test_sram_test_path();
       finish_run();
     end
   end
