@@ -337,14 +337,18 @@ close $tree_report
 # Start, end, slack, launch clock arrival, data path delay and required
 # time of the worst setup path to each of the 20 worst ends, for the
 # comparison with the placement (make measure-tree).
-set paths_file [open $::env(REPORTS_DIR)/cts_built_paths.txt w]
+set built_paths {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   set points [get_property $path points]
   set launch [get_property [lindex $points 0] arrival]
-  puts $paths_file [format "%s %s %.2f %.2f %.2f %.2f" \
+  lappend built_paths [list [get_property $path slack] [format "%s %s %.2f %.2f %.2f %.2f" \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
     [get_property $path slack] $launch [expr {[get_property $path arrival] - $launch}] \
-    [get_property $path required]]
+    [get_property $path required]]]
+}
+set paths_file [open $::env(REPORTS_DIR)/cts_built_paths.txt w]
+foreach entry [lrange [lsort -real -index 0 $built_paths] 0 19] {
+  puts $paths_file [lindex $entry 1]
 }
 close $paths_file
 
