@@ -387,7 +387,7 @@ L4    In capture, 369 registers of each       high, a block not   Each SRAM wrap
       data, and nothing observed the logic                        as read data in scan mode (commit     fails); release run R9: 0
       that drives the SRAMs' pins.                                f815fa9); ``make measure-xcapture``   registers; address, enable and
                                                                   holds the capture mode's constants    write pins stay unobserved
-                                                                  and fails on any register.            ``+test=sram_test_path``: read
+                                                                  and fails on any register.            the ``predicates`` run: read
                                                                                                         data in scan mode at the ports
 L5    The test paths grow the slice's core    medium, a goal      The top's side channels, which hold   release run R9: top die
       by one 0.432 um step, which would       missed              only rows and the grid, narrowed      252,564 um2, slice die

@@ -1045,11 +1045,11 @@ levels through layout and sign-off. Line and branch coverage of the bench
 was 100% at both levels then and is checked in CI from this commit on. In
 release run R9 lines stay at 100%, and branches are at 99.3% at the slice
 and 99.5% at the top: the scan-mode arms of the SRAM wrappers' selects
-(commit f815fa9) are not reached by the bench's twelve runs, which hold
-scan mode off. The run ``+test=sram_test_path``, which sign-off counts
-outside a release run, reaches them and brings branches to 100% at both
-levels. Any later change to the RTL cites the report, review finding or
-failing test that calls for it.
+(commit f815fa9) are not reached, because no run sets scan mode. The
+``predicates`` run now goes on with an SRAM test-path test in scan mode,
+which reaches them and brings branches to 100% at both levels (bench runs
+V2-slice and V2-top). Any later change to the RTL cites the report, review
+finding or failing test that calls for it.
 
 The changes made since the freeze are listed below.
 

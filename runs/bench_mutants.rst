@@ -192,10 +192,11 @@ by rule in the final one, with the same draw.
 Runs for the SRAM test paths and 48-bit windows
 ===============================================
 
-Bench runs M4-slice and M4-top ran sign-off's bench, coverage and mutants
+Bench runs V1-slice and V1-top ran sign-off's bench, coverage and mutants
 checks of each level with 4 jobs on 2026-12-25, one after the other, on
-the RTL of release 2.1 with the testbench and sign-off configurations of
-this change.
+the RTL of release 2.1 with the two new tests as runs of their own. Bench
+runs V2-slice and V2-top repeated them with the tests folded into the
+``predicates`` run, as committed (commit 0e65fb4).
 
 Cause
 -----
@@ -221,7 +222,7 @@ branches that the runs did not reach.
 Fix
 ---
 
-Two runs were added to the testbench. ``+test=timestamps`` loads 58 windows
+Two tests were added to the testbench. ``timestamps`` loads 58 windows
 of 48 bits, each in a type of its own: four whose bounds between them hold
 both values of every bit, two whose bounds differ only in bits 47:32, one
 for each bit whose bounds differ in that bit alone, and four random ones.
@@ -230,7 +231,7 @@ and each bound with one upper bit flipped, in every slice, and a disabled
 entry with upper bits set is probed last. The scoreboard decides every
 edge by the window model.
 
-``+test=sram_test_path`` runs the engine on ``clk`` with ``scan_mode`` = 1
+``sram_test_path`` runs the engine on ``clk`` with ``scan_mode`` = 1
 and ``scan_en`` = 0. It has three rounds, each in every slice:
 
 * The predicate SRAM's read data is its write data, so every edge, of
@@ -250,24 +251,26 @@ and ``scan_en`` = 0. It has three rounds, each in every slice:
   must leave as ID 0 with the query tag, every other vertex as sent, with
   at least one of each.
 
-The design check allows twelve runs in the design file, and these would
-make fourteen::
+The design check allows twelve runs in the design file, and two more runs
+would make fourteen::
 
     fail bench/runs: 14 runs (at most 12)
 
-The two runs therefore stand as an extra bench of the same testbench in
-both sign-off configurations. Sign-off counts them for coverage and
-mutants, but not for its bench check, and a release run counts only the
-design file's twelve.
+In V1 the two tests stood as an extra bench of the same testbench in both
+sign-off configurations, which sign-off counts for coverage and mutants
+but not in a release run. The ``predicates`` run therefore goes on with
+both tests once its own checks have passed (commit 0e65fb4), and the
+extra bench is gone. ``+test=timestamps`` and ``+test=sram_test_path``
+still run each test alone.
 
 Results
 -------
 
 The figures before and after are listed below. R9 is the release run of
-release 2.1.
+release 2.1, and V2 gives the committed bench.
 
 ==========================  =====================  =====================
-Figure                      R9                     M4
+Figure                      R9                     V2
 ==========================  =====================  =====================
 slice mutants, all          29/30, survivor 13     30/30
 slice mutants, control      20/20                  20/20
@@ -283,21 +286,19 @@ Mutant 104 is the counter shadow that only the counters' unit testbench
 reaches, as described above, so the top stays at 19 of 20 control
 mutants. Lines from the runs are given below::
 
-    13,all,caught,khe_tb.test=sram_test_path,"rtl/khe_sram_256x128.sv:34: ...     (M4-slice)
-    8,all,caught,khe_tb.test=timestamps,rtl/khe_sram_256x128.sv:20: ...            (M4-top)
-    branches: 100 % (at least 90), 267 of 267 covered                         (M4-slice)
-    branches: 100 % (at least 90), 428 of 428 covered                         (M4-top)
-    note: all: 96.7% by the design's own bench alone, which is what binds at a release
-    [sram_test_path] slice 0: 35 of 40 vertices left as ID 0
+    13,all,caught,test=predicates,"rtl/khe_sram_256x128.sv:34: ...              (V2-slice)
+    8,all,caught,test=predicates,rtl/khe_sram_256x128.sv:20: ...                (V2-top)
+    branches: 100 % (at least 90), 267 of 267 covered                         (V2-slice)
+    branches: 100 % (at least 90), 428 of 428 covered                         (V2-top)
+    [sram_test_path] slice 0: 35 of 40 vertices left as ID 0                  (V1)
 
-The slice's run took 276 s (bench and coverage 135 s each, side by side,
-then mutants 274 s) and the top's 684 s (bench 179 s, coverage 173 s,
-mutants 683 s). Alone
-in Verilator, ``+test=timestamps`` takes 0.4 s and ``+test=sram_test_path``
-1.1 s.
+In V2 the slice's checks took 128 s (bench), 130 s (coverage) and 290 s
+(mutants), and the top's 170 s, 174 s and 690 s. Alone in Verilator,
+``+test=timestamps`` takes 0.4 s and ``+test=sram_test_path`` 1.1 s (V1).
 
 A copy of the RTL under the build folder was broken on purpose, one fault
-at a time, and each new run failed on it with the first error below.
+at a time, and each new test, run alone (V1), failed on it with the first
+error below.
 
 =================================================  ====================  ===========================================
 Break                                              Run                   First error
@@ -323,9 +324,10 @@ passes both runs.
 Not checked
 -----------
 
-A release run counts only the design file's twelve runs, so it still
-finds survivors 13 and 8 and the slice's branches at 99.3% and the top's
-at 99.5%. Only sign-off runs outside a release give the M4 figures.
+Mutant 104 of the top still survives the design's bench, so the top stays
+at 19 of 20 control mutants against the 20 of 20 aimed at. The broken
+copies were run against the tests alone (V1), not against the folded
+``predicates`` run.
 
 The bench sees only the ports. A bank's read data meets a lookup only in
 S4's compare, and a bank's write data is the ID of a pending write, whose

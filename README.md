@@ -88,15 +88,16 @@ from the project's scripts in the same run
 | Requirement 6, global route | WNS within 25 ps of sign-off | slice 15.0 ps, top 11.1 ps (met; 30.7 ps at the top in R7) | `make measure-rc` |
 | Requirement 7, stage margins | each next stage starts at or above zero, each margin covers its measured shift | every step passes at the slice, and at the top every step but the placement's setup margin (72 ps against an 80.4 ps loss, listed below); the top's global-route hold margin now covers its loss (5 ps against 0.3 ps here and 4.6 ps in E2) | `make stage-margins` |
 | Flat timing | both levels timed together agree with each level's own timing | passed: setup +45.1 ps at SS, hold +8.5 ps at FF, boundary paths within 10 ps of the top's own timing | `make measure-flat` |
-| Coverage | 90% of lines and branches | lines and branches 100% at both levels in bench runs M4-slice and M4-top, where `+test=sram_test_path` reaches the scan-mode arms of the SRAM wrappers' selects; a release run counts only the design file's twelve runs and gives branches 99.3% at the slice and 99.5% at the top, as in R9 | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
-| Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench), in bench runs M4-slice and M4-top; a release run gives slice 29/30 and top 29/30, as in R9 (listed below) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
+| Coverage | 90% of lines and branches | lines and branches 100% at both levels in bench runs V2-slice and V2-top, where the `predicates` run's SRAM test-path test reaches the scan-mode arms of the SRAM wrappers' selects (R9: branches 99.3% and 99.5%) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
+| Mutants | sign-off's bars | slice 30/30, 20/20; top 30/30, 19/20 (104 killed by the counters' unit bench), in bench runs V2-slice and V2-top (R9: slice 29/30, top 29/30) | sign-off, [runs/bench_mutants.rst](runs/bench_mutants.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference and
 cycle models; the RTL of both levels, frozen but for the changes listed
 in the specification's freeze section; the self-checking testbench (12
-runs in the design file and two in sign-off's extra bench) and the counters' unit bench; constraints for every
+runs, the `predicates` run with the 48-bit window and SRAM test-path
+tests) and the counters' unit bench; constraints for every
 level and mode; the generated kit set-up, with slow and fast SRAM views
 scaled from the kit's typical view; layer RC tables fitted to release
 1.2's extraction; stage margins derived from measured shifts, with every
@@ -136,15 +137,9 @@ Open, each with its row in [signoff/pending](signoff/pending):
 
 Also open and listed here, without a pending row:
 
-- Two further mutants are caught only outside a release run. At the
-  slice, bit 70 of the predicate SRAM's write data stuck at 1 in the
-  scan-mode arm of its select is caught by `+test=sram_test_path`, and at
-  the top, bit 72 of slice 5's predicate write data stuck at 1 at the
-  SRAM's pin by `+test=timestamps` (bench runs M4-slice and M4-top). The
-  design file holds at most twelve runs, so both runs stand as an extra
-  bench in the sign-off configurations, which a release run does not
-  count. A release run therefore still lists both as survivors, within the
-  bars.
+- Mutant 104 of the top (the shadow load of a core counter register)
+  survives the design's bench and is caught only by the counters' unit
+  bench, so the top gives 19 of 20 control mutants, within the bars.
 - A level's final target merges its GDS again on every call, with new
   time stamps, and `make readme-picture` and `make handoff` call it. In R9
   the picture was made after the slice's sign-off runs, so the top's first
