@@ -20,12 +20,13 @@ report_stage grt_routed
 # stage's timing and sign-off is the estimate's own. In run R9 a full
 # design repair here buffered 17,259 nets that broke no limit, which took
 # setup from +33.9 ps to -307 ps, and the timing repair then sized 12,654
-# cells to recover it. The design repair runs only on limits that fail.
+# cells to recover it; in trial N5 two failing nets set it off on 16,873.
+# The design repair runs only where limits fail, and only on those nets.
 global_route -start_incremental
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
 if {$electrical > 0} {
-  repair_design -verbose
+  repair_design_on_failing_nets $::env(REPORTS_DIR)/grt_limit_violators.rpt
 } else {
   utl::info FLW 936 "No slew, capacitance or fanout limit fails on the global routes; no design repair."
 }

@@ -106,3 +106,59 @@ proc repair_stage_timing {setup_margin hold_margin {held 0}} {
     repair_stage_hold $hold_margin $setup_margin $held
   }
 }
+
+# ---------------------------------------------------------------------------
+# Design repair held to the nets that fail a limit
+# ---------------------------------------------------------------------------
+
+# Nets of the pins that break a slew, capacitance or fanout limit, from the
+# timer's list of violators, which is written to the report given
+proc electrical_violation_nets {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set nets {}
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {[llength $net] != 1} {
+      close $stream
+      flow_fail "The violator '$name' in $report names no pin or port on one net."
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  close $stream
+  return [dict values $nets]
+}
+
+# The design repair, on the nets that break a limit and no others. The
+# layout tool's design repair also buffers nets that break no limit, 17,944
+# of them at the top's global routes in trial N5 for 2 failing nets, so
+# every other net is held as it is while it runs.
+proc repair_design_on_failing_nets {report} {
+  set failing [electrical_violation_nets $report]
+  if {[llength $failing] == 0} {
+    flow_fail "Limits fail on the global routes, but $report lists no violating pin."
+  }
+  set names [dict create]
+  foreach net $failing {
+    dict set names [get_full_name $net] 1
+  }
+  set held {}
+  foreach net [get_nets *] {
+    if {![dict exists $names [get_full_name $net]]} {
+      lappend held $net
+    }
+  }
+  utl::info FLW 937 [format "Design repair on %d nets that fail a limit; %d other nets are held." \
+    [llength $failing] [llength $held]]
+  set_dont_touch $held
+  repair_design -verbose
+  unset_dont_touch $held
+}
