@@ -96,8 +96,10 @@ N3    tree as in N1, then each slice pin hung again on       failed: a pin hung 
 N4    tree built for balance alone                           passed: slice pins 361.6 to 368.1 ps, slices'
                                                              registers 602.0 to 608.5 ps, top registers to
                                                              623.5 ps, spread 21.5 ps; built +55.1 ps
-N5    commit 8c1f163 from the same build folder, make        see below
-      signoff
+N5    commit 8c1f163 from the same build folder, make        slice SIGNOFF PASS (28 checks); the top reached
+      signoff                                                GDS (stage figures below), and its sign-off was
+                                                             cut off by the machine's shutdown before it
+                                                             ended, with its build folder
 ====  =====================================================  ====================================================
 
 The tree builder reported no skew on purpose while the lead stood on the
