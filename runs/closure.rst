@@ -27,19 +27,19 @@ ECO stages done by OpenRCX on the written DEF. Its extracted timing then
 equals sign-off's to the reported digit, which the run of sign-off's
 timing alone on C1 had given.
 
-=====================  ======  ======  ===================
-Figure                 F5      C1      C4 (S1 sign-off)
-=====================  ======  ======  ===================
-placement, repaired    +59.6   +68.1   +68.1
-tree, built            +18.8   +25.8   +25.8
-global route, first    +5.2    +52.0   +52.0
-global route, repaired +16.5   +16.0   +16.0
-extracted, in the ECO  +16.0   +19.7   +24.2
-final setup            +23.4   +19.5   +24.2
-sign-off setup         +27.95  +24.2   +24.2
-final hold             +5.6    +4.7    +4.2
-sign-off hold          +5.24   +4.17   +4.17
-=====================  ======  ======  ===================
+======================  ======  ======  ===================
+Figure                  F5      C1      C4 (S1 sign-off)
+======================  ======  ======  ===================
+placement, repaired     +59.6   +68.1   +68.1
+tree, built             +18.8   +25.8   +25.8
+global route, first     +5.2    +52.0   +52.0
+global route, repaired  +16.5   +16.0   +16.0
+extracted, in the ECO   +16.0   +19.7   +24.2
+final setup             +23.4   +19.5   +24.2
+sign-off setup          +27.95  +24.2   +24.2
+final hold              +5.6    +4.7    +4.2
+sign-off hold           +5.24   +4.17   +4.17
+======================  ======  ======  ===================
 
 The whole sign-off run S1 on the layout of C4 gave SIGNOFF PASS, with 29
 checks passed and frozen, antenna, rebuilt, levels and faults not
@@ -78,19 +78,19 @@ global routes, which the gate read as -27.8 ps in its own session. With
 the gate at -50 ps, run C8 routed with no violation and read +31.3 ps
 setup and +8.3 ps hold on the extracted layout, so no ECO was needed.
 
-=====================  ======  ======  ======  ======  ======  ======
-Figure                 F4      C2      C3      C5      C6      C8
-=====================  ======  ======  ======  ======  ======  ======
-placement, repaired    +63.4   +85.4   +88.8   n/a     +103.2  +103.2
-tree, built            +13.5   +15.1   +16.9   +43.0   +44.6   +44.6
-tree, repaired         +21.4   +7.3    +12.1   +8.7    +13.7   +9.1
-global route, first    +17.4   -16.3   +10.6   -26.6   -23.4   -9.9
-global route, repaired +29.1   -89.4   +31.9   -74.8   -17.0   -8.7
-final setup            +40.6   n/a     +18.1   n/a     n/a     +31.3
-final hold             +9.4    n/a     +8.1    n/a     n/a     +8.3
-sign-off setup         +47.1   n/a     +23.4   n/a     n/a     +31.4
-sign-off hold          +9.2    n/a     +7.6    n/a     n/a     +8.3
-=====================  ======  ======  ======  ======  ======  ======
+======================  ======  ======  ======  ======  ======  ======
+Figure                  F4      C2      C3      C5      C6      C8
+======================  ======  ======  ======  ======  ======  ======
+placement, repaired     +63.4   +85.4   +88.8   n/a     +103.2  +103.2
+tree, built             +13.5   +15.1   +16.9   +43.0   +44.6   +44.6
+tree, repaired          +21.4   +7.3    +12.1   +8.7    +13.7   +9.1
+global route, first     +17.4   -16.3   +10.6   -26.6   -23.4   -9.9
+global route, repaired  +29.1   -89.4   +31.9   -74.8   -17.0   -8.7
+final setup             +40.6   n/a     +18.1   n/a     n/a     +31.3
+final hold              +9.4    n/a     +8.1    n/a     n/a     +8.3
+sign-off setup          +47.1   n/a     +23.4   n/a     n/a     +31.4
+sign-off hold           +9.2    n/a     +7.6    n/a     n/a     +8.3
+======================  ======  ======  ======  ======  ======  ======
 
 The top's setup after the tree and global-route repairs swings by tens of
 ps from run to run for small changes of its inputs. Runs of one input set

@@ -32,16 +32,16 @@ G2       (tree)    B2's top tree, global-route capacity cut to 60% on M3 and   n
                    45% on M2 to steer the global routes onto M5 and M7         capacity, setup -81.7 ps
 G3       (tree)    B2's top tree, detailed route without timing                the detailed router lifts M3 runs
                                                                                without timing too
-X5       17fc528   new layer tables (resistance per um of drawn wire), both   X5a top on the old slice views:
+X5       17fc528   new layer tables (resistance per um of drawn wire), both    X5a top on the old slice views:
                    levels to the final stage                                   global route +29.8 ps, final
                                                                                +45.9 ps; X5b after the slice:
                                                                                +5.6 and +22.3 ps
-G4       (tree)    X5b's top tree, global route repaired once more after its  +14.3 ps at global route, +25.3 ps
+G4       (tree)    X5b's top tree, global route repaired once more after its   +14.3 ps at global route, +25.3 ps
                    reroute                                                     extracted
-G5       (tree)    X5b's top tree, G4 with 10% and with no layer adjustment   10%: first route +27.2 ps (-70.9
+G5       (tree)    X5b's top tree, G4 with 10% and with no layer adjustment    10%: first route +27.2 ps (-70.9
                    for the global router                                       at 25%), repaired +48.5 ps,
                                                                                extracted +59.0 ps
-X6       643fc11   both fixes, both levels to the final stage, sign-off's     top +78.86/+9.07 ps, slice
+X6       643fc11   both fixes, both levels to the final stage, sign-off's      top +78.86/+9.07 ps, slice
                    slack check at each level                                   +27.16/+5.14 ps; gap 0.7 and
                                                                                5.6 ps
 G6       (tree)    X6's placed top, last hold repair without padding           not kept: tree +34.5 ps, global
