@@ -110,28 +110,44 @@ from the timing-driven build.
 4  Results
 ----------
 
-The figures of R9 and of the trial build N5 (commit 8c1f163) are listed
-below. N5's figures after the tree come from its stage reports, and its
-tree report gives the arrivals by unit.
+The figures of R9, of the trial build N5 (commit 8c1f163) and of release
+run R10 (commit f17c431) are listed below, from their stage reports and
+tree reports. R10 built the same placement and tree as N5, and its tree
+stage repaired to the new 43 ps margin.
 
-=====================================  ==============  ==============
-Figure                                 R9              N5
-=====================================  ==============  ==============
-placement setup WNS after repair       +95.5           +95.4
-built tree setup WNS                   +15.1           +55.1
-loss, placement to built tree          80.4            40.3
-worst built path                       config to       counters,
-                                       slice 0         carry to high
-top registers, late arrival            581.7 to 589.4  610.0 to 623.5
-slice registers (pin + 240.4 ps)       568.2 to 574.2  602.0 to 608.5
-spread with the slices                 21.2            21.5
-tree stage after repair                +62.2           +37.6
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Figure                                 R9              N5              R10
+=====================================  ==============  ==============  ==============
+placement setup WNS after repair       +95.5           +95.4           +95.4
+built tree setup WNS                   +15.1           +55.1           +55.1
+loss, placement to built tree          80.4            40.3            40.3
+worst built path                       config to       counters,       counters,
+                                       slice 0         carry to high   carry to high
+top registers, late arrival            581.7 to 589.4  610.0 to 623.5  610.0 to 623.5
+slice registers (pin + 240.4 ps)       568.2 to 574.2  602.0 to 608.5  602.0 to 608.5
+spread with the slices                 21.2            21.5            21.5
+tree stage after repair                +62.2           +37.6           +45.3
+first global route                     +33.9           -4.8            +5.6
+loss, repaired tree to global route    28.3            42.4            39.7
+=====================================  ==============  ==============  ==============
 
-On N5's built tree the worst paths lie inside the top. Their loss is the
-launch clock's late derate over the tree less the capture's early one
-(about 630 ps later against 590 ps), with no change of data path, so
-their 24 to 52 ps loss follows from the tree's depth, which the slices'
-own 240 ps of tree set, and not from its balance (``make measure-tree``
-on N5: largest loss 74.2 ps on a scan output path, mean 17.6 ps over the
-60 paths of its first report, which took 20 of each path group).
+On the built tree of N5 and R10 the worst paths lie inside the top. Their
+loss is the launch clock's late derate over the tree less the capture's
+early one (about 630 ps later against 590 ps), with no change of data
+path, so their 24 to 52 ps loss follows from the tree's depth, which the
+slices' own 240 ps of tree set, and not from its balance (``make
+measure-tree`` on R10: largest loss 74.2 ps on a scan output path, mean
+40.5 ps over the 20 worst paths). No path into a slice's configuration
+pins is among them.
+
+The loss from the repaired tree to the first global route (42.4 ps in
+N5) exceeded the top's 36 ps clock-tree setup margin, so that margin was
+raised to 43 ps (commit 7109857); in R10 the step lost 39.7 ps, and
+``make stage-margins`` passed every step at both levels.
+
+5  Not checked
+--------------
+
+N1 to N4 were not taken past the tree stage, and N5's top sign-off run
+did not end. No tree was built with another seed, so how far the 21.5 ps
+spread moves between runs is not known.
