@@ -267,20 +267,21 @@ Results
 -------
 
 The figures before and after are listed below. R9 is the release run of
-release 2.1, and V2 gives the committed bench.
+release 2.1, V2 gives the committed bench, and R10, the release run of
+release 2.2, gives it on its own layouts.
 
-==========================  =====================  =====================
-Figure                      R9                     V2
-==========================  =====================  =====================
-slice mutants, all          29/30, survivor 13     30/30
-slice mutants, control      20/20                  20/20
-top mutants, all            29/30, survivor 8      30/30
-top mutants, control        19/20, survivor 104    19/20, survivor 104
-slice lines, branches       100%, 99.3%            100% (586), 100% (267)
-top lines, branches         100%, 99.5%            100% (974), 100% (428)
-sustained workload          4.000, no stall        4.000, no stall
-idle latency                17 cycles              17 cycles
-==========================  =====================  =====================
+==========================  ======================  ======================  ======================
+Figure                      R9                      V2                      R10
+==========================  ======================  ======================  ======================
+slice mutants, all          29/30, survivor 13      30/30                   30/30
+slice mutants, control      20/20                   20/20                   20/20
+top mutants, all            29/30, survivor 8       30/30                   30/30
+top mutants, control        19/20, survivor 104     19/20, survivor 104     19/20, survivor 104
+slice lines, branches       100%, 99.3%             100% (586), 100% (267)  100% (586), 100% (267)
+top lines, branches         100%, 99.5%             100% (974), 100% (428)  100% (974), 100% (428)
+sustained workload          4.000, no stall         4.000, no stall         4.000, no stall
+idle latency                17 cycles               17 cycles               17 cycles
+==========================  ======================  ======================  ======================
 
 Mutant 104 is the counter shadow that only the counters' unit testbench
 reaches, as described above, so the top stays at 19 of 20 control
