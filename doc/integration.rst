@@ -17,12 +17,13 @@ on M1 to M7 and leaves M8 and M9 to the chip. The ports, records, registers
 and ordering rules are specified in *Foix-KHE Interface*, and the design,
 floorplan and budgets in *Foix-KHE Specification*.
 
-Every measured figure names the run that gave it, as listed in *Runs*. R9
-is the release run of release 2.1 (commit b330eac). It built both levels
+Every measured figure names the run that gave it, as listed in *Runs*. R10
+is the release run of release 2.2 (commit f17c431). It built both levels
 from a clean checkout, ran both sign-offs and the project's own
-simulations and measurements, and is recorded in *Release 2.1*. Figures
-from earlier layouts name their run. R2 to R5 and R7 are the release runs
-of releases 1.0 to 1.3 and 2.0, and B1 is release 1.1 built again.
+simulations and measurements, and is recorded in *Release 2.2*. Figures
+from earlier layouts name their run. R2 to R5, R7 and R9 are the release
+runs of releases 1.0 to 1.3, 2.0 and 2.1, and B1 is release 1.1 built
+again.
 
 
 2  Placement and connection
@@ -32,7 +33,7 @@ of releases 1.0 to 1.3 and 2.0, and B1 is release 1.1 built again.
 ------------
 
 The block is a portrait rectangle with the long side running north to
-south. Its outline, from the routed DEF of run R9, is listed below.
+south. Its outline, from the routed DEF of run R10, is listed below.
 
 =============================  ================================================
 Item                           Value
@@ -57,32 +58,32 @@ The derivation of the outline from the slice's cell area is given in
 ---------
 
 The signal pins are listed below by interface, from the routed DEF of run
-R9. Spans are pin centres, x from the west edge and y from the south edge.
+R10. Spans are pin centres, x from the west edge and y from the south edge.
 The die's centre line is at x = 156.600 um.
 
 =================  =============================  ====  =====  ==========  ================
 Interface          Ports                          Pins  Edge   Layers      Span (um)
 =================  =============================  ====  =====  ==========  ================
-ingress            ``ing_valid``, ``ing_ready``,  520   south  303 on M5,  x 129.9 to 183.2
-                   ``ing_data``                                217 on M7
-egress             ``egr_valid``, ``egr_ready``,  148   south  95 on M5,   x 148.5 to 171.6
-                   ``egr_data``                                53 on M7
-core controls      ``clk``, ``rst_n``,            4     south  1 on M5,    x 134.5 to 156.2
+ingress            ``ing_valid``, ``ing_ready``,  520   south  301 on M5,  x 130.2 to 180.8
+                   ``ing_data``                                219 on M7
+egress             ``egr_valid``, ``egr_ready``,  148   south  87 on M5,   x 144.4 to 169.9
+                   ``egr_data``                                61 on M7
+core controls      ``clk``, ``rst_n``,            4     south  1 on M5,    x 99.9 to 182.5
                    ``scan_en``, ``scan_mode``                  3 on M7
-AHB-Lite           ``ahb_*``, 59 inputs and       94    north  62 on M5,   x 126.7 to 186.6
-                   35 outputs                                  32 on M7
-fabric controls    ``hclk``, ``hresetn``          2     north  2 on M5     x 143.5 to 156.7
-fabric scan chain  ``scan_in[16]``,               2     north  2 on M5     x 133.6 to 179.8
-                   ``scan_out[16]``
-core scan chains   ``scan_in[c]``,                16    west   11 on M4,   y 20.9 to 727.7
-                   ``scan_out[c]``, c < 8                      5 on M6
-core scan chains   ``scan_in[c]``,                16    east   10 on M4,   y 20.9 to 736.7
-                   ``scan_out[c]``, 8 ≤ c < 16                 6 on M6
+AHB-Lite           ``ahb_*``, 59 inputs and       94    north  58 on M5,   x 126.7 to 186.6
+                   35 outputs                                  36 on M7
+fabric controls    ``hclk``, ``hresetn``          2     north  2 on M5     x 143.5 to 155.8
+fabric scan chain  ``scan_in[16]``,               2     north  1 on M5,    x 132.7 to 178.8
+                   ``scan_out[16]``                            1 on M7
+core scan chains   ``scan_in[c]``,                16    west   12 on M4,   y 18.8 to 727.7
+                   ``scan_out[c]``, c < 8                      4 on M6
+core scan chains   ``scan_in[c]``,                16    east   12 on M4,   y 20.9 to 747.6
+                   ``scan_out[c]``, 8 ≤ c < 16                 4 on M6
 =================  =============================  ====  =====  ==========  ================
 
 The pin placement script holds the south pins within 60 um of the centre
-line and the north pins within 30 um of it. In R9 ``clk`` is at x = 155.1 um
-on the south edge, on M7, and ``hclk`` at x = 156.7 um on the north edge, on
+line and the north pins within 30 um of it. In R10 ``clk`` is at x = 99.9 um
+on the south edge, on M7, and ``hclk`` at x = 155.8 um on the north edge, on
 M5. The pins are placed by the layout tool within those ranges, so their
 exact positions can move between builds. The two pins of each core scan
 chain lie on the edge behind the slice that the chain passes, within that
@@ -98,7 +99,7 @@ from an input to an output. ``ahb_irq`` is an active-high level in the
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its grid ends on M7
 straps, which are its supply pins. The straps of the top's grid, from its
-grid script and the routed DEF of run R9, are listed below.
+grid script and the routed DEF of run R10, are listed below.
 
 =====  ==========  ========  ===============  ====================================
 Layer  Direction   Width     Pitch of a net   Extent
@@ -143,15 +144,17 @@ listed below.
 ================  =====  ======================  ======================  ====================
 Level             Share  ``VDD``                 ``VSS``                 Source
 ================  =====  ======================  ======================  ====================
-slice             1.5%   2.39 mV (0.34%)         1.37 mV (0.20%)         R9
-top               1.5%   7.46 mV (1.07%)         7.54 mV (1.08%)         R9
+slice             1.5%   2.44 mV (0.35%)         1.37 mV (0.20%)         R10
+top               1.5%   7.45 mV (1.06%)         7.52 mV (1.07%)         R10
 ================  =====  ======================  ======================  ====================
 
-Run R9 counted each slice at the 35.15 mW of the slice's own sign-off in
-the same run, so the top's grid carried 319 mW at TT, of which the top's
-own cells draw 37 mW. The worst drops of the two levels add to at most
-1.41% on ``VDD`` (0.34% and 1.07%) and 1.27% on ``VSS``, within the 3% of
-each rail.
+Run R10 counted each slice at the 35.09 mW of the slice's own sign-off in
+the same run, so the top's grid carried 314 mW at TT, of which the top's
+own cells draw 33 mW. The worst drops of the two levels add to at most
+1.41% on ``VDD`` (0.35% and 1.06%) and 1.27% on ``VSS``, within the 3% of
+each rail. ``make measure-ir``, which adds the slice's drop to the top's at
+each slice and counts it against 0.63 V, gives at most 9.89 mV (1.57%) on
+``VDD`` and 8.89 mV (1.41%) on ``VSS`` in R10.
 
 2.5  Routing over the block
 ---------------------------
@@ -171,13 +174,13 @@ places the slice by itself must route only its own buses on them.
 -----------
 
 The clocks are listed below. The insertion delay is the mean arrival of the
-clock at the top's own registers, from the sign-off report of run R9.
+clock at the top's own registers, from the sign-off report of run R10.
 
 ========  ==========  ===========  =====================================
 Clock     Functional  Test modes   Insertion delay at SS, TT and FF
 ========  ==========  ===========  =====================================
-``clk``   1.0 GHz     100 MHz      558 ps, 426 ps, 351 ps
-``hclk``  500 MHz     100 MHz      117 ps, 85 ps, 67 ps
+``clk``   1.0 GHz     100 MHz      589 ps, 455 ps, 379 ps
+``hclk``  500 MHz     100 MHz      128 ps, 93 ps, 73 ps
 ========  ==========  ===========  =====================================
 
 ``clk`` runs the datapath, every slice, ingress and egress. ``hclk`` runs
@@ -196,10 +199,11 @@ at SS and FF with 5% OCV, 30 ps of setup and 8 ps of hold uncertainty, a
 BUFx4 (RVT) driver on every input and a 10 fF load on every output. Each
 delay is counted from the register clock pin nearest the clock's mean
 arrival at the top's own registers (section 3.1), not from the clock pin.
-The slices' registers are not counted in that mean. They are clocked 16 to
-34 ps before the top's at SS (flat timing of run R9), so a chip that times
-the block flat, with every register counted, starts the port budgets up to
-27 ps earlier at SS and 9 ps earlier at FF (run R9).
+The slices' registers are not counted in that mean. On the paths across
+the slice boundary they are clocked 19 to 32 ps before the top's at SS
+(flat timing of run R10), so a chip that times the block flat, with every
+register counted, starts the port budgets up to 18 ps earlier at SS and
+6 ps earlier at FF (run R10).
 Every minimum delay is 0.
 
 =========================  =====================  ========  ===========  ============
@@ -226,9 +230,9 @@ shift and capture modes every port gets 40% of the 10 ns period (4,000 ps)
 against its own clock, and in the functional mode ``scan_en`` and
 ``scan_mode`` are held at 0. ``rst_n`` is asynchronous and has no budget
 against either clock. Its path to the reset synchronizer is held to 1.0 ns,
-with no hold check. The worst setup path of the top in run R9 is an
-ingress input, ``ing_valid[2]`` to its skid register, with +63.8 ps at SS.
-The worst hold slack is +8.9 ps at FF.
+with no hold check. The worst setup path of the top in run R10 is an
+ingress input, ``ing_valid[2]`` to its skid register, with +55.0 ps at SS.
+The worst hold slack is +7.5 ps at FF.
 
 3.3  Resets
 -----------
@@ -310,10 +314,12 @@ hand-off netlist, SPEF, functional SDC and the slice's hand-off Liberty in
 the layout tool, and fails if they differ from the flow's database with the
 same constraints by more than 1 ps. In run B1, release 1.1 rebuilt with the
 layout of release run R3, they agreed exactly. They agreed exactly in
-release runs R4, R5, R7 and R9 too. In R9 the views gave up to 13.28 ps
-less slack than sign-off on the outputs and 6.27 ps less setup slack on
-the bus inputs. On the lane inputs they gave up to 0.05 ps less setup
-slack than sign-off (R7: 29.55 ps and 6.31 ps less, 0.58 ps more). The analysis below was made on B1.
+release runs R4, R5, R7, R9 and R10 too. In R10 the views gave up to
+30.01 ps less slack than sign-off on the outputs and 0.36 ps less setup
+slack on the bus inputs. On the lane inputs they gave up to 7.85 ps less
+setup slack than sign-off (R9: 13.28 ps, 6.27 ps and 0.05 ps less, R7:
+29.55 ps and 6.31 ps less, 0.58 ps more). The analysis below was made on
+B1.
 
 The worst slack of each interface is listed below, in ps, from three
 sessions on the same netlist and parasitics: the hand-off views in the
@@ -454,7 +460,7 @@ enable of every clock gate is driven by ``scan_en``.
 Scan is full. Every flop of both levels is a scan flop except the two flops
 of the core reset synchronizer, and no chain mixes clock domains. The 17
 chains of the top, traced from each scan output back to its scan input in
-the routed netlists of run R9 and shifted through them in simulation, are
+the routed netlists of run R10 and shifted through them in simulation, are
 listed below.
 
 ============  ========  ======================  ==================================  ======  ==========
@@ -506,7 +512,7 @@ The counts are listed below.
 Netlist                             Registers   Without constants   Pins blocked
 ==================================  ==========  ==================  ============
 release run R7 (no test path)       369         369                 0
-release run R9 (test paths)         0           369                 485
+release run R10 (test paths)        0           369                 485
 ==================================  ==========  ==================  ============
 
 Test patterns cannot reach the following, which must be covered by other
@@ -529,9 +535,9 @@ differ cannot be tested either.
 
 Three equivalence checks run on each release, with the scan enable held
 inactive and the scan outputs left out. The table below gives what each
-proved in release run R9 and what it left to simulation. ``make signoff``
+proved in release run R10 and what it left to simulation. ``make signoff``
 runs the top's own proof, and the slice's (``make khe_slice-equiv``) runs
-in CI on the placed slice, so R9 did not run it.
+in CI on the placed slice, so R10 did not run it.
 
 =========================  ===========================================  ===========================================
 Check                      Proved                                       Left to simulation
@@ -573,12 +579,12 @@ SRAM layout       The kit has no layout for the SRAMs. The GDS places each
                   SRAM as a reference to an empty cell, which the chip must
                   fill, and DRC and LVS take the SRAMs as their LEF pins.
 LVS               ASAP7 has no LVS deck. Sign-off traced the GDS's metal and
-                  vias to the cells' pins and extracted no device (R9).
+                  vias to the cells' pins and extracted no device (R10).
                   At the top the slices were traced to their pins only.
 DRC               The deck ran on the sample of windows that sign-off draws,
-                  52 of 260 at the slice and 519 of 2,592 at the top (R9).
+                  52 of 260 at the slice and 519 of 2,592 at the top (R10).
                   Markers in rules that stock blocks break too are not
-                  judged (26,891 in 10 rules and 223,539 in 14 rules).
+                  judged (26,807 in 10 rules and 229,999 in 16 rules).
 antennas          The kit has no antenna rules, so antennas are not checked.
 parasitics        One set of extraction rules serves the slow and the fast
                   corner.
@@ -587,32 +593,48 @@ power             Activity comes from a simulation without cell delays, so
                   typical Liberty power, so power and drop are estimates.
 ================  ===========================================================
 
-The slice's worst setup path at sign-off is a port path, from
-``in_valid[2]`` to the clock gate of its lane's input register, with
-+43.81 ps at SS (R9). Its worst SRAM read path, an estimate, runs from
-the predicate SRAM's read data through the window compare to the filter's
-``out_valid``, with +60.0 ps at SS (``make measure-read-paths`` on R9's
-routed slice and sign-off extraction). In R7, without the test-path
-selects, the worst read path ran from visited-set bank 1 through the hash
-to the kick engine's held other-bucket address, with +47.5 ps. Sign-off
-times every read at 327.6 ps, the slow view's 312.0 ps with the 5% derate.
-*Foix-KHE Specification*, section 9.3 (S4 timing) budgets 325 ps for an
-SRAM read at SS, and at that figure the paths would have 2.6 ps more. Flat
-timing of both levels together (``make measure-flat`` in R9) gave +45.1 ps
-of setup at SS and +8.5 ps of hold at FF. Both worst paths lie inside the
-slices.
+The slice's worst setup path at sign-off runs inside the visited set, from
+the kick engine's ``u_visited_set.u_kick_engine.kick_table`` to
+``u_visited_set.res_victim_data[1][15]``, with +53.05 ps at SS (R10). In
+R9 it was a port path, from ``in_valid[2]`` to the clock gate of its
+lane's input register, with +43.81 ps. The slice's worst SRAM read path,
+an estimate, runs from the predicate SRAM's read data through the window
+compare to the filter's ``out_valid``, with +78.1 ps at SS (``make
+measure-read-paths`` on R10's routed slice and sign-off extraction; R9
++60.0 ps). In R7, without the test-path selects, the worst read path ran
+from visited-set bank 1 through the hash to the kick engine's held
+other-bucket address, with +47.5 ps. Sign-off times every read at
+327.6 ps, the slow view's 312.0 ps with the 5% derate. *Foix-KHE
+Specification*, section 9.3 (S4 timing) budgets 325 ps for an SRAM read at
+SS, and at that figure the paths would have 2.6 ps more.
+
+Flat timing of both levels together (``make measure-flat`` in R10) gave
++35.6 ps of setup at SS and +7.4 ps of hold at FF, and both worst paths
+lie in the top. The setup path runs from
+``g_ingress[1].u_ingress.head_data[21]`` to ``scan_out[4]``. Flat timing
+counts that output's delay from a register inside slice 7, the one
+nearest the mean arrival of every register, which is clocked 16.7 ps
+before the reference register of the top's own timing with the slices'
+views (section 3.2). It also takes that register's early clock, as the
+layout tool does (section 4). Sign-off gives the same path +114.3 ps. The
+hold path is a scan path, from ``g_slice[6].u_overflow_id_mid.q[14]`` to
+``g_slice[6].u_return_mid.out_data[30]``, and is the top's worst hold path
+at sign-off too. In R9 both worst paths lay inside the slices.
 
 Timed with the slices' Liberty views, the top's slack on every path across
-the slice boundary lies within 3.9 ps of flat timing's, once the port
-paths are counted from the same reference register (R9). The slice's
+the slice boundary lies within 4.8 ps of flat timing's, once the port
+paths are counted from the same reference register (R10). The slice's
 input port buffers stand next to their pins, so each loaded input pin of
-the view carries 0.7 to 1.3 fF. In R2, where the buffers stood
-near their loads, the predicate data pins carried up to 17.7 fF of wire
-inside the slice, and 24 paths into them differed from flat timing by
-10.1 to 14.8 ps.
+the view other than ``clk`` carries 0.7 to 1.6 fF. In R2, where the
+buffers stood near their loads, the predicate data pins carried up to
+17.7 fF of wire inside the slice, and 24 paths into them differed from flat
+timing by 10.1 to 14.8 ps.
 
-Both levels are signed off. In R9 the whole sign-off runs of ``make
+Both levels are signed off. In R10 the whole sign-off runs of ``make
 signoff`` read SIGNOFF PASS at the slice (28 checks passed) and at the top
-(29 checks passed). The slice's release run of R9 read SIGNOFF PASS too
-(29 checks passed), and the top's repeated release run read SIGNOFF PASS
-(30 checks passed) after a first one failed, as *Release 2.1* gives.
+(29 checks passed). The release runs of R10 read SIGNOFF PASS too, at the
+slice with 29 checks passed and at the top with 30, each on its first
+call, as *Release 2.2* gives. ``make signoff`` itself ended with one step
+failed, ``make measure``, because 59.1% of the slice's nets over 20 um and
+37.3% of the top's have an estimated capacitance within 10% of sign-off's
+extraction, against the 90% required of the layer RC (R10).

@@ -611,7 +611,7 @@ are recorded in ``runs/sram_test_path.rst``.
 ----------
 
 The slice is a portrait rectangle near 1:1.6 with its pins on the west edge,
-which faces the spine. Its outline in release run R9 is listed below.
+which faces the spine. Its outline in release run R10 is listed below.
 
 =========================  ======================================
 Item                       Value
@@ -622,7 +622,7 @@ utilization at floorplan   53.1%, as defined in section 9.1
 signal pins                742 on the west edge, 500 on M4 and
                            242 on M6
 M6 tracks                  2,970 over the die height
-M6 tracks left to the top  851 after the supply straps (28.7%)
+M6 tracks left to the top  852 after the supply straps (28.7%)
 =========================  ======================================
 
 The six SRAMs stand in three columns at the east edge, with their pins
@@ -649,24 +649,29 @@ A 256 × 64 SRAM has 139 signal pins. The predicate SRAM uses 97 of its 128
 data bits, so 205 of its pins carry signals and the others are tied or left
 open beside it. One M6 track in three (990 of 2,970) is kept free of slice
 wiring for the top's buses. The slice's 69 M6 supply straps, 0.288 um wide,
-each cover one reserved track and reach into the next, so 851 reserved
-tracks remain free of metal in the slice's abstract, and the top's global
-router counts about 862 of them as usable. The 622 crossing signals take
-31% of the 1,980 tracks left to the slice before the straps.
+each cover one reserved track and reach into the next, so they close 138
+reserved tracks and 852 remain free, and the top's global router counts
+about 862 as usable. The 622 crossing signals take 31% of the 1,980 tracks
+left to the slice before the straps.
 
 The slice routes and supplies on M1 to M6, and its supply pins are its M6
 straps.
 
-These figures are those of the routed slice of release run R9, read from
-its DEF, except the M6 tracks left to the top, which were counted on the
-LEF abstract of release run R7.
+These figures are those of the routed slice of release run R10, read from
+its DEF, except the M6 tracks left to the top. Those were counted by ``make
+measure-slice-tracks`` on the routed top of R10, which takes a reserved
+track as free over a slice where a wire of the minimum width passes every
+M6 shape of the slice's abstract at the layer's spacing. Each of the eight
+slices leaves 852 tracks free, one more than the 851 counted on the LEF
+abstract of release run R7, and the same as the count on the routed top
+of R9. The top's signal wires use 2 to 387 of them over a slice.
 
 8.2  Top
 --------
 
 The top holds eight slices in two columns of four beside a central spine.
 The west column holds mirrored (MY) copies, so that every slice's pins face
-the spine. The outline, from the routed top of release run R9, is listed
+the spine. The outline, from the routed top of release run R10, is listed
 below.
 
 =========================  ======================================
@@ -728,7 +733,7 @@ The slice outline follows from its cell and SRAM area at 53% utilization,
 counted as cell and macro area over core area. The floorplan step sizes the
 core from the synthesized netlist, and counts every flop that the scan step
 will swap at the area of its scan twin, because the outline is fixed before
-the swap. Counted so, the synthesized netlist of release run R9 gives
+the swap. Counted so, the synthesized netlist of release run R10 gives
 6,471 um2 of cells, 11,727 flops among them, and the six SRAMs take
 4,916 um2 (five of 16.72 × 42.0 um and one of 16.72 × 84.0 um). At 53% these
 need a core of 21,484 um2, which at 1:1.6 is 115.88 × 185.4 um. The step
@@ -759,7 +764,7 @@ and west edges, 313.200 um in all. The height is 4 × 190.080 um of slices,
 806.400 um in all, with the slices at a pitch of 198.144 um. Every channel
 is within the 12 um limit. The core lies 2.16 um inside the die on each
 side and measures 308.880 × 801.900 um. Counted as for the slice, the top's
-floorplan in R9 holds 4,946 um2 of its own cells and 183,280 um2 of slices
+floorplan in R10 holds 4,952 um2 of its own cells and 183,280 um2 of slices
 in a core of 247,691 um2, which is 76.0%. The requirements set no utilization
 for the top.
 
@@ -976,7 +981,7 @@ Stage  Level     Register
 
 The lane FIFO and the frontier FIFO pass an edge or vertex through in the
 cycle it arrives when they are empty, so neither adds a stage. The budget
-and the figure measured by the bench in release run R9 are compared below.
+and the figure measured by the bench in release run R10 are compared below.
 
 =========================================================  ==================
 Figure                                                     Cycles
@@ -1005,7 +1010,7 @@ is therefore built with eight slices.
 
 The cell counts of synthesis and the totals they give are listed below. The
 first synthesis (runs P1 and P2) had 12-entry lane FIFOs and the rotating
-slot choice; the present one (release run R9) has 16-entry FIFOs and the
+slot choice; the present one (release run R10) has 16-entry FIFOs and the
 balanced slot choice. Both counts come from the synthesis reports of the
 flow at 1000 ps.
 
@@ -1013,10 +1018,10 @@ flow at 1000 ps.
 Item                         First           SRAMs  Distance  Present         Distance
 ===========================  ==============  =====  ========  ==============  ========
 slice, synthesis             24,757          6                30,942
-top's own cells, synthesis   23,937          0                23,928
-total at 6 slices            172,479         36     0.413     209,580         0.267
-total at 7 slices            197,236         42     0.168     240,522         0.293
-total at 8 slices            221,993         48     0.078     271,464         0.318
+top's own cells, synthesis   23,937          0                23,987
+total at 6 slices            172,479         36     0.413     209,639         0.268
+total at 7 slices            197,236         42     0.168     240,581         0.293
+total at 8 slices            221,993         48     0.078     271,523         0.318
 ===========================  ==============  =====  ========  ==============  ========
 
 The first synthesis set ``NUM_SLICES`` to eight. The deeper lane FIFOs, the
@@ -1043,13 +1048,14 @@ each level.
 The RTL is frozen at commit 620bcab, after the first full pass of both
 levels through layout and sign-off. Line and branch coverage of the bench
 was 100% at both levels then and is checked in CI from this commit on. In
-release run R9 lines stay at 100%, and branches are at 99.3% at the slice
-and 99.5% at the top: the scan-mode arms of the SRAM wrappers' selects
-(commit f815fa9) are not reached, because no run sets scan mode. The
+release run R9 lines stayed at 100%, and branches fell to 99.3% at the
+slice and 99.5% at the top, because no run set scan mode and the scan-mode
+arms of the SRAM wrappers' selects (commit f815fa9) were not reached. The
 ``predicates`` run now goes on with an SRAM test-path test in scan mode,
-which reaches them and brings branches to 100% at both levels (bench runs
-V2-slice and V2-top). Any later change to the RTL cites the report, review
-finding or failing test that calls for it.
+which reaches them (bench runs V2-slice and V2-top), and in release run R10
+lines and branches are at 100% at both levels. Release 2.2 leaves the RTL
+as it is, and its new tests are in the bench alone. Any later change to the
+RTL cites the report, review finding or failing test that calls for it.
 
 The changes made since the freeze are listed below.
 
