@@ -90,6 +90,15 @@ R8      9e33c79   khe_top    final, failed   +50.3     0        +8.0   n/a      
 E3      1048bdb   khe_top    final           +51.3     0        +8.0   n/a       0    n/a         ``release_2_1.rst``
 R9      b330eac   khe_slice  release         +43.81    0        +8.4   n/a       0    7,631       ``release_2_1.rst``
 R9      b330eac   khe_top    release         +63.77    0        +8.9   n/a       0    7,955       ``release_2_1.rst``
+N1      27d8f59   khe_top    tree, failed    n/a       n/a      n/a    n/a       n/a  n/a         ``clock_tree_slices.rst``
+N2      (tree)    khe_top    tree, failed    n/a       n/a      n/a    n/a       n/a  n/a         ``clock_tree_slices.rst``
+N3      (tree)    khe_top    tree, failed    n/a       n/a      n/a    n/a       n/a  n/a         ``clock_tree_slices.rst``
+N4      (tree)    khe_top    tree            +55.1     0        n/a    n/a       n/a  n/a         ``clock_tree_slices.rst``
+N5      8c1f163   khe_slice  sign-off        +53.05    0        +8.1   n/a       0    7,555       ``clock_tree_slices.rst``
+N5      8c1f163   khe_top    final           +42.4     0        +1.8   n/a       0    n/a         ``clock_tree_slices.rst``
+R10     f17c431   khe_slice  release         +53.05    0        +8.1   n/a       0    7,555       ``release_2_2.rst``
+R10     f17c431   khe_top    release         +55.02    0        +7.5   n/a       0    6,294       ``release_2_2.rst``
+G7      (tree)    khe_top    slack only      +70.27    0        +7.8   n/a       0    n/a         ``global_route_gap.rst``
 ======  ========  =========  ==============  ========  =======  =====  ========  ===  ==========  ==========================
 
 P1 to P3 ran on the working tree while the visited set was being written,
@@ -209,3 +218,17 @@ in the ECO stage. E3 reran the top's routed stage on R8's build with the
 router called again while violations remain (the flow of commit 1048bdb),
 which closed the route, and ran to the final stage at 4 threads. R9 is the
 release run.
+
+N1 to N4 ran the top's tree stage alone, from the placement of N1, in one
+build folder at 10 threads, while the slice pins' clock lead and the
+balanced tree were being written (*Top clock tree and the slices*); N1's
+and N4's content was then committed. Their WNS is that of the built tree
+before its repair. N5 ran ``make signoff`` from that folder at commit
+8c1f163; the slice was signed off, and the machine was shut down during
+the top's sign-off run, which had not ended, and its build folder was
+lost with it. Its top figures are those of its final stage. R10 is the
+release run of release 2.2 (*Release 2.2*); a first start of it on commit
+7109857 was stopped by hand before any sign-off run had ended. G7 reran
+the top's global-route stage and the stages after it on a copy of R10's
+build at 4 threads, with the stage's estimates on the extraction rules
+(*Global-route gap and layer model*, section 9).

@@ -410,3 +410,71 @@ stage's repair is not known. The spine's track use was counted on R7's
 routed top, for the spine's width. The estimate's clock and short-net
 error (section 8.1) belongs to the layer model of finding J2 and was not
 changed here.
+
+9  Release 2.2: the stage's repair held (finding M3)
+----------------------------------------------------
+
+In R9 the first global route of the top read +33.9 ps against the stage's
+13 ps setup margin, yet the stage ended at +52.7 ps, 11.1 ps below
+sign-off's +63.8 ps, after its repair had resized 12,654 cells. The
+stage's log gives two causes. The design repair, which the stage ran on
+every call, buffered 17,259 nets that broke no limit and took setup from
++33.9 to -307.2 ps (444 failing ends); the timing repair then sized cells
+over the whole design, not only on the failing paths, to recover it. So
+the repair acted on paths above its margin because the design repair
+first pushed them below it.
+
+9.1  Fix
+~~~~~~~~
+
+Every stage's setup repair now runs only if its setup margin is missed,
+and then changes only cells of the failing paths; hold repair runs only
+if its hold margin is missed, and pads only the ends that miss it
+(commits f66740e, 5e56137). The global-route stage runs its design repair
+only where a slew, capacitance or fanout limit fails. In trial N5 two
+nets broke a slew limit (scan flops' outputs), and the design repair
+then inserted 17,944 buffers in 16,873 nets and took setup to -111.5 ps
+(489 failing ends), so the stage now holds every net but the failing
+ones while the design repair runs (commit 3a74d30). On the slice's global
+routes with its slew limit lowered to 183 ps, which 33 nets then broke,
+the held repair buffered those 33 nets, and 159 without the hold.
+
+9.2  Figures
+~~~~~~~~~~~~
+
+Release run R10 ran with every repair held. Trial G7 reran the top's
+global-route stage and the stages after it on a copy of R10's build, at 4
+threads, with the global-route stage's estimates on the extraction rules
+that sign-off's extraction uses (``set_extraction_rules_file``) instead
+of the layer tables: one attempt at the estimate's own error of section
+8.1. Its sign-off figure is that of sign-off's slack check alone on its
+final layout.
+
+=================================  ============  ============  ============
+Top, setup at SS (ps)              R9            R10           G7
+=================================  ============  ============  ============
+first global route                 +33.9         +5.6          +7.8
+design repair                      17,259 nets   2 nets        3 nets
+timing repair                      12,654 cells  8 cells       none
+repaired global route              +52.7         +30.2         +23.9
+detailed route, extracted          n/a           +55.4         +69.5
+final                              +64.2         +55.4         +69.5
+sign-off                           +63.8         +55.0         +70.3
+gap to sign-off                    11.1          24.8          46.4
+gap without the stage's repair     29.9          49.4          62.5
+top's cells after the stage (um2)  8,229         6,568         6,563
+=================================  ============  ============  ============
+
+The cells after the stage are ``scripts/area_report.py`` on each run's
+``5_1_grt.def`` (trial N5: 8,040 um2). R10's gap of 24.8 ps meets the
+25 ps limit by 0.2 ps. It is now the estimate's own error less what the
+stage's repair gained to its margin: the repair took the stage from +5.6
+to +30.2 ps, 8 cells resized for one failing end and 42 hold buffers, and
+the detailed route then gained another 25.2 ps. G7's estimates gave the
+clock tree 89 ps less latency than the layer tables (615 against 704 ps
+at SS), close to the routed 643 ps, but the first route's setup moved by
+2.2 ps only, and the gap grew, since the stage then needed no setup
+repair at all, and sign-off's slack check read +70.3 ps on its final
+layout (hold +7.8 ps at FF). The estimate's error on the worst paths lies
+in the global routes' lengths, which per-length values of either kind do
+not change; G7 is not kept.
