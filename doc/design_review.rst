@@ -394,3 +394,58 @@ L5    The test paths grow the slice's core    medium, a goal      The top's side
       widen the top to 253,261 um2 against                        from 6.48 to 6.048 um (commit         22,910 um2, both goals pass
       its 253,000 um2 goal.                                       0f82120).
 ====  ======================================  ==================  ====================================  ================================
+
+9  Release 2.1 findings
+=======================
+
+The findings M1 to M5 were made on release 2.1 (release run R9) and in the
+work on release 2.2. Each is listed below with the run or test that shows
+its state. The trials are recorded in ``runs/clock_tree_slices.rst``,
+``runs/global_route_gap.rst`` (section 9) and ``runs/bench_mutants.rst``,
+and the release run in ``runs/release_2_2.rst``.
+
+====  ======================================  ==================  ====================================  ================================
+Case  Failing case                            Severity            Fix                                   Covering test or run
+====  ======================================  ==================  ====================================  ================================
+M1    The top's loss from placement to its    medium,             Before the tree each slice pin leads  release run R10: loss 40.3 ps
+      built tree was 39.7, 71.9 (C3) and      requirement 7       by the view's max path at 20 ps less  (+95.4 to +55.1 ps); tree spread
+      80.4 ps (R9) with one floorplan, above                      its min path at an ideal edge (49.4   21.5 ps within its 40 ps bound
+      its 72 ps margin in R9. Before the                          ps on R10's view), taken off before   (slices' registers 602.0 to
+      tree an ideal slice pin led the top's                       the tree is built; the tree is built  608.5 ps, top registers 610.0 to
+      registers by the view's min clock tree                      for balance alone, and its skew       623.5 ps); ``make
+      path alone, and the timing-driven tree                      bound and group report count each     stage-margins`` passes every
+      spent skew on the paths into and out                        slice at its pin plus its view's      step at both levels;
+      of the slices.                                              insertion delay (commits 27d8f59 to   ``tests/cases/block-clock-lead``
+                                                                  8c1f163); the clock-tree setup
+                                                                  margin covers trial N5's 42.4 ps
+                                                                  (commit 7109857).
+M2    A level's final target merged its GDS   medium, a release   The merge runs only when the digest   release run R10: ``make
+      again on every call, so ``make          not reproducible    of the final DEF, the merged layouts  readme-picture`` and ``make
+      readme-picture`` or ``make handoff``                        and the kit's inputs changes, and     handoff`` kept both GDS, and
+      after sign-off gave a GDS that                              says ``GDS kept`` otherwise (commit   both release runs passed
+      sign-off had not judged (R9's first                         3418053).                             ``levels`` and ``record`` on
+      top release run).                                                                                 their first call
+M3    In R9 the global-route stage's repair   medium,             Each stage's setup and hold repair    release run R10: the stage's
+      sized 12,654 cells although the first   requirement 6 and   runs only where its margin is missed  design repair buffered the 2
+      global route met the stage's margin,    area                and then on the failing paths alone   failing nets (3 buffers), its
+      so part of requirement 6's gap came                         (commits f66740e, 5e56137); the       timing repair resized 8 cells;
+      from the repair. Its timing repair                          global-route stage's design repair    gap 24.8 ps (+30.2 against +55.0
+      sized every cell together once any end                      runs only on the nets that break a    ps), 49.4 ps without the repair;
+      failed, and its design repair buffered                      limit, every other net held (commit   top cell area 6,294 um2 against
+      17,259 nets that broke no limit                             3a74d30).                             R9's 7,955 um2; trial G7 not
+      (17,944 buffers for 2 failing nets in                                                             kept
+      trial N5).
+M4    Slice mutant 13 and top mutant 8        medium, a test gap  The ``predicates`` run tests every    bench runs V2-slice and V2-top,
+      (predicate write data bits 70 and 72                        SRAM wrapper's test path in scan      and release run R10: slice 30/30
+      stuck at 1) survived, because the                           mode and predicate windows and edge   and 20/20, top 30/30 and 19/20
+      bench never set scan mode or the upper                      timestamps over the full 48 bits      (104 survives, listed), lines
+      timestamp bits.                                             (commits 356b253 to 0e65fb4).         and branches 100% at both levels
+M5    FLW messages 930 and 931 each named     low, a record       Each FLW number names one message     ``tests/cases/slice-tracks``;
+      two messages, and the M6 tracks left                        (commit 0d637cc); ``make              release run R10: 852 of 990
+      to the top over each slice had been                         measure-slice-tracks`` counts each    reserved M6 tracks free over
+      counted only on the slice's abstract.                       slice's free and used M6 tracks on    each slice (6,816 in all), 725
+                                                                  the routed top (commits 825879c to    used by the top's wires; spine
+                                                                  65ae79a).                             counted per layer
+                                                                                                        (``runs/release_2_2.rst``,
+                                                                                                        section 4)
+====  ======================================  ==================  ====================================  ================================
