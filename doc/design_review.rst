@@ -400,9 +400,9 @@ L5    The test paths grow the slice's core    medium, a goal      The top's side
 
 The findings M1 to M5 were made on release 2.1 (release run R9) and in the
 work on release 2.2. Each is listed below with the run or test that shows
-its state. The trials are recorded in ``runs/clock_tree_slices.rst``,
-``runs/global_route_gap.rst`` (section 9) and ``runs/bench_mutants.rst``,
-and the release run in ``runs/release_2_2.rst``.
+its state. The trials are recorded in *Top clock tree and the slices*,
+*Global-route gap and layer model* (section 9) and *Testbench against the
+surviving mutants*, and the release run in *Release 2.2*.
 
 ====  ======================================  ==================  ====================================  ================================
 Case  Failing case                            Severity            Fix                                   Covering test or run
@@ -445,7 +445,6 @@ M5    FLW messages 930 and 931 each named     low, a record       Each FLW numbe
       to the top over each slice had been                         measure-slice-tracks`` counts each    reserved M6 tracks free over
       counted only on the slice's abstract.                       slice's free and used M6 tracks on    each slice (6,816 in all), 725
                                                                   the routed top (commits 825879c to    used by the top's wires; spine
-                                                                  65ae79a).                             counted per layer
-                                                                                                        (``runs/release_2_2.rst``,
-                                                                                                        section 4)
+                                                                  65ae79a).                             counted per layer (*Release
+                                                                                                        2.2*, section 4)
 ====  ======================================  ==================  ====================================  ================================

@@ -23,7 +23,7 @@ release run R9). The RTL is unchanged.
   R10's view), taken off before the tree is built; the tree is built for
   balance alone; its skew bound and the new group report count each slice
   at its pin plus the view's insertion delay (commits 27d8f59 to 8c1f163,
-  finding M1, ``runs/clock_tree_slices.rst``). The top's clock-tree setup
+  finding M1, *Top clock tree and the slices*). The top's clock-tree setup
   margin rose from 36 to 43 ps for trial N5's 42.4 ps loss (commit
   7109857).
 - Every stage's setup and hold repair runs only where the stage's margin
@@ -36,7 +36,7 @@ release run R9). The RTL is unchanged.
 - The bench's ``predicates`` run tests each SRAM wrapper's test path in
   scan mode and predicate windows and edge timestamps over the full 48
   bits (commits 356b253 to 0e65fb4, finding M4,
-  ``runs/bench_mutants.rst``).
+  *Testbench against the surviving mutants*).
 - Each FLW message number names one message, and ``make
   measure-slice-tracks`` counts the M6 tracks over each slice on the
   routed top (commits 0d637cc, 825879c to 65ae79a, finding M5).
@@ -126,7 +126,7 @@ down) for one failing end, and the hold repair resized 66 cells and
 inserted 42 hold buffers. R9's stage had resized 12,654 cells.
 
 The stage margins of both levels, from ``make stage-margins`` in R10's
-``make signoff`` (``runs/stage_margins.rst``), are listed below with the
+``make signoff`` (*Stage margins*), are listed below with the
 shift that each covers in R10 and the worst shift that its record holds.
 
 ===========================  =======  =========  ==========  ==========  ================
