@@ -186,6 +186,7 @@ equivalence tools and the steps each one runs are listed in
 | `make khe_top-feed-points`, `make khe_top-feed-points-write` | the top's supply feed points checked against, or written from, its routed grid |
 | `make measure-paths` | the worst global-route setup paths side by side at global route, extracted route and sign-off |
 | `make measure-spine`, `make measure-slice-tracks` | the routed top's drawn track use per layer across the spine, against the free tracks and the global router's capacity, and the M6 tracks over each slice that its abstract leaves free and that the top's wires take |
+| `make measure-tree` | the top's built clock tree by sink group, and the loss of its worst paths from placement to the built tree split into launch clock, data path and capture clock |
 | `make measure-read-paths` | the worst setup path from each SRAM of the routed slice on sign-off's SS extraction |
 | `make khe_slice-final`, `make khe_top-final` | a level through placement, clock tree, routing, the ECO stage and its final views |
 | `make khe_slice-scan-sim`, `make khe_top-scan-sim`, `make khe_top-reset-sim` | the netlist simulations |
@@ -197,5 +198,7 @@ equivalence tools and the steps each one runs are listed in
 | `make measure-xcapture` | the slice's registers that capture unknown SRAM data in capture, with the mode's constants held; fails on any |
 | `make readme-picture` | the picture above |
 
-CI runs `.ci/run`, which installs what it uses and calls `make ci`. The
+CI runs `.ci/run`, which installs what it uses and calls `make ci`. A run of
+`.ci/run` on a clean clone of commit 2385517, with an empty HOME, passed
+16 of 16 steps in 1,196 s; the commits after it change documents only. The
 build folder `build/` is not committed.
