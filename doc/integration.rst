@@ -192,9 +192,10 @@ register handshake. The two clocks are asynchronous. Every signal between
 them passes a two-flop synchronizer inside the block, so the chip needs no
 phase relation between them. The figures given in cycles of the crossing,
 the wait states of *Foix-KHE Interface*, section 5.1, and the five ``hclk``
-cycles of its sections 7.2 and 7.5, hold at the rated frequencies. The
-Liberty views carry each clock's insertion delay as its clock tree path, and
-the chip balances its own clocks to the block's clock pins with that delay.
+cycles of its sections 7.2 and 7.5, hold at the rated frequencies, as does
+the interrupt's rule in its section 5.3. The Liberty views carry each clock's
+insertion delay as its clock tree path, and the chip balances its own clocks
+to the block's clock pins with that delay.
 
 3.2  Port budgets
 -----------------

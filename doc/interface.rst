@@ -399,9 +399,9 @@ read 0 once its end has reached the fabric side.
 
 ``ahb_irq`` is a registered copy of ``IRQ_ENABLE[0]`` AND ``IRQ_STATUS[0]``. It
 stays high until the overflow bits are cleared by the next query start or a
-core reset, or until the enable is cleared. After a query start,
-``IRQ_STATUS[0]`` and ``ahb_irq`` are 0 by the time ``BUSY`` falls. A fabric
-reset clears ``ahb_irq`` with the enable.
+core reset, or until the enable is cleared. At the rated clock frequencies,
+``IRQ_STATUS[0]`` and ``ahb_irq`` are 0 by the time ``BUSY`` falls after a
+query start. A fabric reset clears ``ahb_irq`` with the enable.
 
 5.4  Core registers
 -------------------
