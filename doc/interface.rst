@@ -515,6 +515,14 @@ that the order is free.
 ==============================================  ==============================================================
 Case                                            Outcome
 ==============================================  ==============================================================
+edges of several lanes for one slice            The slice takes one edge a cycle from its four lane queues in
+                                                turn, beginning after the lane it took last, so the lanes share
+                                                it equally. With all four lanes offering edges for one slice in
+                                                every cycle and nothing holding the slice back (no kick, full
+                                                write buffer, predicate write or full frontier FIFO), each lane
+                                                moves one edge in every four cycles and waits at most three
+                                                cycles between its transfers once the slice's lane queues have
+                                                filled.
 one ID on several lanes in one cycle            One emission. Which lane's edge is inserted and which are
                                                 counted as duplicates is free. If only some of the edges pass
                                                 their predicates, the ID is emitted once if any passes.

@@ -2900,6 +2900,76 @@ module khe_tb;
   // Test: egress held off
   // =========================================================================
 
+  localparam int SHARE_WINDOW = 400;
+  // Each lane holds at most LANE_DEPTH edges on credit plus four in its skid,
+  // head and dispatch registers, and gains three edges in every four cycles
+  // while the slice serves the other lanes, so four cycles a place is ample.
+  localparam int SHARE_FILL   = 4 * (LANE_DEPTH + 4);
+  localparam int SHARE_EDGES  = (SHARE_FILL + SHARE_WINDOW) / 4 + 2 * (LANE_DEPTH + 4);
+
+  // All four lanes full of edges for one slice at a time. Four IDs repeated
+  // keep the slice taking an edge in every cycle without a kick, so the
+  // round-robin must give each lane one transfer in four cycles at its port.
+  task automatic lane_share_round(input logic [7:0] tag);
+    logic [63:0] ids [4];
+    int transfers [4];
+    int wait_run [4];
+    int longest_wait [4];
+
+    start_query(tag, 1'b1);
+    egress_mode = EGRESS_ALWAYS;
+    lane_valid_percent = 100;
+    lane_gap = 0;
+
+    for (int slice = 0; slice < num_slices; slice++) begin
+      foreach (ids[index]) begin
+        ids[index] = fresh_id_in(slice, 1'b0, 8'h0, 1'b0, 8'h0);
+      end
+      for (int count = 0; count < SHARE_EDGES; count++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          send(lane, record_model::make_edge(ids[(count + lane) % 4], 1, 48'ha, tag));
+        end
+      end
+      idle_clk(SHARE_FILL);
+
+      // Transfers at each rising edge, as the driver set them up
+      for (int lane = 0; lane < 4; lane++) begin
+        transfers[lane] = 0;
+        wait_run[lane] = 0;
+        longest_wait[lane] = 0;
+      end
+      repeat (SHARE_WINDOW) begin
+        @(posedge clk);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (ingress_fire[lane]) begin
+            transfers[lane]++;
+            wait_run[lane] = 0;
+          end else if (lane_presenting[lane]) begin
+            wait_run[lane]++;
+            if (wait_run[lane] > longest_wait[lane]) begin
+              longest_wait[lane] = wait_run[lane];
+            end
+          end
+        end
+      end
+
+      note($sformatf("slice %0d, four lanes over %0d cycles: transfers %0d %0d %0d %0d, longest waits %0d %0d %0d %0d",
+                     slice, SHARE_WINDOW, transfers[0], transfers[1], transfers[2], transfers[3], longest_wait[0],
+                     longest_wait[1], longest_wait[2], longest_wait[3]));
+      for (int lane = 0; lane < 4; lane++) begin
+        if (transfers[lane] < SHARE_WINDOW / 4 - 1 || transfers[lane] > SHARE_WINDOW / 4 + 1) begin
+          report_error($sformatf("slice %0d lane %0d moved %0d edges in %0d cycles, expected %0d +-1", slice, lane,
+                                 transfers[lane], SHARE_WINDOW, SHARE_WINDOW / 4));
+        end
+        if (longest_wait[lane] > 3) begin
+          report_error($sformatf("slice %0d lane %0d offered an edge for %0d cycles without a transfer, at most 3",
+                                 slice, lane, longest_wait[lane]));
+        end
+      end
+      drain_and_check($sformatf("lane share, slice %0d", slice));
+    end
+  endtask
+
   task automatic test_backpressure();
     longint vertices_before;
     longint accepted_before;
@@ -3022,6 +3092,9 @@ module khe_tb;
     lane_gap = 0;
     egress_mode = EGRESS_ALWAYS;
     drain_and_check("paced lanes");
+
+    // Four lanes sharing each slice in turn
+    lane_share_round(8'h68);
   endtask
 
   // =========================================================================
