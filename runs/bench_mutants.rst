@@ -342,3 +342,101 @@ scan mode.
 The rounds assume that, after a predicate write, the predicate SRAM's write
 data holds that entry until the next write, which the specification does
 not state. Gate-level runs and the other checks of sign-off were not run.
+
+
+Runs for the lanes' share of one slice
+======================================
+
+Bench runs V3-slice and V3-top ran sign-off's design, bench, coverage and
+mutants checks of each level on commit a44053d on 2026-12-26, side by
+side, the top with 8 jobs and the slice with 6.
+
+Cause
+-----
+
+The fault below is not caught by the bench of commit 9824b38. Its
+``backpressure``, ``workload`` and ``random`` runs (seed 1) were run with
+it in the four-state simulator and passed. It is not in sign-off's draw
+of mutants.
+
+=========================  =======================================================
+Place                      Change
+=========================  =======================================================
+khe_input_queue.sv:73      ``else if (load)`` made ``else if (!(load))`` in the load
+                           of ``last_lane``
+=========================  =======================================================
+
+The pointer of the lane served last then moves only while the queue
+waits, so in a stream without stalls the search starts after the same
+lane every cycle and the queues are served in a fixed priority. The
+edges and vertices stay the same, so the scoreboard and counters see
+nothing, and no run kept several lanes queuing edges for one slice for
+long enough to starve one of them. *Foix-KHE Interface* stated no share
+of one slice between lanes that the ports could show.
+
+Fix
+---
+
+*Foix-KHE Interface*, section 6, now has a row for edges of several lanes
+for one slice. The slice serves its lane queues in turn, and with all
+four lanes offering edges for one slice in every cycle and nothing holding
+the slice back, each lane moves one edge in every four cycles and waits at
+most three cycles between its transfers.
+
+The ``backpressure`` run ends with a round that checks the row at the
+ports. It fills all four lanes with 160 edges each for one slice at a
+time, with four IDs of that slice repeated so that no kick occurs and
+egress always ready. After 80 cycles, which covers each lane's 16 queue
+entries and its registers ahead of the slice, it counts each lane's
+transfers and its longest wait over 400 cycles. Every lane must move 100
+edges, give or take one, and wait at most three cycles. The round then
+drains and checks the scoreboard and counters for that slice. The design
+check allows twelve runs, and both designs have twelve, so the round
+joins an existing run.
+
+Results
+-------
+
+The lines below come from V3 and from the runs of the round with the
+fault applied to a copy of the RTL under the build folder::
+
+    slice 0, four lanes over 400 cycles: transfers 100 100 100 100, longest waits 3 3 3 3   (V3-top)
+    slice 0, four lanes over 400 cycles: transfers 0 81 141 141, longest waits 400 0 92 252  (fault)
+    ERROR at 20729.500 ns, cycle 20729: slice 0 lane 0 moved 0 edges in 400 cycles, expected 100 +-1
+
+Every slice gives 100 transfers and waits of 3 on every lane in V3-top.
+With the fault the ``backpressure`` run failed at its first slice in the
+four-state simulator with seeds 1 and 2 and in a Verilator build with
+seed 1. Every earlier round of the run and the round's own drain checks
+passed with the fault, so the new counts alone catch it. The figures of
+both levels are listed below.
+
+==========================  ======================  ======================
+Figure                      V2                      V3
+==========================  ======================  ======================
+slice mutants, all          30/30                   30/30
+slice mutants, control      20/20                   20/20
+top mutants, all            30/30                   30/30
+top mutants, control        19/20, survivor 104     19/20, survivor 104
+slice lines, branches       100% (586), 100% (267)  100% (586), 100% (267)
+top lines, branches         100% (974), 100% (428)  100% (974), 100% (428)
+sustained workload          4.000, no stall         4.000, no stall
+idle latency                17 cycles               17 cycles
+==========================  ======================  ======================
+
+In V3 the top's checks took 85 s (bench), 90 s (coverage) and 480 s
+(mutants), and the slice's 94 s, 96 s and 230 s. The ``backpressure`` run
+simulates 27.2 us instead of 19.2 us. Alone in Verilator it took 3.0 to
+5.1 s of processor time before and 4.5 to 7.0 s after, on a loaded
+machine, and the twelve runs took 28.4 s and 32.2 s in two passes, under
+the 40 s that sign-off allows.
+
+Not checked
+-----------
+
+The round checks the share and the waits, not the order of service. With
+all four queues full, an arbiter that served the lanes in another fixed
+turn would pass, and so would one that did not skip an empty queue. The
+80-cycle fill rests on the documented queue depth and an assumed four
+registers a lane ahead of the slice, which the documents do not state.
+Gate-level runs and the other checks of sign-off were not run.

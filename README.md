@@ -95,7 +95,7 @@ Closed: the specification, interface and review table; the reference and
 cycle models; the RTL of both levels, frozen but for the changes listed
 in the specification's freeze section; the self-checking testbench (12
 runs, the `predicates` run with the 48-bit window and SRAM test-path
-tests) and the counters' unit bench; constraints for every
+tests, the `backpressure` run with the lanes' share of one slice) and the counters' unit bench; constraints for every
 level and mode; the generated kit set-up, with slow and fast SRAM views
 scaled from the kit's typical view; layer RC tables fitted to release
 1.2's extraction; stage margins derived from measured shifts, with every
