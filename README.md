@@ -195,7 +195,7 @@ equivalence tools and the steps each one runs are listed in
 | `make readme-picture` | the picture above |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`. A run of
-`.ci/run` on a clean clone of commit 491d3b2, with an empty HOME, passed
-16 of 16 steps in 1,704 s, of which the top's bench took 724 s; the
-commits after it change documents only. The build folder `build/` is not
-committed.
+`.ci/run` on a clean clone of commit a581c90, with an empty HOME, passed
+16 of 16 steps in 1,575 s, of which the top's design, bench, coverage and
+mutants checks took 662 s. The commit after it changes this line only.
+The build folder `build/` is not committed.
